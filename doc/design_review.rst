@@ -1,0 +1,189 @@
+Design review
+=============
+
+The plan was read against the requirements before the RTL was written, with
+concrete cases worked through the data flow, the floorplan, the timing budgets
+and the clock and power plans. A second reading of the plan added the cases
+SR-1 to SR-4. Each row gives the failing case, its severity, the fix now in the
+plan and the specification, and the test or run that covers it. The last
+column says where the covering test stands; "planned" means it is not written
+or not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 15 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-01
+     - A channel-major sweep delivers the four channels of one (code, lane)
+       3,072 cycles apart, so the detector would hold 6,144 bits of flops that
+       no estimate counts.
+     - high
+     - Code-major sweep (code, channel, tap); the detector holds 3 x LANES
+       values of 16 + 16 bits (768 bits at eight lanes).
+     - Top testbench workload against the model; cell count per unit at
+       first synthesis.
+     - planned
+   * - DR-02
+     - Replica words arrive with no flow control while the single-port
+       replica SRAM is read by the sweep, so words are overwritten or mixed
+       replicas reach one sample.
+     - medium
+     - Replica writes only while the sweep is stopped and the clear is done;
+       others are dropped and counted; the loaded bit needs a complete
+       in-order load.
+     - Bench run ``replica_midsweep``; corr bench drop test.
+     - planned
+   * - DR-03
+     - SRAM rows wider than the core, and rows facing another row's back
+       leave read registers 350 um from their macro.
+     - medium
+     - Four rows of replica plus history SRAM (1,241 um); inner rows face the
+       lane band, outer rows the north and south bands; top SRAMs in the
+       north arm.
+     - Floorplan check script in CI; placed timing of the SRAM read paths.
+     - planned
+   * - DR-04
+     - Results unloaded in the following correlation make the last one of a
+       sweep wait for the next sample, so a stopped stream never delivers it.
+     - medium
+     - Holding registers unload at once, one lane a cycle; the last
+       correlation inside the 384-cycle gap.
+     - ``FIGURE sweep_cycles`` in the workload run; corr bench test of a
+       stopped stream.
+     - planned
+   * - DR-05
+     - Never-written SRAM words are unknown in simulation and random in
+       silicon, and reach the detector, ``irq`` and ``tx_valid``.
+     - medium
+     - Zero clear of all eight correlator SRAMs after reset; loaded bit per
+       code; taps 254 and 255 forced to zero; attitude valid count;
+       filter initialization program.
+     - Four-state run with no unknown control output after reset; bench run
+       ``idle``.
+     - planned
+   * - DR-06
+     - The detector had no threshold, no confirmation rule and divided 0 by 0
+       on idle input.
+     - medium
+     - Per-code threshold; confirmation after ``CONFIRM`` quiet samples;
+       zero denominator gives zero offset; the earlier of two equal peaks
+       wins.
+     - Bench run ``idle``; detector unit bench (tie, zero denominator,
+       confirmation latency).
+     - planned
+   * - DR-07
+     - Time stamps wrap every 30.7 s; differences formed in FP32 across a
+       wrap are off by 30 s.
+     - medium
+     - Wrapping 32-bit integer subtraction before conversion to FP32; ring
+       searched by wrapping difference.
+     - Bench run ``wrap``.
+     - planned
+   * - DR-08
+     - A receive reset released mid-packet lets payload bytes be parsed as a
+       header, and framing stays lost.
+     - medium
+     - FIFO word carries a start flag; the receive side accepts from the
+       first start flag after reset; the parser restarts on a start flag.
+     - Bench run ``resets``.
+     - planned
+   * - DR-09
+     - The kit's SRAM views give no clock latency, so skew is misjudged or
+       SRAM input hold fails.
+     - medium
+     - Internal latency L defined per macro and corner as the ``A_DIN`` hold
+       time at the tree's clock slew; SRAM clocks lead by L; the skew script
+       adds L.
+     - Own skew and insertion script per SRAM at both corners; SRAM input
+       hold in sign-off timing.
+     - planned
+   * - DR-10
+     - A transmit window of "data changes after the rising edge" fails hold
+       at the host on all nine pins.
+     - medium
+     - Data settles within 2.5 ns of the ``tx_clk`` rising edge; the host
+       samples on the falling edge.
+     - Sign-off port budgets on ``tx_data`` and ``tx_valid`` at both corners.
+     - planned
+   * - DR-11
+     - A 2 mm die leaves only 1,327 um of core inside pads, bond pads and
+       seal ring.
+     - low
+     - Die is the core plus about 340 um a side.
+     - Floorplan script; die area figure.
+     - planned
+   * - DR-12
+     - TopMetal1 and TopMetal2 directions were swapped, leaving no crossing
+       layer over the SRAMs.
+     - low
+     - TopMetal1 vertical, TopMetal2 horizontal; top straps over ``corr``
+       only over the bands between SRAM rows.
+     - Sign-off grid and IR checks at both levels.
+     - planned
+   * - DR-13
+     - An attitude strobe stamped after the FIFO lands 5.9 to 6.9 cycles
+       after the pad, and moves with phase.
+     - low
+     - The captured ``rx_valid`` rise passes its own synchronizer; offset
+       stated as a window of one cycle.
+     - Bench run ``stamp`` over swept ``rx_clk`` phases.
+     - planned
+   * - DR-14
+     - Negating ADC code -32768 wraps to -32768.
+     - low
+     - Negation saturates; FIR output saturates.
+     - Bench run ``fullscale``.
+     - planned
+   * - DR-15
+     - ADC data sampled five cycles after launch misses the 42 ns round trip.
+     - low
+     - Sample seven cycles after the launching edge; 16 mA output pads.
+     - Sign-off port budgets on ``adc_*``; bench check of the capture cycle.
+     - planned
+   * - DR-16
+     - Clock insertion across ``corr`` and each arm exceeds 3.5 ns at a
+       100 um buffer distance.
+     - low
+     - Trunk extended into both arms; tree buffer distance at least 150 um.
+     - Own insertion script at both corners.
+     - planned
+   * - SR-1
+     - Loading the time base at a PPS breaks every time difference that spans
+       the load (a 5 s error in travel time, and an interpolation fraction of
+       0.00005 for 0.25).
+     - high
+     - The time base is never loaded. At the PPS the chip latches the pair
+       (local time, host time) and converts host times through it.
+     - Bench run ``timesync``.
+     - planned
+   * - SR-2
+     - With no time propagation the filter only shrinks its covariance and
+       lags a moving vehicle by tens of metres after 100 fixes.
+     - high
+     - A propagation program runs before each update (constant velocity,
+       clock drift, process noise).
+     - Workload run with a moving vehicle against the model.
+     - planned
+   * - SR-3
+     - A peak can be confirmed before the attitude entry after it exists, so
+       interpolation would extrapolate or wait forever.
+     - medium
+     - A confirmed peak waits until an entry at or after its arrival exists,
+       with a timeout after which it is discarded and counted.
+     - Bench runs ``attitude_wait`` and ``attitude_timeout``.
+     - planned
+   * - SR-4
+     - Replica packets dropped during a sweep or the clear are lost without
+       the host knowing, and a loaded code then mixes old and new taps.
+     - medium
+     - A status packet on request carries the drop count and the clear-done
+       and sweep-stopped flags; the clear drops writes like a sweep; the
+       loaded bit needs a complete in-order load.
+     - Bench runs ``replica_midsweep`` and ``status``.
+     - planned
