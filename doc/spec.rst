@@ -107,8 +107,11 @@ and the code's magnitude for sample ``n`` is ``m_c(n) = max over l of M_l``,
 with lane ``l_c(n)`` the lowest lane that reaches it.
 
 Peak tracking (per code)
-  The detector keeps ``prev = m_c(n-1)`` (0 after reset), an armed flag (set
-  after reset) and at most one candidate.
+  The detector keeps ``prev``, the magnitude of the last sample that the code
+  was processed for (0 after reset), an armed flag (set after reset) and at
+  most one candidate. While the code's loaded bit is clear, all three return
+  to their reset state. ``THRESH_c`` and ``CONFIRM`` are used as they stand
+  when channel 3 of the code arrives.
 
   - Idle and armed: if ``m_c(n) > THRESH_c`` a candidate opens with peak
     ``m_c(n)``, left neighbour ``prev``, sample ``n``, lane ``l_c(n)``, the
@@ -118,10 +121,10 @@ Peak tracking (per code)
     the candidate is replaced as above; an equal value does not replace it, so
     of two equal peaks the earlier one wins. Otherwise, if the right neighbour
     is pending it becomes ``m_c(n)``, and the quiet count rises by one.
-  - When the quiet count reaches ``CONFIRM`` (0 acts as 1) the peak is
+  - When the quiet count is at least ``CONFIRM`` (0 acts as 1) the peak is
     confirmed, handed to interpolation, and the code is disarmed.
-  - The code is armed again at the first sample with ``m_c(n) <= THRESH_c``
-    after the confirmation.
+  - The code is armed again at the first sample after the confirming one with
+    ``m_c(n) <= THRESH_c``.
 
   With the default ``CONFIRM`` of 16 a peak is confirmed 512 us after it,
   well inside the 256 ms attitude window.
@@ -192,9 +195,11 @@ Peak queue
   Each confirmed peak (code, lane, ``T``, magnitude, ``u``, ``v``) waits in a
   queue of four entries, one per code (a newer peak of the same code replaces
   a waiting one). A peak is taken only when the attitude ring holds an entry
-  stamped at or after ``T``, so that two entries bracket it. A peak that waits
-  longer than ``PEAK_TIMEOUT`` thousand cycles, or that is older than the
-  oldest valid entry, is discarded and counted in ``peak_timeouts``.
+  stamped after ``T`` (a positive wrapping difference), so that two entries
+  bracket it. Peaks are taken in the order in which they become takeable, the
+  lower code first in one cycle. A peak that waits longer than
+  ``PEAK_TIMEOUT`` thousand cycles, or that is older than the oldest valid
+  entry when it is examined, is discarded and counted in ``peak_timeouts``.
 
 Programs
   ======================  ===================================================================
@@ -212,6 +217,11 @@ Programs
   update                  four scalar updates: range, then ``y`` north, east, down
   report                  fix packet queued for the transmit link
   ======================  ===================================================================
+
+Attitude
+  The quaternion ``q = (q0, q1, q2, q3)`` has ``q0`` as its scalar part and
+  rotates body axes (x forward, y starboard, z down) into north, east and
+  down: ``R(q)`` is the usual direction cosine matrix of a unit quaternion.
 
 Kalman filter
   The nominal state has twelve entries: position ``p`` (north, east, down,
@@ -249,14 +259,24 @@ Kalman filter
       dx = dx + K innovation
       P  = P - K (H P)
 
-  and finally ``x = x + dx``. Without a valid time-sync pair or transmit time
-  for the code, the range update is skipped and the fix reports range 0. With
-  ``CTRL.filter_enable`` low the update is skipped and the fix reports the
-  propagated state.
+  and finally ``x = x + dx``. The covariance is kept symmetric: only its upper
+  triangle is stored and updated.
+
+  Every wrapping time difference (travel time, ``dt``, the interpolation
+  fraction's numerator and denominator) is read as a signed 32-bit integer
+  before its conversion to FP32. ``dt`` is the difference between this fix's
+  ``T`` and the previous fix's.
+
+  Without a valid time-sync pair or transmit time for the code, the range
+  update is skipped and the fix reports range 0. With ``CTRL.filter_enable``
+  low the update is skipped and the fix reports the propagated state;
+  propagation runs either way. Without a valid time-sync pair the fix reports
+  ``T`` in local time.
 
   When the position is unset, the first fix sets ``p = p_b - rho_m y`` with
   ``rho_m = c tau`` (or, without a range, leaves it unset) and skips the
-  update.
+  update, whether or not ``CTRL.filter_enable`` is set; the covariance keeps
+  its initial values.
 
   The covariance is stored as the upper triangle (78 words) in the filter
   SRAM, with the state (12 words) and the program's scratch values.
