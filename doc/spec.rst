@@ -195,11 +195,26 @@ Peak queue
   Each confirmed peak (code, lane, ``T``, magnitude, ``u``, ``v``) waits in a
   queue of four entries, one per code (a newer peak of the same code replaces
   a waiting one). A peak is taken only when the attitude ring holds an entry
-  stamped after ``T`` (a positive wrapping difference), so that two entries
-  bracket it. Peaks are taken in the order in which they become takeable, the
-  lower code first in one cycle. A peak that waits longer than
-  ``PEAK_TIMEOUT`` thousand cycles, or that is older than the oldest valid
-  entry when it is examined, is discarded and counted in ``peak_timeouts``.
+  stamped at or after ``T`` (a wrapping difference of 0 or more), so that two
+  entries bracket it; an entry stamped exactly at ``T`` is used alone
+  (``f = 0``). Waiting slots are examined in turn, one every 16 cycles while
+  the sequencer is idle, so when two peaks become takeable together the order
+  in which they are taken is free. A peak is discarded and counted in
+  ``peak_timeouts`` when the time base is more than ``PEAK_TIMEOUT`` thousand
+  cycles past its ``T``, or when no valid entry is stamped at or before ``T``.
+
+Arithmetic
+  Every operation is built from the multiply-add with one rounding:
+  ``mul(a, b) = fma(a, b, 0)``, and integer to FP32 conversion rounds
+  ``x * 2^-s`` once. The reciprocal starts from the bit pattern
+  ``0x7EF311C3 - bits(x)`` and takes three steps ``e = fma(-x, y, 2)``,
+  ``y = mul(y, e)``. The reciprocal square root starts from
+  ``0x5F3759DF - (bits(x) >> 1)`` and takes three steps ``t = mul(x/2, y)``,
+  ``t = fma(-t, y, 1.5)``, ``y = mul(y, t)``. Inputs with exponent 255 give
+  the quiet NaN ``0x7FC00000``, overflow gives infinity, and results below
+  2^-126 flush to zero. The order of operations inside each program is fixed
+  by the microcode (``microcode/``); the model may order them otherwise,
+  which the tolerance below allows for.
 
 Programs
   ======================  ===================================================================
@@ -265,7 +280,7 @@ Kalman filter
   Every wrapping time difference (travel time, ``dt``, the interpolation
   fraction's numerator and denominator) is read as a signed 32-bit integer
   before its conversion to FP32. ``dt`` is the difference between this fix's
-  ``T`` and the previous fix's.
+  ``T`` and the previous fix's, and a negative ``dt`` is taken as 0.
 
   Without a valid time-sync pair or transmit time for the code, the range
   update is skipped and the fix reports range 0. With ``CTRL.filter_enable``

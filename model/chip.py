@@ -344,13 +344,16 @@ class ChipModel:
         takes = []
         for index, peak in enumerate(self.peaks):
             timeout = 1000 * self.register(packets.PEAK_TIMEOUT, peak["ready_last"])
+            # the timeout counts from the arrival instant T, one cycle after its stamp
+            arrival = peak["ready_last"] + sequencer.signed32(peak["time"] + 1 - peak["ready_last"])
+            deadline = arrival + timeout
             later = [p for p in self.peaks[index + 1:] if p["code"] == peak["code"]]
             replaced_at = later[0]["ready_first"] if later else None
             checks = [peak["ready_last"]] + [t for t in attitude_times
                                             if peak["ready_first"] - MARGIN <= t]
             outcome = None
             for check in sorted(checks):
-                if check > peak["ready_last"] + timeout:
+                if check > deadline:
                     break
                 if check < peak["ready_last"] and check >= peak["ready_first"] - MARGIN:
                     raise ScenarioError(f"attitude entry at {check} meets the peak of code "
@@ -369,7 +372,7 @@ class ChipModel:
                     outcome = ("take", when)
                     break
             if outcome is None:
-                outcome = ("discard", peak["ready_last"] + timeout)
+                outcome = ("discard", deadline)
                 for t in attitude_times:
                     if abs(t - outcome[1]) < MARGIN:
                         raise ScenarioError("attitude entry at the peak timeout")

@@ -66,6 +66,9 @@ def attitude_at(entries, time):
             b = np.array(q_next, dtype=F32) / F32(16384)
             q = (F32(1) - f) * a + f * b
             return q / np.sqrt(np.sum(q * q, dtype=F32))
+    if entries and signed32(time - entries[-1][0]) == 0:
+        q = np.array(entries[-1][1], dtype=F32) / F32(16384)
+        return q / np.sqrt(np.sum(q * q, dtype=F32))
     return None
 
 
@@ -169,7 +172,7 @@ class Filter:
             measured_range = self.value("sound_speed") * cycles_to_seconds(travel_cycles)
 
         if self.last_time is not None:
-            self.propagate(cycles_to_seconds(time - self.last_time))
+            self.propagate(max(F32(0), cycles_to_seconds(time - self.last_time)))
         self.last_time = time
 
         beacon = np.array(self.beacons[code], dtype=F32)

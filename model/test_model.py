@@ -182,7 +182,7 @@ def test_attitude_interpolation_brackets():
     middle = sequencer.attitude_at(entries, 71000)
     assert np.allclose(middle, [math.sqrt(0.5), 0, 0, math.sqrt(0.5)], atol=1e-6)
     assert sequencer.attitude_at(entries, 500) is None
-    assert sequencer.attitude_at(entries, 141000) is None
+    assert np.allclose(sequencer.attitude_at(entries, 141000), [0, 0, 0, 1], atol=1e-6)
 
 
 def test_wrapping_differences():
