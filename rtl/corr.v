@@ -4,8 +4,8 @@ module corr #(
 ) (
     input  wire          clk,
     input  wire          rst_n,
-    /* verilator lint_off UNUSEDSIGNAL */
     input  wire          test_mode,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire          scan_en,
     input  wire [2:0]    scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -38,6 +38,18 @@ module corr #(
     // chains are stitched in layout
     assign scan_out = 3'b000;
 
+    // RESET
+    // The partition releases its own reset, so its rst_n port needs no
+    // recovery budget across the boundary.
+    wire reset_n;
+
+    reset_sync u_reset_sync (
+        .clk       (clk),
+        .rst_n_in  (rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (reset_n)
+    );
+
     // INPUT REGISTERS
     reg         smp_valid_q;
     reg [1:0]   smp_channel_q;
@@ -48,8 +60,8 @@ module corr #(
     reg [63:0]  rpl_data_q;
     reg         run_q;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
             smp_valid_q <= 1'b0;
             smp_channel_q <= 2'd0;
             smp_word_q <= 32'd0;
@@ -78,8 +90,8 @@ module corr #(
     reg busy_seen;
     reg sweeping_seen;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
             busy_seen <= 1'b1;
             sweeping_seen <= 1'b0;
         end else begin
@@ -100,8 +112,8 @@ module corr #(
     // first sample. ctl_busy is a copy of clearing that drives nothing but the port.
     reg [7:0] write_addr;    // address of the sample being written
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
             clearing <= 1'b1;
             ctl_busy <= 1'b1;
             write_addr <= 8'd0;
@@ -121,8 +133,8 @@ module corr #(
     reg [7:0] load_next [0:3];
     integer code;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
             ctl_loaded <= 4'd0;
             for (code = 0; code < 4; code = code + 1)
                 load_next[code] <= 8'd0;
@@ -144,8 +156,8 @@ module corr #(
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n)
             ctl_rpl_drop <= 1'b0;
         else
             ctl_rpl_drop <= replica_drop;
@@ -162,8 +174,8 @@ module corr #(
     reg [3:0]  sweep_loaded;     // loaded bits the sweep's results are sent by
     wire       sweep_done;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
             start_wait <= 1'b0;
             start_read <= 1'b0;
             reading <= 1'b0;
@@ -188,8 +200,8 @@ module corr #(
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n)
             ctl_sweeping <= 1'b0;
         else if (sweep_start)
             ctl_sweeping <= 1'b1;
@@ -335,8 +347,8 @@ module corr #(
     reg       sweep_last4;
     reg       sweep_last5;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
             blank1 <= 1'b1;
             blank2 <= 1'b1;
             code1 <= 2'd0;
@@ -398,8 +410,8 @@ module corr #(
     reg [31:0] history_read [0:3];
     reg [63:0] replica_read [0:3];
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
             history_read[0] <= 32'd0;
             history_read[1] <= 32'd0;
             history_read[2] <= 32'd0;
@@ -426,8 +438,8 @@ module corr #(
     reg [31:0] history_word [0:GROUPS-1];
     integer group;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
             for (group = 0; group < GROUPS; group = group + 1)
                 history_word[group] <= 32'd0;
         end else begin
@@ -447,7 +459,7 @@ module corr #(
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
             corr_lane u_lane (
                 .clk    (clk),
-                .rst_n  (rst_n),
+                .rst_n  (reset_n),
                 .tap    (replica_pick[8*lane +: 8]),
                 .sample (history_word[lane/2]),
                 .first  (first3),
@@ -462,7 +474,7 @@ module corr #(
         .LANES (LANES)
     ) u_readout (
         .clk         (clk),
-        .rst_n       (rst_n),
+        .rst_n       (reset_n),
         .load        (last5),
         .send        (sweep_loaded[code5]),
         .sweep_last  (sweep_last5),

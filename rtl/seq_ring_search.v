@@ -44,9 +44,30 @@ module seq_ring_search (
     reg  [3:0]  word;
     reg  [7:0]  entry_k;
 
-    wire [31:0] stamp = att_rdata[95:64];
-    wire [31:0] distance = target_time - stamp;
-    wire        at_or_before = !distance[31];
+    // READ DATA REGISTERS
+    // The ring's SRAMs sit apart from the sequencer, so the read data and
+    // the sign of its distance to the target are registered here first.
+    reg  [95:0] read_data;
+    reg         read_valid;
+    reg         at_or_before;
+
+    wire [31:0] distance = target_time - att_rdata[95:64];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_data <= 96'd0;
+            read_valid <= 1'b0;
+            at_or_before <= 1'b0;
+        end else begin
+            read_valid <= att_rvalid;
+            if (att_rvalid) begin
+                read_data <= att_rdata;
+                at_or_before <= !distance[31];
+            end
+        end
+    end
+
+    wire [31:0] stamp = read_data[95:64];
     wire [7:0]  newest_entry = att_wptr - 8'd1;
     wire [7:0]  entry_k1 = attitude_edge ? entry_k : entry_k + 8'd1;
     wire        copy_second = (word >= 4'd4);
@@ -58,14 +79,14 @@ module seq_ring_search (
     // Each word of entries k and k+1 is taken from its own read: stamp, then
     // q0 to q3 sign-extended.
     wire [2:0]  slice = (word >= 4'd5) ? word[2:0] - 3'd5 : word[2:0];
-    assign ram_write = (state == STATE_COPY) && att_rvalid;
+    assign ram_write = (state == STATE_COPY) && read_valid;
     assign ram_address = attitude_base + {4'd0, word};
     always @(*) begin
         case (slice)
-            3'd1:    ram_write_data = {{16{att_rdata[63]}}, att_rdata[63:48]};
-            3'd2:    ram_write_data = {{16{att_rdata[47]}}, att_rdata[47:32]};
-            3'd3:    ram_write_data = {{16{att_rdata[31]}}, att_rdata[31:16]};
-            3'd4:    ram_write_data = {{16{att_rdata[15]}}, att_rdata[15:0]};
+            3'd1:    ram_write_data = {{16{read_data[63]}}, read_data[63:48]};
+            3'd2:    ram_write_data = {{16{read_data[47]}}, read_data[47:32]};
+            3'd3:    ram_write_data = {{16{read_data[31]}}, read_data[31:16]};
+            3'd4:    ram_write_data = {{16{read_data[15]}}, read_data[15:0]};
             default: ram_write_data = stamp;
         endcase
     end
@@ -109,14 +130,14 @@ module seq_ring_search (
                     end
                 end
                 STATE_NEWEST: begin
-                    if (att_rvalid) begin
+                    if (read_valid) begin
                         state <= STATE_IDLE;
                         newest_time <= stamp;
                         newest_valid <= 1'b1;
                     end
                 end
                 STATE_STEP: begin
-                    if (att_rvalid) begin
+                    if (read_valid) begin
                         if (at_or_before) begin
                             state <= STATE_COPY;
                             entry_k <= entry;
@@ -136,7 +157,7 @@ module seq_ring_search (
                     end
                 end
                 default: begin
-                    if (att_rvalid) begin
+                    if (read_valid) begin
                         if (word == 4'd9) begin
                             state <= STATE_IDLE;
                             found <= 1'b1;
