@@ -1,0 +1,202 @@
+# SETTINGS
+CHECKS := $(BUILD)/checks
+CHECK_CASES := tests/cases/checks
+PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+STA := sta -no_splash -threads 2 -exit
+SIGNOFF_OUT := $(BUILD)/signoff
+KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# The placed database that CI holds to the floorplan and scan targets; final after routing.
+CHECK_STAGE ?= gplace
+
+CHECK_MACROS := $(sort $(corr_MACROS) $(gayal_MACROS))
+CHECK_LEFS_corr := $(TECH_LEF) $(SC_LEF) $(call sram_lef,$(corr_MACROS))
+CHECK_LEFS_gayal := $(TECH_LEF) $(SC_LEF) $(call sram_lef,$(CHECK_MACROS)) $(gayal_LEFS)
+
+# Sign-off's corner names, and the SRAM latency slews of the plan (clock, data) at each corner.
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+SRAM_SLEWS_slow := $(wordlist 1,2,$(SRAM_LATENCY_SLEWS))
+SRAM_SLEWS_fast := $(wordlist 3,4,$(SRAM_LATENCY_SLEWS))
+
+# The simulator call comes from tools/tools.mk, and KLayout's Python from the environment.
+check_simulator = $(if $(value simulate),,$(error tools/tools.mk defines no 'simulate' for the check benches))
+check_klayout = $(if $(KLAYOUT_PYTHON),,$(error no Python with KLayout's module: set PYTHON_EXE))
+
+# $1 name, $2 file of the expected FAIL lines; the command follows the call
+expect_failure = @mkdir -p $(CHECKS) && $(PYTHON) checks/expect_failure.py $1 $2 $(CHECKS)/selftest_$1.log --
+
+# FLOORPLAN AND SCAN
+corr_CHAINS := 'scan_in[0]>scan_out[0]' 'scan_in[1]>scan_out[1]' 'scan_in[2]>scan_out[2]'
+gayal_CHAINS := 'u_corr/scan_out[0]>u_pad_scan_out0/c2p' 'u_corr/scan_out[1]>u_pad_scan_out1/c2p' \
+    'u_corr/scan_out[2]>u_pad_scan_out2/c2p'
+gayal_ENTRIES := 'u_pad_scan_in0/p2c>u_corr/scan_in[0]' 'u_pad_scan_in1/p2c>u_corr/scan_in[1]' \
+    'u_pad_scan_in2/p2c>u_corr/scan_in[2]'
+
+.PHONY: check-floorplan-corr check-floorplan-gayal
+check-floorplan-corr: $(BUILD)/corr/$(CHECK_STAGE)/corr.def
+	@mkdir -p $(CHECKS)
+	$(PYTHON) checks/floorplan.py --level corr --def $< --lef $(CHECK_LEFS_corr) \
+	    --settings flow/corr/setup.tcl --chain $(corr_CHAINS) | tee $(CHECKS)/floorplan_corr.log
+
+check-floorplan-gayal: $(BUILD)/gayal/$(CHECK_STAGE)/gayal.def $(BUILD)/gayal/synth/gayal.v $(BUILD)/corr/synth/corr.v
+	@mkdir -p $(CHECKS)
+	$(PYTHON) checks/floorplan.py --level gayal --def $< --lef $(CHECK_LEFS_gayal) \
+	    --settings flow/gayal/setup.tcl flow/gayal/padmap.tcl \
+	    --netlist $(BUILD)/gayal/synth/gayal.v:gayal $(BUILD)/corr/synth/corr.v:corr \
+	    --chain $(gayal_CHAINS) --entry $(gayal_ENTRIES) | tee $(CHECKS)/floorplan_gayal.log
+
+# RESET UNKNOWNS
+# The chip's RTL from power-up in four states, with the kit's cell, pad and SRAM models.
+KIT_VERILOG := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_MODELS)/sg13g2_io/verilog/sg13g2_io.v \
+    $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(foreach macro,$(CHECK_MACROS),$(KIT_MODELS)/sg13g2_sram/verilog/$(macro).v)
+
+# $1 list file, $2 its lines after the common options
+define file_list
+@mkdir -p $(dir $1)
+@printf '%s\n' '--timescale 1ns/1ps' '+define+FUNCTIONAL' $2 > $1
+endef
+
+.PHONY: check-reset-x
+check-reset-x:
+	$(check_simulator)
+	$(call file_list,$(CHECKS)/reset_x.f,$(KIT_VERILOG) $(wildcard rtl/*.v) checks/reset_x_tb.sv)
+	$(call simulate,$(CHECKS)/reset_x.f,reset_x_tb,1) | tee $(CHECKS)/reset_x.log
+
+# HOLD BUFFERS
+.PHONY: check-hold-buffers
+check-hold-buffers: $(BUILD)/corr/final/corr.def $(BUILD)/gayal/final/gayal.def
+	@mkdir -p $(CHECKS)
+	$(PYTHON) checks/hold_buffers.py --def corr=$(BUILD)/corr/final/corr.def gayal=$(BUILD)/gayal/final/gayal.def \
+	    --lef $(CHECK_LEFS_gayal) | tee $(CHECKS)/hold_buffers.log
+
+# FLAT TIMING AND CLOCK TARGETS
+# Both levels as one design from sign-off's routed netlists and parasitics, one corner a session.
+# $1 corner
+flat_libs = $(SC_LIB_$1) $(call sram_lib,$(CHECK_MACROS),$1) $(filter-out $(CORR_VIEWS)/%,$(gayal_LIBS_$1))
+flat_env = CHECK_CORNER=$1 CHECK_LIBS="$(call flat_libs,$1)" CHECK_TOP=gayal \
+    CHECK_NETLISTS="$(SIGNOFF_OUT)/corr/layout/final.v $(SIGNOFF_OUT)/gayal/layout/final.v" \
+    CHECK_SPEF="gayal=$(SIGNOFF_OUT)/gayal/parasitics/$(SIGNOFF_CORNER_$1).spef u_corr=$(SIGNOFF_OUT)/corr/parasitics/$(SIGNOFF_CORNER_$1).spef"
+
+.PHONY: check-clock
+check-clock: check-clock-slow check-clock-fast
+
+check-clock-slow check-clock-fast: check-clock-%:
+	@mkdir -p $(CHECKS)
+	$(call flat_env,$*) CHECK_SDC=constraints/gayal_func.sdc CHECK_SRAM_SLEWS="$(SRAM_SLEWS_$*)" \
+	    CHECK_INSERTION=3.5 CHECK_SKEW=0.6 CHECK_REPORT=$(CHECKS)/clock_$*.rpt \
+	    $(STA) checks/clock_targets.tcl | tee $(CHECKS)/clock_$*.log
+
+FLAT_RUNS := func-slow func-fast shift-slow shift-fast
+
+.PHONY: check-flat-timing
+check-flat-timing: $(addprefix check-flat-,$(FLAT_RUNS))
+
+$(addprefix check-flat-,$(FLAT_RUNS)): check-flat-%:
+	@mkdir -p $(CHECKS)
+	$(call flat_env,$(lastword $(subst -, ,$*))) CHECK_MODE=$(firstword $(subst -, ,$*)) \
+	    CHECK_SDC=constraints/gayal_$(firstword $(subst -, ,$*)).sdc CHECK_REPORT=$(CHECKS)/flat_$*.rpt \
+	    $(STA) checks/flat_timing.tcl | tee $(CHECKS)/flat_$*.log
+
+# IR DROP AND CURRENT DENSITY
+.PHONY: check-ir
+check-ir:
+	@mkdir -p $(CHECKS)
+	$(PYTHON) checks/ir_drop.py --limit 2.5 --lef $(CHECK_LEFS_gayal) \
+	    --report gayal=$(SIGNOFF_OUT)/gayal/report.json corr=$(SIGNOFF_OUT)/corr/report.json \
+	    --grid gayal=$(SIGNOFF_OUT)/gayal/layout/final.def:$(SIGNOFF_OUT)/gayal/ir \
+	        corr=$(SIGNOFF_OUT)/corr/layout/final.def:$(SIGNOFF_OUT)/corr/ir | tee $(CHECKS)/ir.log
+
+# SEAL RING AND FILL
+CHIP_GDS ?= $(BUILD)/gayal/final/gayal.gds
+
+.PHONY: check-gds
+check-gds: $(CHIP_GDS)
+	$(check_klayout)
+	@mkdir -p $(CHECKS)
+	$(KLAYOUT_PYTHON) checks/gds_finish.py --gds $< --layers $(KIT_LAYERS) --top gayal | tee $(CHECKS)/gds.log
+
+# SCAN FLUSH
+# Shift through every chain of the routed netlists, from the scan inputs to the scan outputs.
+.PHONY: check-scan-flush check-scan-flush-corr
+check-scan-flush: $(BUILD)/corr/final/corr.v $(BUILD)/gayal/final/gayal.v
+	$(check_simulator)
+	$(call file_list,$(CHECKS)/scan_flush.f,$(KIT_VERILOG) $^ checks/scan_flush_tb.sv)
+	$(call simulate,$(CHECKS)/scan_flush.f,scan_flush_tb,1) \
+	    +scan_flops=$$($(PYTHON) checks/scan_flops.py $(BUILD)/gayal/final/gayal.v:gayal $(BUILD)/corr/final/corr.v:corr) \
+	    | tee $(CHECKS)/scan_flush.log
+
+check-scan-flush-corr: $(BUILD)/corr/final/corr.v
+	$(check_simulator)
+	$(call file_list,$(CHECKS)/scan_flush_corr.f,+define+SCAN_PARTITION $(KIT_VERILOG) $< checks/scan_flush_tb.sv)
+	$(call simulate,$(CHECKS)/scan_flush_corr.f,scan_flush_tb,1) \
+	    +scan_flops=$$($(PYTHON) checks/scan_flops.py $<:corr) | tee $(CHECKS)/scan_flush_corr.log
+
+# GROUPS
+# CI holds the placed partition to its floorplan and scan targets and the RTL to known outputs
+# after reset. The rest needs routed layouts and sign-off's parasitics, and runs with make signoff.
+.PHONY: checks-ci checks-routed
+checks-ci: check-floorplan-corr check-reset-x checks-selftest
+checks-routed: check-hold-buffers check-clock check-flat-timing check-ir check-gds check-scan-flush
+	$(MAKE) check-floorplan-corr check-floorplan-gayal CHECK_STAGE=final
+
+# SELF-TESTS
+# Each check runs once on a bad input and must fail there with every expected FAIL line.
+SELFTESTS := floorplan reset-x hold clock flat ir gds scan-flush
+
+.PHONY: checks-selftest $(addprefix selftest-,$(SELFTESTS))
+checks-selftest: $(addprefix selftest-,$(SELFTESTS))
+
+selftest-floorplan:
+	$(call expect_failure,floorplan,$(CHECK_CASES)/floorplan_bad.expected) \
+	    $(PYTHON) checks/floorplan.py --level corr --def $(CHECK_CASES)/floorplan_bad.def \
+	    --lef $(TECH_LEF) $(SC_LEF) $(call sram_lef,RM_IHPSG13_1P_256x32_c2_bm_bist) \
+	    --settings $(CHECK_CASES)/floorplan_bad.tcl --chain $(corr_CHAINS)
+
+selftest-reset-x:
+	$(check_simulator)
+	$(call file_list,$(CHECKS)/reset_x_bad.f,$(CHECK_CASES)/reset_x_bad.v checks/reset_x_tb.sv)
+	$(call expect_failure,reset-x,$(CHECK_CASES)/reset_x_bad.expected) \
+	    $(call simulate,$(CHECKS)/reset_x_bad.f,reset_x_tb,1)
+
+selftest-hold:
+	$(call expect_failure,hold,$(CHECK_CASES)/hold_bad.expected) \
+	    $(PYTHON) checks/hold_buffers.py --def corr=$(CHECK_CASES)/hold_bad.def --lef $(TECH_LEF) $(SC_LEF)
+
+bad_timing_env = CHECK_LIBS="$(SC_LIB_$1)" CHECK_CORNER=$1 CHECK_TOP=clock_bad CHECK_SPEF="" \
+    CHECK_NETLISTS=$(CHECK_CASES)/clock_bad.v CHECK_SDC=$(CHECK_CASES)/clock_bad.sdc
+
+selftest-clock:
+	$(call expect_failure,clock,$(CHECK_CASES)/clock_bad.expected) \
+	    env $(call bad_timing_env,slow) CHECK_SRAM_SLEWS="$(SRAM_SLEWS_slow)" CHECK_INSERTION=3.5 CHECK_SKEW=0.6 \
+	    CHECK_REPORT=$(CHECKS)/selftest_clock.rpt $(STA) checks/clock_targets.tcl
+
+selftest-flat:
+	$(call expect_failure,flat,$(CHECK_CASES)/flat_bad.expected) \
+	    env $(call bad_timing_env,fast) CHECK_MODE=func CHECK_REPORT=$(CHECKS)/selftest_flat.rpt \
+	    $(STA) checks/flat_timing.tcl
+
+selftest-ir:
+	$(call expect_failure,ir,$(CHECK_CASES)/ir_bad.expected) \
+	    $(PYTHON) checks/ir_drop.py --lef $(TECH_LEF) --nets VDD \
+	    --report gayal=$(CHECK_CASES)/ir_bad/top.json corr=$(CHECK_CASES)/ir_bad/corr.json \
+	    --grid corr=$(CHECK_CASES)/ir_bad/grid.def:$(CHECK_CASES)/ir_bad
+
+# A GDS is never kept in the repository, so the bad one is written for the test.
+selftest-gds:
+	$(check_klayout)
+	@mkdir -p $(CHECKS)
+	$(KLAYOUT_PYTHON) $(CHECK_CASES)/gds_bad.py $(KIT_LAYERS) $(CHECKS)/gds_bad.gds
+	$(call expect_failure,gds,$(CHECK_CASES)/gds_bad.expected) \
+	    $(KLAYOUT_PYTHON) checks/gds_finish.py --gds $(CHECKS)/gds_bad.gds --layers $(KIT_LAYERS)
+
+selftest-scan-flush:
+	$(check_simulator)
+	$(call file_list,$(CHECKS)/scan_flush_bad.f,+define+SCAN_PARTITION $(KIT_VERILOG) \
+	    $(CHECK_CASES)/scan_flush_bad.v checks/scan_flush_tb.sv)
+	$(call expect_failure,scan-flush,$(CHECK_CASES)/scan_flush_bad.expected) \
+	    $(call simulate,$(CHECKS)/scan_flush_bad.f,scan_flush_tb,1) +scan_flops=7

@@ -1,0 +1,93 @@
+proc clock_targets {} {
+    lassign $::env(CHECK_SRAM_SLEWS) clock_slew data_slew
+
+    # The targets are nominal, so the variation derates of the constraints are taken off.
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+
+    # LATENCY OF EACH SRAM
+    set latency [dict create]
+    foreach lib $::env(CHECK_LIBS) {
+        if {[regexp {(RM_IHPSG13_[^/]*_bm_bist)_[^/]*\.lib$} $lib -> macro]} {
+            dict set latency $macro [sram_latency $lib $clock_slew $data_slew]
+        }
+    }
+
+    # ARRIVALS
+    # The clock is created at the CLK pad, so each arrival counts from the pad. SRAM clock pins
+    # are among the registers' clock pins.
+    set sinks [all_registers -clock core_clk -clock_pins -rise_clock core_clk]
+    set flops {}
+    set srams {}
+    set missing {}
+    foreach pin $sinks {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || ![string is double $arrival]} {
+            lappend missing [get_full_name $pin]
+            continue
+        }
+        set macro [get_property [get_cells -of_objects $pin] ref_name]
+        if {[dict exists $latency $macro]} {
+            lappend srams [list [get_full_name $pin] $macro $arrival [dict get $latency $macro]]
+        } else {
+            lappend flops $arrival
+        }
+    }
+    if {[llength $flops] == 0} {
+        error "no flop clock pin on core_clk"
+    }
+
+    set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+    set counted $flops
+    foreach sram $srams {
+        lassign $sram name macro arrival sram_latency
+        lappend counted [expr {$arrival + $sram_latency}]
+    }
+    set insertion [tcl::mathfunc::max {*}$flops {*}[lmap sram $srams {lindex $sram 2}]]
+    set skew [expr {[tcl::mathfunc::max {*}$counted] - [tcl::mathfunc::min {*}$counted]}]
+
+    # TABLE
+    set report [open $::env(CHECK_REPORT) w]
+    set lines [list \
+        [format "corner %s: %d flops, %d SRAMs" $::corner [llength $flops] [llength $srams]] \
+        [format "flop arrival: min %.3f, mean %.3f, max %.3f ns" \
+            [tcl::mathfunc::min {*}$flops] $mean [tcl::mathfunc::max {*}$flops]] \
+        "" \
+        [format "%-40s %-34s %8s %7s %8s %8s" "SRAM clock pin" "macro" "arrival" "L" "counted" "vs mean"]]
+    foreach sram [lsort -index 0 $srams] {
+        lassign $sram name macro arrival sram_latency
+        set total [expr {$arrival + $sram_latency}]
+        lappend lines [format "%-40s %-34s %8.3f %7.3f %8.3f %+8.3f" $name $macro $arrival $sram_latency \
+            $total [expr {$total - $mean}]]
+    }
+    puts $report [join $lines \n]
+    close $report
+    puts [join $lines \n]
+
+    set passed 1
+    foreach {label value limit} [list insertion $insertion $::env(CHECK_INSERTION) skew $skew $::env(CHECK_SKEW)] {
+        set ok [expr {$value <= $limit}]
+        puts [format "%s clock %s %s: %.3f ns, limit %.3f ns" [expr {$ok ? "PASS" : "FAIL"}] $label $::corner \
+            $value $limit]
+        set passed [expr {$passed && $ok}]
+    }
+    set ok [expr {[llength $missing] == 0}]
+    puts "[expr {$ok ? "PASS" : "FAIL"}] clock sinks $::corner: [llength $sinks] clock pins,\
+        [llength $missing] without an arrival[expr {$ok ? "" : " ([lrange $missing 0 2])"}]"
+    return [expr {$passed && $ok}]
+}
+
+if {[catch {
+    source checks/flat_design.tcl
+    source flow/gayal/sram_latency.tcl
+    clock_targets
+} result]} {
+    puts "FAIL clock targets: $result"
+    exit 2
+}
+if {!$result} {
+    puts "clock targets $::corner: FAIL"
+    exit 1
+}
+puts "clock targets $::corner: PASS"
+exit 0
