@@ -1,0 +1,53 @@
+SYNTH_SCRIPT := tools/synth.tcl
+TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr -version 2>&1 | head -1)
+
+# $1 level
+define run_synthesis
+@echo "synthesis of $1"
+@mkdir -p $(BUILD)/$1/synth
+@$(call level_env,$1) SYNTH_TOP=$1 SYNTH_OUT=$(BUILD)/$1/synth SYNTH_FILES="$($1_VERILOG_FILES)" \
+    SYNTH_KEEP="$($1_SYNTH_KEEP)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+    gatesyn tools/synth.tcl > $(BUILD)/$1/synth/synth.log 2>&1 || { tail -20 $(BUILD)/$1/synth/synth.log; exit 1; }
+@grep -h "FLOW-040" $(BUILD)/$1/synth/synth.log
+endef
+
+# $1 level, $2 stage
+define run_layout
+@echo "$2 of $1"
+@mkdir -p $(BUILD)/$1/$2
+@$(call level_env,$1) FLOW_STAGE=$2 laypnr -exit flow/lib/run.tcl > $(BUILD)/$1/$2/$2.log 2>&1 \
+    || { tail -30 $(BUILD)/$1/$2/$2.log; exit 1; }
+endef
+
+# $1 DEF, $2 PNG, $3 width in pixels, $4 level, $5 supply nets shown (true or false)
+define draw_layout
+@echo "picture $2"
+@$(call level_env,$4) PICTURE_DEF=$1 PICTURE_PNG=$2 PICTURE_WIDTH=$3 PICTURE_SUPPLY=$5 QT_QPA_PLATFORM=offscreen \
+    openroad -gui -exit -no_splash flow/lib/picture.tcl > $(dir $1)picture.log 2>&1 || { tail -20 $(dir $1)picture.log; exit 1; }
+endef
+
+# $1 level, $2 netlist, $3 ports left out of both designs, $4 inputs held at 0
+define run_equivalence
+@echo "equivalence of $2"
+@$(call level_env,$1) EQUIV_DIR=$(BUILD)/$1/equiv EQUIV_NETLIST=$2 EQUIV_STAGES=$(BUILD)/$1/synth/stages \
+    EQUIV_RTL="$($1_VERILOG_FILES)" EQUIV_REMOVE_PORTS="$3" EQUIV_HOLD_LOW="$4" \
+    tclsh tools/equiv.tcl > $(BUILD)/$1/equiv.log 2>&1 || { tail -30 $(BUILD)/$1/equiv.log; exit 1; }
+@grep -h -i "equivalent\|pass" $(BUILD)/$1/equiv.log | tail -3
+@touch $(BUILD)/$1/equiv/passed
+endef
+
+# $1 level, $2 corner
+define write_view
+@echo "$2 timing view of $1"
+@$(call level_env,$1) VIEW_CORNER=$2 laypnr -exit flow/lib/views.tcl > $(BUILD)/$1/final/views_$2.log 2>&1 \
+    || { tail -20 $(BUILD)/$1/final/views_$2.log; exit 1; }
+endef
+
+# $1 level
+define stream_layout
+@echo "GDS of $1"
+@klayout -zz -r flow/lib/stream.py -rd def_file=$(BUILD)/$1/final/$1.def -rd out=$(BUILD)/$1/final/$1.gds \
+    -rd map=$(PLATFORM_DIR)/sg13g2.map -rd lefs="$(TECH_LEF) $(SC_LEF) $(call sram_lef,$($1_MACROS)) $($1_LEFS)" \
+    -rd cells="$(SC_GDS) $(call sram_gds,$($1_MACROS)) $($1_GDS)" > $(BUILD)/$1/final/stream.log 2>&1 \
+    || { tail -20 $(BUILD)/$1/final/stream.log; exit 1; }
+endef
