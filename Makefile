@@ -1,0 +1,161 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := help
+
+BUILD ?= build
+NUM_CORES ?= 8
+
+# KIT
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SC_LIB_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SC_LIB_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SC_LIB_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_CORNER_slow := slow_1p08V_125C
+SRAM_CORNER_fast := fast_1p32V_m55C
+SRAM_CORNER_typ := typ_1p20V_25C
+sram_lef = $(foreach macro,$1,$(SRAM_DIR)/lef/$(macro).lef)
+sram_lib = $(foreach macro,$1,$(SRAM_DIR)/lib/$(macro)_$(SRAM_CORNER_$2).lib)
+
+SC_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+sram_gds = $(foreach macro,$1,$(SRAM_DIR)/gds/$(macro).gds)
+
+# Pads are instantiated, never inferred. Tri-state cells and the platform's own exclusions stay out.
+DONT_USE_CELLS := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn*
+
+# Scan flops come in by swap after the floorplan, so synthesis maps to plain flops only.
+SYNTH_DONT_USE := $(DONT_USE_CELLS) sg13g2_sdf*
+
+STAGES := floorplan pdn gplace dplace cts groute droute fill final
+LEVELS := corr
+
+include tools/tools.mk
+include flow/corr/corr.mk
+-include flow/gayal/gayal.mk
+
+# CONTENT STAMPS
+# A stage is remade when the content of its inputs changes. The stamp file holds a hash of the
+# input files and settings and is rewritten only when that hash differs, so a touched but
+# unchanged file redoes nothing.
+.PHONY: FORCE
+FORCE:
+
+define stamp
+mkdir -p $(dir $1)
+{ sha256sum $2; echo '$3'; } | sha256sum > $1.new
+if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; echo "$(dir $1): inputs changed"; fi
+endef
+
+# STAGE RULES
+# Layout settings reach the scripts in the environment. $1 is the level.
+level_env = DESIGN_NAME=$1 RESULTS_DIR=$(BUILD)/$1 SDC_FILE=$($1_SDC) \
+    PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
+    ADDITIONAL_LEFS="$(call sram_lef,$($1_MACROS)) $($1_LEFS)" \
+    SLOW_LIB_FILES="$(SC_LIB_slow) $(call sram_lib,$($1_MACROS),slow) $($1_LIBS_slow)" \
+    FAST_LIB_FILES="$(SC_LIB_fast) $(call sram_lib,$($1_MACROS),fast) $($1_LIBS_fast)" \
+    TYP_LIB_FILES="$(SC_LIB_typ) $(call sram_lib,$($1_MACROS),typ) $($1_LIBS_typ)" \
+    DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(NUM_CORES)
+
+# A level's own views (a hardened block's abstract, pads) count as stage inputs too.
+layout_inputs = flow/lib/run.tcl flow/lib/flow.tcl flow/$1/setup.tcl \
+    $(firstword $(wildcard flow/$1/$2.tcl) flow/lib/$2.tcl) $($1_$2_SCRIPTS) $($1_SDC) \
+    $($1_LEFS) $($1_LIBS_slow) $($1_LIBS_fast)
+
+# $1 level, $2 stage, $3 the file that the stage starts from, $4 the stage's product (odb)
+define stage_rules
+$(BUILD)/$1/$2/$1.$(or $4,odb): $(BUILD)/$1/$2/inputs.sha256
+	$$(call run_layout,$1,$2)
+
+$(BUILD)/$1/$2/$1.def: $(BUILD)/$1/$2/$1.$(or $4,odb)
+
+$(BUILD)/$1/$2/inputs.sha256: $3 $(call layout_inputs,$1,$2) FORCE
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(TOOL_VERSIONS) $(call level_env,$1))
+
+.PHONY: $1-$2
+$1-$2: $(BUILD)/$1/$2/$1.$(or $4,odb)
+endef
+
+define level_rules
+$(BUILD)/$1/synth/$1.v: $(BUILD)/$1/synth/inputs.sha256
+	$$(call run_synthesis,$1)
+
+$(BUILD)/$1/synth/inputs.sha256: $($1_VERILOG_FILES) $($1_SDC) $(SYNTH_SCRIPT) $($1_LIBS_slow) FORCE
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(TOOL_VERSIONS) $(SYNTH_DONT_USE) $($1_SYNTH_KEEP) $(call level_env,$1))
+
+.PHONY: $1-synth
+$1-synth: $(BUILD)/$1/synth/$1.v
+
+$(call stage_rules,$1,floorplan,$(BUILD)/$1/synth/$1.v)
+$(call stage_rules,$1,pdn,$(BUILD)/$1/floorplan/$1.odb)
+$(call stage_rules,$1,gplace,$(BUILD)/$1/pdn/$1.odb)
+$(call stage_rules,$1,dplace,$(BUILD)/$1/gplace/$1.odb)
+$(call stage_rules,$1,cts,$(BUILD)/$1/dplace/$1.odb)
+$(call stage_rules,$1,groute,$(BUILD)/$1/cts/$1.odb)
+$(call stage_rules,$1,droute,$(BUILD)/$1/groute/$1.odb)
+$(call stage_rules,$1,fill,$(BUILD)/$1/droute/$1.odb)
+$(call stage_rules,$1,final,$(BUILD)/$1/fill/$1.odb)
+$(call stage_rules,$1,check,$(BUILD)/$1/gplace/$1.odb,rpt)
+$(call stage_rules,$1,eco,$(BUILD)/$1/final/$1.odb)
+
+$(BUILD)/$1/final/$1.v $(BUILD)/$1/final/$1.lef $(BUILD)/$1/final/$1.spef: $(BUILD)/$1/final/$1.odb
+
+$(BUILD)/$1/final/$1.gds: $(BUILD)/$1/final/$1.def flow/lib/stream.py
+	$$(call stream_layout,$1)
+
+$(BUILD)/$1/final/$1_%.lib: $(BUILD)/$1/final/$1.odb flow/lib/views.tcl
+	$$(call write_view,$1,$$*)
+
+.PHONY: $1-views
+$1-views: $(foreach corner,slow typ fast,$(BUILD)/$1/final/$1_$(corner).lib) $(BUILD)/$1/final/$1.gds
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# The floorplan stage also writes corr's outline and SRAM stacks for the top.
+$(BUILD)/corr/floorplan/corr.outline.tcl: $(BUILD)/corr/floorplan/corr.odb
+
+# EQUIVALENCE
+# The netlist of global placement, with its stitched chains, against the RTL.
+$(BUILD)/corr/equiv/passed: $(BUILD)/corr/equiv.inputs.sha256
+	$(call run_equivalence,corr,$(BUILD)/corr/gplace/corr.v,scan_out,scan_en test_mode)
+
+$(BUILD)/corr/equiv.inputs.sha256: $(BUILD)/corr/gplace/corr.odb $(corr_VERILOG_FILES) tools/equiv.tcl tools/tools.mk FORCE
+	@$(call stamp,$@,$(BUILD)/corr/gplace/corr.v $(filter-out FORCE,$^),$(TOOL_VERSIONS))
+
+.PHONY: corr-equiv
+corr-equiv: $(BUILD)/corr/equiv/passed
+
+# CONTINUOUS INTEGRATION
+# The main partition through global placement, its floorplan and scan targets, and the
+# equivalence of the placed netlist to the RTL.
+.PHONY: ci-corr test
+ci-corr: corr-check corr-equiv
+test: ci-corr
+
+# The early sign-off run holds the constraints of the placed design to their limits.
+.PHONY: corr-early
+corr-early: $(BUILD)/corr/gplace/corr.def
+	signoff run signoff/corr.toml --early $<
+
+.PHONY: clean-corr
+clean-corr:
+	rm -rf $(BUILD)/corr
+
+.PHONY: help
+help:
+	@echo "make LEVEL-STAGE    one level up to a stage; levels: $(LEVELS)"
+	@echo "                    stages: synth $(STAGES) check views eco"
+	@echo "make ci-corr        corr through global placement, its checks and equivalence"
+	@echo "make corr-early     early sign-off of the placed corr"
+	@echo "make corr-picture   picture of the placed corr for the documents"
+
+# PICTURES
+# The placed correlator, as shown in the documents.
+.PHONY: corr-picture
+corr-picture: $(BUILD)/corr/dplace/corr.def
+	@mkdir -p doc/figures
+	$(call draw_layout,$<,doc/figures/corr_placed.png,800,corr,false)

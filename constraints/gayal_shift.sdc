@@ -1,0 +1,73 @@
+# CLOCKS
+# In shift the clock mux hands core_clk to the receive side, so rx_clk reaches no register.
+create_clock -name core_clk -period 40.0 [get_ports clk]
+create_clock -name rx_clk -period 20.0 [get_ports rx_clk]
+create_generated_clock -name tx_clk -source [get_ports clk] -divide_by 2 [get_ports tx_clk]
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+} else {
+    # Before the tree the forwarded clock is taken to leave its divider and 16 mA pad as late as its
+    # data leaves the data registers and the same pads (0.4 ns of flop and 4.6 ns of pad into 10 pF).
+    set_clock_latency -source 5.0 [get_clocks tx_clk]
+}
+
+# VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+# Test mode: the reset synchronizers pass rst_n straight through and core_clk clocks the receive side.
+set_case_analysis 1 [get_ports test_mode]
+# Shift: every scan flop takes SCD, and the clock gates are held open by their test enable.
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 10.0 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# SCAN
+# Chains shift at 25 MHz. The tester drives scan_in at mid-period and strobes scan_out at its end.
+set_input_delay -clock core_clk -max 20.0 [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay -clock core_clk -max 0.0 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
+
+# HOST RECEIVE
+set_input_delay -clock rx_clk -max 17.0 [get_ports {rx_data[*] rx_valid}]
+set_input_delay -clock rx_clk -min 2.0 [get_ports {rx_data[*] rx_valid}]
+
+# HOST TRANSMIT
+set_output_delay -clock core_clk -max -4.858 [get_ports tx_clk]
+set_output_delay -clock core_clk -min 0.0 [get_ports tx_clk]
+set tx_outputs [get_ports {tx_data[*] tx_valid}]
+set_output_delay -clock tx_clk -max -2.5 $tx_outputs
+set_output_delay -clock tx_clk -min 2.5 $tx_outputs
+# The registers launch on the core_clk edge that raises tx_clk, so setup is checked against that edge.
+set_multicycle_path -setup -start 0 -to $tx_outputs
+# Hold is checked against the same edge as setup.
+set_multicycle_path -hold -start -1 -to $tx_outputs
+
+# ADC
+set_output_delay -clock core_clk -max -4.858 [get_ports {adc_sclk adc_cnv adc_cs_n adc_rst_n}]
+set_output_delay -clock core_clk -min 0.0 [get_ports {adc_sclk adc_cnv adc_cs_n adc_rst_n}]
+# In shift the capture flops take SCD, so the ADC data only needs a delay.
+set_input_delay -clock core_clk -max 20.0 [get_ports {adc_data[*]}]
+set_input_delay -clock core_clk -min 0.0 [get_ports {adc_data[*]}]
+
+# ASYNCHRONOUS INPUTS
+# In test mode rst_n reaches every flop's reset straight from its pad, and pps passes its
+# synchronizer, so only their wire delay is bounded, to half the shift period.
+set_input_delay -clock core_clk 0.0 [get_ports {pps rst_n}]
+set_max_delay -ignore_clock_latency 20.0 -from [get_ports {pps rst_n}]
+# A reset or synchronized input has no hold relation to the clock.
+set_false_path -hold -from [get_ports {pps rst_n}]
+
+# MISC
+set_output_delay -clock core_clk -max 0.0 [get_ports irq]
+set_output_delay -clock core_clk -min 0.0 [get_ports irq]
+set_input_delay -clock core_clk 0.0 [get_ports {test_mode scan_en}]

@@ -1,0 +1,163 @@
+# ARRIVALS
+# Rising arrival at a pin at one corner, midway between early and late; empty if not clocked.
+proc clock_arrival {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner $pin}
+    if {[regexp {\^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2.0}]
+    }
+    return ""
+}
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# The nets of the tree below a port, each as {net arrival x y} of its driver.
+proc tree_nets {port corner} {
+    set root [[[ord::get_db_block] findBTerm $port] getNet]
+    set found {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![$iterm isInputSignal] || (![string match *_buf_* $master] && ![string match *_inv_* $master])} {
+                continue
+            }
+            set output [output_iterm $inst]
+            if {$output eq "" || [$output getNet] eq "NULL"} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            set arrival [clock_arrival [get_pins [$inst getName]/[[$output getMTerm] getName]] $corner]
+            if {$arrival ne ""} {
+                lappend found [list [$output getNet] $arrival [microns $x] [microns $y]]
+                lappend queue [$output getNet]
+            }
+        }
+    }
+    return $found
+}
+
+proc mean_flop_arrival {corner} {
+    set total 0.0
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst findITerm CLK] eq "NULL" || [$inst findITerm Q] eq "NULL"} {
+            continue
+        }
+        set arrival [clock_arrival [get_pins [$inst getName]/CLK] $corner]
+        if {$arrival ne ""} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    return [expr {$total / $count}]
+}
+
+# SRAM CLOCK LEAD
+# The kit gives no clock latency for its SRAMs, so each macro's internal latency L is taken as its
+# A_DIN hold time. Every SRAM clock pin is moved from its leaf of the tree to a branch of its own
+# that starts at the tree net whose arrival comes nearest to the mean arrival at the flops less L.
+# The read then starts early, and hold on the SRAM inputs needs few delay cells. The branch starts
+# with a buffer beside the driver of that net, so that the tree above the flops keeps its load, and
+# has a repeater every spacing um, so that the edge at the SRAM stays sharp.
+#
+# leads: master pattern and L in ns, pairs. stage_delay: ns of one buffer and its wire, used only
+# to rank the candidates. A net takes a branch only while its fanout stays within max_fanout.
+proc lead_sram_clocks {port corner leads clock_pin buffer stage_delay spacing max_fanout} {
+    set block [ord::get_db_block]
+    set flops [mean_flop_arrival $corner]
+    set nets [tree_nets $port $corner]
+    set master [find_master $buffer]
+    set taps {}
+    foreach inst [instances_of RM_*] {
+        set lead ""
+        foreach {pattern value} $leads {
+            if {[string match $pattern [[$inst getMaster] getName]]} {
+                set lead $value
+            }
+        }
+        if {$lead eq ""} {
+            continue
+        }
+        set target [expr {$flops - $lead}]
+        set pin [$inst findITerm $clock_pin]
+        lassign [$pin getAvgXY] ok pin_x pin_y
+        set pin_x [microns $pin_x]
+        set pin_y [microns $pin_y]
+
+        set best ""
+        foreach candidate $nets {
+            lassign $candidate net arrival x y
+            if {[llength [$net getITerms]] > $max_fanout} {
+                continue
+            }
+            set stages [expr {1 + int((abs($x - $pin_x) + abs($y - $pin_y)) / $spacing)}]
+            set cost [expr {abs($arrival + $stages * $stage_delay - $target)}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $net $arrival $x $y]
+            }
+        }
+        if {$best eq ""} {
+            error "no tree net with room for a branch to [$inst getName]"
+        }
+        lassign $best cost source arrival x y
+
+        # Buffers go along the wire, across first and then up or down, one every spacing um.
+        set name "sram_clock_tap_[string map {. _ / _} [$inst getName]]"
+        set length [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        set count [expr {1 + int($length / $spacing)}]
+        set net $source
+        for {set stage 0} {$stage < $count} {incr stage} {
+            set along [expr {$stage * $spacing}]
+            set across [expr {min($along, abs($pin_x - $x))}]
+            set upward [expr {$along - $across}]
+            set stage_x [expr {$x + ($pin_x > $x ? $across : -$across)}]
+            set stage_y [expr {$y + ($pin_y > $y ? $upward : -$upward)}]
+            set cell [odb::dbInst_create $block $master ${name}_$stage]
+            $cell setLocation [dbu $stage_x] [dbu $stage_y]
+            $cell setPlacementStatus PLACED
+            set output [odb::dbNet_create $block ${name}_${stage}_net]
+            $output setSigType CLOCK
+            foreach iterm [$cell getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm connect $net
+                } elseif {[$iterm isOutputSignal]} {
+                    $iterm connect $output
+                }
+            }
+            set net $output
+        }
+        $pin disconnect
+        $pin connect $net
+        lappend taps [list $inst $lead]
+        puts [format "clock lead: %s from %s (%.3f ns) through %d buffers, target %.3f ns" \
+            [$inst getName] [$source getName] $arrival $count $target]
+    }
+    return [list $flops $taps]
+}
+
+# Mean flop arrival and, for each SRAM, its clock pin arrival plus L, against that mean.
+proc report_sram_clocks {corner leads clock_pin} {
+    set flops [mean_flop_arrival $corner]
+    set lines [list [format "%-28s %8s %8s %8s" macro arrival L skew]]
+    foreach inst [instances_of RM_*] {
+        foreach {pattern lead} $leads {
+            if {[string match $pattern [[$inst getMaster] getName]]} {
+                set arrival [clock_arrival [get_pins [$inst getName]/$clock_pin] $corner]
+                lappend lines [format "%-28s %8.3f %8.3f %8.3f" [$inst getName] $arrival $lead \
+                    [expr {$arrival + $lead - $flops}]]
+            }
+        }
+    }
+    lappend lines [format "mean flop clock arrival at %s: %.3f ns" $corner $flops]
+    return [join $lines \n]
+}
