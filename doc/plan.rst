@@ -1,0 +1,373 @@
+Plan
+====
+
+Gayal-USBL is built as one chip in IHP SG13G2 with two levels. The top level
+``gayal`` holds the 64-pad ring, the host link, the ADC interface, the front
+end, the detector, the bearing unit, the sequencer, the registers and the
+clock and reset logic, with two attitude SRAMs (256x48) and the filter SRAM
+(256x32). The correlator ``corr`` is hardened on its own with its eight SRAMs
+and placed in the top as a block. Everything but the host receive port runs
+on ``core_clk`` at 140 MHz (7.142 ns).
+
+These notes derive the sizes and margins of the floorplan, and give the pad
+order, the clock plan, the power plan and the port budgets of ``corr``. The
+scripts that build the top are in ``flow/gayal/``. Figures marked as first
+come from the first synthesis of both levels and from a global placement of
+the top with the abstract of ``corr``, with estimated power.
+
+Sizes
+-----
+
+Cells
+~~~~~
+
+==========  ==========  ==========  =================  ==================
+Level       Cells       Registers   Cell area (mm2)    Source
+==========  ==========  ==========  =================  ==================
+``gayal``   35,334      7,011       0.601              first synthesis
+``corr``    16,023      2,682       0.264              first synthesis
+==========  ==========  ==========  =================  ==================
+
+**To be filled at RTL freeze:** cells, registers and cell area of each level
+from the frozen netlists, with the value of ``LANES``. Pads and macros are
+left out of the counts. The top came out near twice the 19,000 cells of the
+architecture's estimate, so the core is larger than the 1.57 mm first
+planned. The floorplan script derives the core from the netlists at every
+run, so a change in either level moves the core with it.
+
+SRAMs
+~~~~~
+
+==============  ======  =====================  ============
+Macro           Count   Size (um)              Area (mm2)
+==============  ======  =====================  ============
+256x32          5       416.64 x 118.78        0.247
+256x48          2       596.48 x 118.78        0.142
+256x64          4       784.48 x 118.78        0.373
+Total           11                             0.762
+==============  ======  =====================  ============
+
+Core and die
+~~~~~~~~~~~~
+
+The core is square and holds the cells after synthesis and all eleven SRAMs
+at 53% utilization, counting ``corr`` by its contents and not by its
+outline:
+
+- content = 0.601 + 0.191 (top) + 0.264 + 0.571 (``corr``) = 1.626 mm2
+- core area = 1.626 / 0.53 = 3.068 mm2, side 1751.6 um
+- the side is rounded up to a multiple of 30.24 um, the least common
+  multiple of the site width (0.48 um) and the row height (3.78 um), which
+  gives **1753.92 um** (464 rows) and 52.9% utilization.
+
+The margin from the die edge to the core is the seal ring offset (70 um),
+the bond pad (70 um), the pad cell (180 um) and a channel of 22.72 um for
+the core ring, 342.72 um in all. The die is therefore **2439.36 um** square.
+Rows start on a multiple of their height from the die origin, so the core
+sits at (342.72, 343.98) and is 1.26 um above the centre.
+
+Each side carries 16 pads of 80 um in a pad row of 1799.36 um, so the pads
+stand at a pitch of 110 um with I/O fillers between them. No two pads abut,
+which keeps the kit's supply pads clear of each other. The die is set by the
+core, not by the pads.
+
+Correlator outline
+~~~~~~~~~~~~~~~~~~
+
+``corr`` is 1300.80 x 1001.70 um. Its width is its SRAM row (784.48 +
+40 + 416.64 um) with 25 um channels at the ends and its core inset, and its
+height is fixed so that the north arm of the top stays wide enough for two
+SRAM tiers. Its own utilization is then 65%. The rest of the top core holds
+0.792 mm2 of top cells and SRAMs in 1.773 mm2, which is 45%.
+
+Floorplan
+---------
+
+.. figure:: figures/gayal_floorplan.png
+   :width: 70%
+
+   Floorplan with the pad ring, the correlator block and the three top SRAMs.
+
+.. figure:: figures/gayal_placement.png
+   :width: 70%
+
+   First global placement of the top cells in the L around the correlator.
+
+``corr`` sits in the south-west of the core with its clock port beside the
+CLK pad. The top logic takes an L along the north and east of it. All
+positions below are in core coordinates (um), lower-left corners.
+
+=====================================  =========  ===========  ===================  ======================
+Instance                               Macro      Orientation  Position             Pins face
+=====================================  =========  ===========  ===================  ======================
+``u_corr``                             ``corr``   R0           (40.32, 41.58)       the L, mostly north
+``u_attitude/u_ram_a``                 256x48     R0           (250.08, 1602.72)    sequencer band
+``u_attitude/u_ram_b``                 256x48     R0           (906.72, 1602.72)    sequencer band
+``u_sequencer/u_filter_ram``           256x32     MX           (924.48, 1353.24)    sequencer band
+=====================================  =========  ===========  ===================  ======================
+
+- **Channels.** The 40.32 um channel west of ``corr`` and the 41.58 um
+  channel south of it carry the clock trunk and the south pad nets. They are
+  placement blockages, and only the trunk buffers are placed there, by hand.
+- **North arm** (710.64 um tall). From the north edge down it holds a band
+  of 32.4 um for the transmit registers, the attitude SRAM tier, the
+  sequencer band (130.7 um) with the filter SRAM under it, and a band of
+  310 um above ``corr``. The attitude pair stands symmetric about the core's
+  centre line with a 60 um channel between the two SRAMs, in line with the
+  transmit pads. The channel carries the nets from the transmit logic below
+  the tier to the pad registers above it, so none crosses an SRAM. The
+  filter SRAM is mirrored so that its pins face the
+  same band as the attitude pair, and its east edge is in line with that of
+  ``corr`` so that the east arm runs straight up into the sequencer band.
+  The ADC interface and the front end sit in the north-west by the ADC pads,
+  the detector and the bearing unit in the band above ``corr``, close to the
+  ``res_`` ports.
+- **East arm** (412.80 um wide). It holds the receive capture, the FIFO and
+  the parser by the east pads, and the reset synchronizers, the time base
+  and the registers towards the south pads.
+- **Transmit registers.** Left alone, the placer draws the ten pad registers
+  of the transmit port (``tx_data``, ``tx_valid`` and the ``tx_clk``
+  divider) into the east arm next to the logic that feeds them, 1.5 mm from
+  their pads. A placement region holds them in the band under the north
+  edge, over the span of the transmit pads, and other cells may share it.
+- Every SRAM is unrotated and its pin edge faces a cell band that holds its
+  read register. No SRAM faces the back of another. A 10 um halo keeps cells
+  off every macro edge.
+- No top signal crosses ``corr``. Its abstract blocks Metal1 to TopMetal1
+  over its whole outline, so the router goes around it.
+
+Scan flops are swapped in after the floorplan, before the grid. After global
+placement the three chains are stitched by location. Chain k leaves ``corr``
+on ``scan_out[k]``, runs through a third of the top's flops (2,337 each in
+the first placement) and ends at the pad of ``scan_out[k]``.
+
+Pads
+----
+
+The pad map, with pin numbers, sides, pad cells and instances, is in
+``doc/padmap.rst``. It is generated from ``flow/gayal/padmap.tcl``, which
+the floorplan reads, and the floorplan stops when a pad in the netlist
+differs from it. The order follows the floorplan:
+
+- CLK is pin 1, the westernmost pad of the south side. Its inner pin is
+  83 um from the clock port of ``corr``, and core ground pads stand on both
+  sides of the corner (pins 2 and 64).
+- South: the test inputs and ``scan_in`` lie towards the west, where the
+  scan chains enter ``corr``. ``rst_n``, ``pps``, ``scan_out`` and ``irq``
+  lie towards the east arm, where their logic is.
+- East: the ten receive pads are grouped in the middle of the east side
+  (pins 19 to 28), by the east arm, with ``rx_valid`` and ``rx_clk`` at
+  their centre, so the capture registers stay close together.
+- North: the ten transmit pads are centred on the channel between the
+  attitude SRAMs, with ``tx_clk`` and ``tx_valid`` at the centre. The I/O
+  supply pair flanks the group of 16 mA drivers.
+- West: the ADC pads take the northern half of the side, next to the
+  front end, with the I/O pair beside the four outputs. The three core pairs
+  of the west side stand beside ``corr``, which draws about half of the
+  chip's current.
+
+Clocks
+------
+
+core_clk drives about 7,000 top flops, the three top SRAMs and the clock
+port of ``corr``, behind which ``corr`` has its own tree to 2,682 flops and
+eight SRAMs.
+
+Trunk
+~~~~~
+
+- A root buffer is placed at the CLK pad's inner pin in the south-west
+  corner of the core.
+- From the root, three branches run as a planned trunk of placed buffers,
+  one every 250 to 350 um, routed on Metal4 (vertical) and Metal5
+  (horizontal) at double width and double spacing:
+
+  1. straight to the clock port of ``corr``, 83 um away,
+  2. up the west channel into the north arm, then east along the band above
+     ``corr``, with taps about every 400 um,
+  3. east along the south channel into the east arm, then north through it,
+     with taps about every 400 um.
+
+- Under each tap the tree builder makes the leaves with a fanout of at most
+  8 and a buffer distance of at least 150 um. The sinks are assigned to the
+  nearest tap before the tree is built.
+- ``corr`` is the earliest tap, because its own tree adds its internal
+  latency behind the port. The top balances the port's arrival to the top
+  leaves less that latency, as its timing views give it.
+
+Insertion
+~~~~~~~~~
+
+The budget is 3.5 ns from the CLK pad to every flop and SRAM clock pin, at
+the slow corner. The farthest sink is about 2.7 mm of trunk away.
+
+==============================================  ====================
+Part of the path                                Slow, estimate (ns)
+==============================================  ====================
+CLK pad, rising                                 0.2
+root and trunk, 9 stages of about 0.12 ns       1.1
+leaf tree, 3 to 4 levels                        0.8
+total to the farthest top flop                  2.1
+margin to the budget                            1.4
+==============================================  ====================
+
+Skew and SRAM latency
+~~~~~~~~~~~~~~~~~~~~~
+
+Skew is at most 0.6 ns over all flops and SRAM clock pins, counting each
+SRAM's internal clock latency L. The kit gives no latency figure, so L is
+taken per macro and corner as the hold time of ``A_DIN`` in the kit's
+Liberty at the tree's slews. We assume a clock slew of 0.15 ns at slow and
+0.09 ns at fast at the SRAM pins, and a data slew of 0.06 ns at slow and
+0.04 ns at fast. ``make sram-latency`` prints the table from the Liberty
+files with ``flow/gayal/sram_latency.tcl``, which also gives the procedure
+``sram_latency`` to scripts that need L.
+
+==========  ==========  ==========
+Macro       L slow      L fast
+==========  ==========  ==========
+256x32      0.905 ns    0.344 ns
+256x48      1.076 ns    0.407 ns
+256x64      1.044 ns    0.397 ns
+==========  ==========  ==========
+
+Note that the kit's fast SRAM corner is at -55 C, and the cells' at -40 C.
+
+Each SRAM clock pin is driven earlier than the flops by a lead D, so that
+its counted arrival (pin arrival plus L) meets the flops. The lead is built
+of buffers, which are about 0.47 times as fast at the fast corner as at the
+slow one (from the kit's buffer tables), while L shrinks to about 0.38
+times. We split the error between the corners with D = (L_slow + L_fast) /
+1.47 at slow:
+
+==========  ============  =============================
+Macro       D at slow     Residual at either corner
+==========  ============  =============================
+256x32      0.85 ns       0.055 ns
+256x48      1.01 ns       0.067 ns
+256x64      0.98 ns       0.064 ns
+==========  ============  =============================
+
+The SRAM clock pins are taken off the clock net before the tree is built and
+are joined after it to the tree level whose arrival is nearest D ahead of
+the leaves, with delay cells to trim. The skew budget then splits as
+0.35 ns between registers, 0.07 ns for the SRAM leads and 0.18 ns of margin.
+The early SRAM clock also gives the read path its margin: the clock to
+output is 5.1 to 5.4 ns at slow, and the read register must sit in the band
+straight in front of the macro's pins.
+
+Power
+-----
+
+Grid
+~~~~
+
+- A ring of TopMetal1 (vertical sides) and TopMetal2 (horizontal sides),
+  8 um per net with 2 um spacing, lies 2 um outside the core and is joined
+  to the eight core supply pairs.
+- The mesh has TopMetal1 straps (vertical) and TopMetal2 straps
+  (horizontal), 10 um wide, a VDD and VSS pair every 60 um, down to the
+  Metal1 rails (0.44 um) through via stacks at every crossing.
+- Over the top's SRAMs only Metal5 and TopMetal1 are used. Metal5 straps of
+  4 um every 20 um cross the SRAMs' vertical Metal4 supply pins
+  (``VDD!``, ``VDDARRAY!`` and ``VSS!``) and meet the TopMetal1 straps.
+  TopMetal2 keeps 5 um off every SRAM.
+- ``corr`` brings its supply up on TopMetal1 pins (2.2 um every 50.4 um).
+  The top's TopMetal1 straps stop at its edge, and its TopMetal2 straps
+  cross it only over the bands between its SRAM stacks, where vias join
+  them to its pins. The abstract of ``corr`` carries TopMetal2 obstructions
+  over its SRAM stacks, at which the straps are cut.
+
+IR drop
+~~~~~~~
+
+The requirement's limit of 2.5% per rail is shared as 1.5% at ``gayal``
+(pads to cells and to the pins of ``corr``) and 1.0% inside ``corr``. At
+1.2 V this is 18 mV at the top and 12 mV in ``corr``.
+
+We plan with 0.2 W (about 0.1 W each for the top and ``corr``), which is
+165 mA per rail. A mesh of pitch p and strap width w has an effective sheet
+resistance of R_s p / w, and a square of side D fed at its edge drops at
+most 0.074 I R_s p / w in the middle. With TopMetal1 (0.021 ohm per square)
+and TopMetal2 (0.0145 ohm per square) at p / w = 6 this is 1.3 mV, so the
+mesh itself is far inside the budget. The pitch is set by the bands of
+``corr`` instead: its outer bands are about 106 um tall, and each must be
+crossed by at least one TopMetal2 strap of each net clear of the 5 um
+keep-outs, so the pitch must stay below 106 - 10 - 10 = 86 um. We use 60 um,
+which also puts at least six TopMetal1 straps of each net over every SRAM.
+
+A vectorless analysis of the first placement (typical corner, input
+activity 0.2, top cells 0.1 W, ``corr`` as 0.1 W at its pins, sources at
+the supply pads) gave these drops on VDD:
+
+==============================================  ==========
+Where                                           Drop
+==============================================  ==========
+north and east arms                             6 to 9 mV
+middle of ``corr``, at its pins                 15 mV
+over the front end's multiplier                 24 mV
+worst, VDD and VSS                              2.01%, 2.15%
+==============================================  ==========
+
+The worst spots lie over the front end's multiplier, whose activity the
+vectorless estimate takes as every cycle while the filter uses it for a few
+percent of the cycles. With the sources moved from the pads onto the ring
+the background falls by 3 to 4 mV, which is lost in the narrow joins that
+the grid generator draws from each pad to the ring. Sign-off judges the
+drop at the workload's activity. Until that run the top is not known to
+meet 1.5%, and joins of the pads' full width are the next step.
+
+The top metals have a density window of 25% to 70%. The straps give 33%,
+but over the SRAM tiers TopMetal2 is absent, so the fill of the bands beside
+the SRAMs must make up the TopMetal2 density there.
+
+Port budgets of the correlator
+------------------------------
+
+Every ``corr`` input and output is registered inside ``corr``, and every top
+signal that meets it is registered at the top too, so each boundary path
+runs from one register to another across the port. The period is shared
+between the two sides:
+
+- the top gets 60% (4.285 ns), because its side of the path runs up to
+  about 1.2 mm from the L to the port,
+- ``corr`` keeps 40% (2.857 ns) for the wire from its edge to its port
+  registers in the nearest band.
+
+At the slow corner the top's side needs about 0.45 ns of clock to output and
+0.8 ns of buffered wire, and ``corr``'s side about 0.5 ns of wire and a
+setup time of 0.2 ns, so both shares hold a margin of more than 2 ns before
+the uncertainty of 0.2 ns.
+
+=================================================  ==============  ==============
+Ports                                              Max (ns)        Min (ns)
+=================================================  ==============  ==============
+inputs ``smp_*``, ``rpl_*``, ``ctl_run``,          4.285           0.1
+``test_mode``, ``scan_en``, ``scan_in``
+input ``rst_n``                                    2.0             0.1
+outputs ``ctl_*``, ``res_*``, ``scan_out``         4.285           0.0
+=================================================  ==============  ==============
+
+The times count from the mean clock arrival at the port registers. The
+reset gets a shorter outside share because its synchronizer at the top sits
+by the port, and ``corr`` keeps 5.1 ns for its own reset tree.
+
+Risks and open items
+--------------------
+
+- The top is about 0.6 mm2 of cells against the 0.32 mm2 first planned,
+  which made the core 1.754 mm and the die 2.44 mm.
+- In the first placement, a read of the attitude SRAMs passes about 20
+  levels of logic before its register (``u_sequencer.u_search.att_addr``)
+  and misses by 0.99 ns at slow before the SRAM's clock lead, the worst
+  path of the top. The read register must take ``A_DOUT`` straight. The
+  placer also puts the sequencer's registers in the east part of the north
+  arm, about 450 um from the attitude SRAMs.
+- In the first placement the datapath reset runs from ``u_regs.dp_reset``
+  through gates and some 30 buffers to about 5,000 asynchronous resets, and
+  its release reaches the ``rst_n`` port of ``corr`` 0.98 ns late against
+  the 2.0 ns share. The reset has to leave a synchronizer's flop that stands
+  by the port and drive a buffered tree from there.
+- The top's IR drop is estimated above its share (see IR drop).
+- The kit's pad ring left router DRC violations in an earlier use of it.
+  The pad nets are routed inside the 22 um channel between pads and core.

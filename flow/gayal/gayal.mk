@@ -1,0 +1,38 @@
+# TOP LEVEL
+# The correlator enters as its hardened abstract and timing views, the pads as kit cells.
+LEVELS += gayal
+CORR_VIEWS := $(BUILD)/corr/final
+gayal_VERILOG_FILES := $(filter-out rtl/corr.v $(wildcard rtl/corr_*.v),$(wildcard rtl/*.v))
+gayal_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+gayal_SDC := constraints/gayal_func.sdc
+gayal_LEFS := $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(CORR_VIEWS)/corr.lef
+gayal_LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(CORR_VIEWS)/corr_slow.lib
+gayal_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(CORR_VIEWS)/corr_fast.lib
+gayal_LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib $(CORR_VIEWS)/corr_typ.lib
+gayal_floorplan_SCRIPTS := flow/gayal/pads.tcl flow/gayal/padmap.tcl flow/lib/scan.tcl $(BUILD)/corr/floorplan/corr.outline.tcl
+
+# PAD MAP
+# The pad map document is generated from the list that the floorplan reads.
+.PHONY: padmap check-padmap
+padmap:
+	tclsh flow/gayal/padmap_rst.tcl doc/padmap.rst
+
+check-padmap:
+	@mkdir -p $(BUILD)/gayal
+	tclsh flow/gayal/padmap_rst.tcl $(BUILD)/gayal/padmap.rst
+	@cmp -s $(BUILD)/gayal/padmap.rst doc/padmap.rst || { echo "doc/padmap.rst differs from flow/gayal/padmap.tcl: run make padmap"; exit 1; }
+
+# SRAM CLOCK LATENCY
+# Clock slew and data slew at the SRAM pins, slow then fast, in ns, as assumed in the plan.
+SRAM_LATENCY_SLEWS := 0.15 0.06 0.09 0.04
+
+.PHONY: sram-latency
+sram-latency:
+	tclsh flow/gayal/sram_latency.tcl $(SRAM_LATENCY_SLEWS)
+
+# PICTURES
+# The floorplan is drawn with its grid, the placement without.
+.PHONY: gayal-picture
+gayal-picture: $(BUILD)/gayal/pdn/gayal.def $(BUILD)/gayal/gplace/gayal.def
+	$(call draw_layout,$(BUILD)/gayal/pdn/gayal.def,$(BUILD)/gayal/pdn/gayal.png,900,gayal,true)
+	$(call draw_layout,$(BUILD)/gayal/gplace/gayal.def,$(BUILD)/gayal/gplace/gayal.png,900,gayal,false)

@@ -1,0 +1,26 @@
+open_stage pdn
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density
+
+# SCAN CHAINS
+# Chain k leaves the correlator on scan_out[k], runs through the top's flops and ends at the
+# scan_out[k] pad.
+source flow/lib/scan.tcl
+set corr [$block findInst $corr_pattern]
+set starts {}
+set ends {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lappend starts [[[$corr findITerm "scan_out\[$chain\]"] getNet] getName]
+    lappend ends u_pad_scan_out$chain/c2p
+}
+stitch_scan_chains $scan_chains $scan_stripe $starts $ends
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design
+
+report_timing_summary
+save_stage -def -verilog
