@@ -80,19 +80,23 @@ module clock_reset (
 
     // UNIT CLOCK GATES
     // Each unit's busy output already includes the inputs that wake it. The sequencer's busy is
-    // a register, so the new peak and a waiting fix open its gate as well.
-    wire sequencer_enable = sequencer_busy | fix_valid | out_valid;
+    // a register, so the new peak and a waiting fix open its gate as well. Every gate stays open
+    // while the datapath reset is asserted, so the gated registers see clock edges in reset and
+    // leave it in their reset state even when the reset was low from power-up without an edge.
+    wire detector_enable = detector_busy | ~dp_rst_n;
+    wire bearing_enable = bearing_busy | ~dp_rst_n;
+    wire sequencer_enable = sequencer_busy | fix_valid | out_valid | ~dp_rst_n;
 
     clock_gate u_detector_gate (
         .clk         (clk),
-        .enable      (detector_busy),
+        .enable      (detector_enable),
         .test_enable (scan_en),
         .gclk        (detector_clk)
     );
 
     clock_gate u_bearing_gate (
         .clk         (clk),
-        .enable      (bearing_busy),
+        .enable      (bearing_enable),
         .test_enable (scan_en),
         .gclk        (bearing_clk)
     );

@@ -1,0 +1,3 @@
+--timescale 1ns/1ps
+rtl/bearing.v
+tb/unit/bearing_tb.sv
