@@ -1,6 +1,6 @@
 import numpy as np
 
-LANES = 8
+LANES = 6
 CHANNELS = 4
 CODES = 4
 TAPS = 254

@@ -1,6 +1,6 @@
 // Correlator bank: channel histories, replica sets and Doppler lanes.
 module corr #(
-    parameter LANES = 8
+    parameter LANES = 6
 ) (
     input  wire          clk,
     input  wire          rst_n,

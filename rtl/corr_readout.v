@@ -1,6 +1,6 @@
 // Result holding registers, unloaded on the result port one lane a cycle.
 module corr_readout #(
-    parameter LANES = 8
+    parameter LANES = 6
 ) (
     input  wire                  clk,
     input  wire                  rst_n,

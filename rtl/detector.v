@@ -1,6 +1,6 @@
 // Peak detector that narrows correlator results and tracks one peak per code.
 module detector #(
-    parameter LANES = 8
+    parameter LANES = 6
 ) (
     input  wire        clk,
     input  wire        rst_n,

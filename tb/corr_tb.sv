@@ -710,6 +710,16 @@ module corr_tb;
             finish();
         end
         reference_clear();
+
+        // The lane count of the design comes from the model's configuration.
+        model_config[0] = 32'd0;
+        $readmemh("tests/cases/corr_cfg.hex", model_config);
+        lanes = int'(model_config[0]);
+        if (lanes < 6 || lanes > LANES_MAX) begin
+            fail($sformatf("corr_cfg.hex: lanes %0d", lanes));
+            finish();
+        end
+
         if (!$value$plusargs("test=%s", test_name)) begin
             test_name = "model";
         end
