@@ -1,0 +1,76 @@
+include = "signoff/gayal.limits.toml"
+design = "designs/gayal.json"
+patience = 3
+
+[files]
+synth = "build/gayal/synth/gayal.v"
+def = "build/gayal/final/gayal.def"
+gds = "build/gayal/final/gayal.gds"
+
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gayal_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gayal_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "corr"
+lef = "build/corr/final/corr.lef"
+gds = "build/corr/final/corr.gds"
+lib = { slow = "build/corr/final/corr_slow.lib", typical = "build/corr/final/corr_typ.lib", fast = "build/corr/final/corr_fast.lib" }
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the chip reset pin is released by one two-stage synchronizer per domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pps"]
+reason = "an outside pin with no relation to any clock; two-stage synchronizer before the rise detector"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_rx.u_fifo.write_gray*", "u_host_rx.u_fifo.read_gray*"]
+reason = "Gray-coded FIFO pointers between rx_clk and core_clk, one two-stage synchronizer per bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_rx.u_fifo.storage*"]
+reason = "FIFO words are read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_rx.u_capture.*valid*"]
+reason = "the captured rx_valid level passes its own two-stage synchronizer for the attitude stamp"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into three chains after global placement"
