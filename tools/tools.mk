@@ -51,3 +51,7 @@ define stream_layout
     -rd cells="$(SC_GDS) $(call sram_gds,$($1_MACROS)) $($1_GDS)" > $(BUILD)/$1/final/stream.log 2>&1 \
     || { tail -20 $(BUILD)/$1/final/stream.log; exit 1; }
 endef
+
+# The simulator for the project's own check benches.
+# $1 file list, $2 top module, $3 seed
+simulate = poppy sim -nospecify --threads 2 -f $1 --top $2 --seed $3
