@@ -36,6 +36,7 @@ LEVELS := corr
 include tools/tools.mk
 include flow/corr/corr.mk
 -include flow/gayal/gayal.mk
+include checks/checks.mk
 
 # CONTENT STAMPS
 # A stage is remade when the content of its inputs changes. The stamp file holds a hash of the
@@ -134,12 +135,19 @@ corr-equiv: $(BUILD)/corr/equiv/passed
 # equivalence of the placed netlist to the RTL.
 .PHONY: ci-corr test
 ci-corr: corr-check corr-equiv
-test: ci-corr
+
+# The test command of the README and of CI; it runs every step and prints a closing count.
+test:
+	bash tests/run_all.sh
 
 # The early sign-off run holds the constraints of the placed design to their limits.
-.PHONY: corr-early
+.PHONY: corr-early gayal-early
 corr-early: $(BUILD)/corr/gplace/corr.def
 	signoff run signoff/corr.toml --early $<
+
+# CI does not place the top, so its early run reads the synthesized netlist.
+gayal-early: $(BUILD)/gayal/synth/gayal.v
+	signoff run signoff/gayal.toml --early $<
 
 .PHONY: clean-corr
 clean-corr:

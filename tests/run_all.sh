@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# Runs every CI step in turn, keeps going after a failure, and ends with a count.
+set -u
+cd "$(dirname "$0")/.."
+
+BUILD=${BUILD:-build}
+LOGS=$BUILD/test
+mkdir -p "$LOGS"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    if "$@" > "$LOGS/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name ($((SECONDS - started)) s), last lines of $LOGS/$name.log:"
+        tail -n 15 "$LOGS/$name.log" | sed 's/^/      /'
+    fi
+}
+
+# MODEL AND GENERATED FILES
+step model-tests python3 -m pytest -q model
+step vectors-current python3 model/make_cases.py --check
+step microcode-current python3 microcode/assemble.py --check
+step padmap-current make check-padmap
+
+# FUNCTION
+step corr-function signoff run signoff/corr.toml --only lock,design,bench,mutants,coverage
+step gayal-function signoff run signoff/gayal.toml --only lock,design,bench,mutants,coverage
+
+# MAIN PARTITION THROUGH GLOBAL PLACEMENT, CHECKS AND EQUIVALENCE
+step corr-placed make ci-corr
+step own-checks make checks-ci
+
+# EARLY SIGN-OFF OF BOTH LEVELS
+step corr-early make corr-early
+step gayal-early make gayal-early
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
