@@ -74,6 +74,7 @@ module regs (
     // Beacon k sits at 0x10 + 4k (north, east, down). The fourth address of each group is unused.
     wire beacon_hit = (addr[7:4] == 4'h1) && (addr[1:0] != 2'd3);
     wire [3:0] beacon_index = {1'b0, addr[3:2], 1'b0} + {2'b00, addr[3:2]} + {2'b00, addr[1:0]};
+    integer    word;
 
     // REGISTER WRITES
     reg [3:0] irq_enable;
@@ -127,7 +128,10 @@ module regs (
                     ADDR_P0_OTHER: p0_other <= wdata;
                     default: begin
                         if (beacon_hit) begin
-                            beacon[32*beacon_index +: 32] <= wdata;
+                            for (word = 0; word < 12; word = word + 1) begin
+                                if (beacon_index == word[3:0])
+                                    beacon[32*word +: 32] <= wdata;
+                            end
                         end else begin
                             address_error <= 1'b1;
                         end

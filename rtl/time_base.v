@@ -129,6 +129,7 @@ module time_base (
     reg        convert_high;
     reg [1:0]  convert_code;
     reg        convert_carry;
+    integer    code;
 
     wire [16:0] low_sum = {1'b0, tx_host_time[15:0]} + {1'b0, sync_offset[15:0]};
     wire [15:0] high_sum = tx_host_time[31:16] + sync_offset[31:16] + {15'd0, convert_carry};
@@ -144,12 +145,20 @@ module time_base (
             convert_high <= 1'b1;
             convert_code <= tx_code;
             convert_carry <= low_sum[16];
-            tx_time_valid[tx_code] <= 1'b0;
-            tx_time[32*tx_code +: 16] <= low_sum[15:0];
+            for (code = 0; code < 4; code = code + 1) begin
+                if (tx_code == code[1:0]) begin
+                    tx_time_valid[code] <= 1'b0;
+                    tx_time[32*code +: 16] <= low_sum[15:0];
+                end
+            end
         end else if (convert_high) begin
             convert_high <= 1'b0;
-            tx_time_valid[convert_code] <= sync_valid;
-            tx_time[32*convert_code+16 +: 16] <= high_sum;
+            for (code = 0; code < 4; code = code + 1) begin
+                if (convert_code == code[1:0]) begin
+                    tx_time_valid[code] <= sync_valid;
+                    tx_time[32*code+16 +: 16] <= high_sum;
+                end
+            end
         end
     end
 
