@@ -28,12 +28,32 @@ Level       Cells       Registers   Cell area (mm2)    Source
 ``corr``    16,023      2,682       0.264              first synthesis
 ==========  ==========  ==========  =================  ==================
 
-**To be filled at RTL freeze:** cells, registers and cell area of each level
-from the frozen netlists, with the value of ``LANES``. Pads and macros are
-left out of the counts. The top came out near twice the 19,000 cells of the
-architecture's estimate, so the core is larger than the 1.57 mm first
-planned. The floorplan script derives the core from the netlists at every
-run, so a change in either level moves the core with it.
+The first synthesis of the whole chip at eight lanes counted these cells
+per unit (slow corner, before placement, pads and macros left out):
+
+=====================  ========  ======================  ========
+Unit                   Cells     Unit                    Cells
+=====================  ========  ======================  ========
+``corr`` (8 lanes)     16,641    ``regs``                3,376
+``sequencer``          10,992    ``front_end``           2,749
+``detector``           10,865    ``bearing``             1,961
+``host_rx``            1,555     ``time_base``           1,363
+``host_tx``            966       ``attitude_ring``       471
+``adc_if``             412       glue and clock/reset    237
+=====================  ========  ======================  ========
+
+That is 51,600 cells, well above the specification's estimate of 32,000.
+The lanes are the one sizing parameter: ``corr`` synthesized to 16,200,
+14,400 and 12,600 cells at eight, seven and six lanes, and the detector
+holds three values per lane. Both levels together come nearest 32,000 at
+six lanes, so ``LANES`` is 6. The Doppler span searched stays +-62.5 Hz
+(3 m/s at 31.25 kHz), with lanes 25 Hz apart. The top came out near twice
+the architecture's 19,000 cells, mostly in the detector's candidate state
+(about 255 bits per code beside the channel hold) and in the sequencer's
+multiply-add, so the core is larger than the 1.57 mm first planned. The
+floorplan script derives the core from the netlists at every run, so a
+change in either level moves the core with it. The table above is updated
+from the frozen netlists at RTL freeze.
 
 SRAMs
 ~~~~~
