@@ -37,6 +37,7 @@ include tools/tools.mk
 include flow/corr/corr.mk
 -include flow/gayal/gayal.mk
 include checks/checks.mk
+include tb/bench.mk
 
 # CONTENT STAMPS
 # A stage is remade when the content of its inputs changes. The stamp file holds a hash of the
@@ -118,6 +119,9 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # The floorplan stage also writes corr's outline and SRAM stacks for the top.
 $(BUILD)/corr/floorplan/corr.outline.tcl: $(BUILD)/corr/floorplan/corr.odb
+
+# The final stage also writes the mean clock latency of corr's registers for the top's tree.
+$(BUILD)/corr/final/corr.clock.tcl: $(BUILD)/corr/final/corr.odb
 
 # EQUIVALENCE
 # The netlist of global placement, with its stitched chains, against the RTL.

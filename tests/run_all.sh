@@ -34,6 +34,7 @@ step padmap-current make check-padmap
 # FUNCTION
 step corr-function signoff run signoff/corr.toml --only lock,design,bench,mutants,coverage
 step gayal-function signoff run signoff/gayal.toml --only lock,design,bench,mutants,coverage
+step gayal-extra-runs make -j 4 bench-extra
 
 # MAIN PARTITION THROUGH GLOBAL PLACEMENT, CHECKS AND EQUIVALENCE
 step corr-placed make ci-corr
