@@ -150,7 +150,7 @@ corr-early: $(BUILD)/corr/gplace/corr.def
 	signoff run signoff/corr.toml --early $<
 
 # CI does not place the top, so its early run reads the synthesized netlist.
-gayal-early: $(BUILD)/gayal/synth/gayal.v
+gayal-early: $(BUILD)/gayal/synth/gayal.v corr-views
 	signoff run signoff/gayal.toml --early $<
 
 .PHONY: clean-corr
