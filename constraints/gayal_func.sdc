@@ -9,6 +9,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 } else {
     # Before the tree the forwarded clock is taken to leave its divider and 16 mA pad as late as its
     # data leaves the data registers and the same pads (0.4 ns of flop and 4.6 ns of pad into 10 pF).
+    # This is the slow corner's figure, so before the tree the hold of tx_data and tx_valid at the
+    # fast corner reads about 3.4 ns too pessimistic. Hold on them is judged with the tree built.
     set_clock_latency -source 5.0 [get_clocks tx_clk]
 }
 
@@ -49,6 +51,7 @@ set tx_outputs [get_ports {tx_data[*] tx_valid}]
 set_output_delay -clock tx_clk -max -2.5 $tx_outputs
 set_output_delay -clock tx_clk -min 2.5 $tx_outputs
 # The registers launch on the core_clk edge that raises tx_clk, so setup is checked against that edge.
+# The testbench's transmit monitor fails any byte launched on the other core edge.
 set_multicycle_path -setup -start 0 -to $tx_outputs
 # Hold is checked against the same edge as setup.
 set_multicycle_path -hold -start -1 -to $tx_outputs
@@ -85,8 +88,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 
 # MISC AND TEST
 # irq is a level that the host reads on its own clock, and the scan outputs idle in this mode. Both
-# leave by 4 mA pads (9 ns into 10 pF), so each is bounded to two core periods after the CLK edge.
-set_output_delay -clock core_clk -max -7.142 [get_ports {irq scan_out[*]}]
-set_output_delay -clock core_clk -min 0.0 [get_ports {irq scan_out[*]}]
+# leave by 4 mA pads (9 ns into 10 pF), so each is bounded to two core periods from the CLK edge.
+set_max_delay 14.284 -to [get_ports {irq scan_out[*]}]
+# The host samples irq asynchronously, so the output has no hold relation.
+set_false_path -hold -to [get_ports {irq scan_out[*]}]
 set_input_delay -clock core_clk -max 0.0 [get_ports {test_mode scan_en scan_in[*]}]
 set_input_delay -clock core_clk -min 0.0 [get_ports {test_mode scan_en scan_in[*]}]

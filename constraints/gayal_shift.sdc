@@ -10,6 +10,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 } else {
     # Before the tree the forwarded clock is taken to leave its divider and 16 mA pad as late as its
     # data leaves the data registers and the same pads (0.4 ns of flop and 4.6 ns of pad into 10 pF).
+    # This is the slow corner's figure, so before the tree the hold of tx_data and tx_valid at the
+    # fast corner reads about 3.4 ns too pessimistic. Hold on them is judged with the tree built.
     set_clock_latency -source 5.0 [get_clocks tx_clk]
 }
 
@@ -45,16 +47,17 @@ set_input_delay -clock rx_clk -min 2.0 [get_ports {rx_data[*] rx_valid}]
 set_output_delay -clock core_clk -max -4.858 [get_ports tx_clk]
 set_output_delay -clock core_clk -min 0.0 [get_ports tx_clk]
 set tx_outputs [get_ports {tx_data[*] tx_valid}]
-set_output_delay -clock tx_clk -max -2.5 $tx_outputs
-set_output_delay -clock tx_clk -min 2.5 $tx_outputs
-# The registers launch on the core_clk edge that raises tx_clk, so setup is checked against that edge.
-set_multicycle_path -setup -start 0 -to $tx_outputs
-# Hold is checked against the same edge as setup.
-set_multicycle_path -hold -start -1 -to $tx_outputs
+# No host listens during scan shift, so the transmit outputs are only bounded to one shift period.
+set_max_delay 40.0 -to $tx_outputs
+# Nothing samples them in this mode, so they have no hold relation.
+set_false_path -hold -to $tx_outputs
 
 # ADC
-set_output_delay -clock core_clk -max -4.858 [get_ports {adc_sclk adc_cnv adc_cs_n adc_rst_n}]
-set_output_delay -clock core_clk -min 0.0 [get_ports {adc_sclk adc_cnv adc_cs_n adc_rst_n}]
+set adc_outputs [get_ports {adc_sclk adc_cnv adc_cs_n adc_rst_n}]
+# The ADC is not read during scan shift, so its control outputs are only bounded to one shift period.
+set_max_delay 40.0 -to $adc_outputs
+# Nothing samples them in this mode, so they have no hold relation.
+set_false_path -hold -to $adc_outputs
 # In shift the capture flops take SCD, so the ADC data only needs a delay.
 set_input_delay -clock core_clk -max 20.0 [get_ports {adc_data[*]}]
 set_input_delay -clock core_clk -min 0.0 [get_ports {adc_data[*]}]

@@ -42,6 +42,50 @@ lef = "build/corr/final/corr.lef"
 gds = "build/corr/final/corr.gds"
 lib = { slow = "build/corr/final/corr_slow.lib", typical = "build/corr/final/corr_typ.lib", fast = "build/corr/final/corr_fast.lib" }
 
+# CLOCKS IN SHIFT
+# The forwarded transmit clock divides the 25 MHz shift clock by two.
+[[timing.clock]]
+name = ["tx_clk"]
+modes = ["shift"]
+period_ns = 80.0
+uncertainty_ns = [0.05, 0.2]
+
+# PORT BUDGETS BEYOND THE SPECIFICATION'S
+# The board drives every input through the equivalent of a buf_4, and every
+# output pin carries 10 pF. Scan inputs feed only scan-enabled flop inputs,
+# which case analysis holds off in functional mode.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["adc_sclk", "adc_cnv", "adc_cs_n", "adc_rst_n"]
+modes = ["func"]
+load_ff = 10000
+
+# In shift mode the receive link keeps its budget and the scan pins get half
+# of the 40 ns shift period; the ADC and transmit outputs are only bounded.
+[[timing.port]]
+name = ["scan_in*", "adc_data*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["rx_data*", "rx_valid"]
+modes = ["shift"]
+input_ns = [2.0, 17.0]
+
+[[timing.port]]
+name = ["scan_out*", "irq"]
+modes = ["shift"]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10000
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
