@@ -2,6 +2,10 @@ include = "signoff/gayal.limits.toml"
 design = "designs/gayal.json"
 patience = 3
 
+# The bond pads come from the flow platform, beside the kit's cells and pads.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
 [files]
 synth = "build/gayal/synth/gayal.v"
 def = "build/gayal/final/gayal.def"
@@ -51,8 +55,8 @@ period_ns = 80.0
 uncertainty_ns = [0.05, 0.2]
 
 # PORT BUDGETS BEYOND THE SPECIFICATION'S
-# The board drives every input through the equivalent of a buf_4, and every
-# output pin carries 10 pF. Scan inputs feed only scan-enabled flop inputs,
+# The board drives every input pin with a 1 ns edge (the SDC's input
+# transition), and every output pin carries 10 pF. Scan inputs feed only scan-enabled flop inputs,
 # which case analysis holds off in functional mode.
 [[timing.port]]
 name = ["scan_in*"]
@@ -85,6 +89,20 @@ output_ns = [0.0, 0.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10000
+
+# The output pads' own Liberty limits (about 0.7 pF and 1.2 ns) lie below the
+# board's 10 pF, though their delay tables reach 30 pF; the board load is
+# held to the SDC and to the tables' range instead.
+[[timing.macro_pin]]
+name = ["u_pad_tx_*/pad", "u_pad_adc_*/pad", "u_pad_irq/pad", "u_pad_scan_out*/pad"]
+reason = "output pads drive the board's 10 pF, above their Liberty's capacitance and transition limits"
+
+# POWER
+# Each core supply pad feeds the core ring through its own link; the points
+# sit on those links next to the pads (die coordinates, um).
+[power]
+sources.VDD = [["TopMetal2", 604.0, 324.98], ["TopMetal2", 496.0, 2086.66], ["TopMetal2", 1900.0, 2086.66], ["TopMetal2", 320.0, 540.33], ["TopMetal2", 320.0, 756.33], ["TopMetal2", 320.0, 972.33], ["TopMetal2", 2085.4, 509.98], ["TopMetal2", 2089.12, 1944.33]]
+sources.VSS = [["TopMetal2", 496.0, 334.98], ["TopMetal2", 388.0, 2076.66], ["TopMetal2", 2008.0, 2076.66], ["TopMetal2", 320.0, 388.99], ["TopMetal2", 320.0, 604.99], ["TopMetal2", 320.0, 820.99], ["TopMetal2", 2089.12, 388.99], ["TopMetal2", 2089.12, 2008.99]]
 
 # CROSSINGS
 [[crossing]]
