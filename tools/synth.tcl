@@ -27,6 +27,9 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# The layout estimate aims at 86% of the period: placement, the tree and scan cost the rest.
+set_layout_estimate -figures {aim 0.86}
+
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 

@@ -47,11 +47,28 @@ endef
 define stream_layout
 @echo "GDS of $1"
 @klayout -zz -r flow/lib/stream.py -rd def_file=$(BUILD)/$1/final/$1.def -rd out=$(BUILD)/$1/final/$1.gds \
-    -rd map=$(PLATFORM_DIR)/sg13g2.map -rd lefs="$(TECH_LEF) $(SC_LEF) $(call sram_lef,$($1_MACROS)) $($1_LEFS)" \
-    -rd cells="$(SC_GDS) $(call sram_gds,$($1_MACROS)) $($1_GDS)" > $(BUILD)/$1/final/stream.log 2>&1 \
+    -rd map=$(PLATFORM_DIR)/sg13g2.map -rd lefs="$(abspath $(TECH_LEF) $(SC_LEF) $(call sram_lef,$($1_MACROS)) $($1_LEFS))" \
+    -rd cells="$(abspath $(SC_GDS) $(call sram_gds,$($1_MACROS)) $($1_GDS))" > $(BUILD)/$1/final/stream.log 2>&1 \
     || { tail -20 $(BUILD)/$1/final/stream.log; exit 1; }
 endef
 
 # The simulator for the project's own check benches.
 # $1 file list, $2 top module, $3 seed
 simulate = poppy sim -nospecify --threads 2 -f $1 --top $2 --seed $3
+
+# $1 level. A level that lists $1_FINISH gets the kit's fill in its own top cell ($1_FINISH_SKIP
+# names the areas left out) and, if the list holds sealring, the kit's seal ring around its die
+# first. Other levels are left as streamed.
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+kit_klayout = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/$1
+define finish_layout
+$(if $($1_FINISH),@echo "finish of $1: $($1_FINISH)"
+@mv $(BUILD)/$1/final/$1.gds $(BUILD)/$1/final/$1_streamed.gds
+$(if $(filter sealring,$($1_FINISH)),@read die_x die_y < <(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $(BUILD)/$1/final/$1.def); \
+    $(call kit_klayout,sealring.py) -rd width=$$die_x -rd height=$$die_y -rd input=$(BUILD)/$1/final/$1_streamed.gds \
+    -rd output=$(BUILD)/$1/final/$1_sealed.gds > $(BUILD)/$1/final/sealring.log 2>&1 \
+    || { tail -20 $(BUILD)/$1/final/sealring.log; exit 1; },@cp $(BUILD)/$1/final/$1_streamed.gds $(BUILD)/$1/final/$1_sealed.gds)
+@$(call kit_klayout,filler.py) $(foreach area,$($1_FINISH_SKIP),-rd $(area)) -rd output_file=$(BUILD)/$1/final/$1.gds \
+    $(BUILD)/$1/final/$1_sealed.gds > $(BUILD)/$1/final/fill.log 2>&1 || { tail -20 $(BUILD)/$1/final/fill.log; exit 1; }
+@rm -f $(BUILD)/$1/final/$1_streamed.gds $(BUILD)/$1/final/$1_sealed.gds)
+endef
