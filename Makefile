@@ -105,8 +105,9 @@ $(call stage_rules,$1,eco,$(BUILD)/$1/final/$1.odb)
 
 $(BUILD)/$1/final/$1.v $(BUILD)/$1/final/$1.lef $(BUILD)/$1/final/$1.spef: $(BUILD)/$1/final/$1.odb
 
-$(BUILD)/$1/final/$1.gds: $(BUILD)/$1/final/$1.def flow/lib/stream.py
+$(BUILD)/$1/final/$1.gds: $(BUILD)/$1/final/$1.def flow/lib/stream.py $($1_GDS)
 	$$(call stream_layout,$1)
+	$$(call finish_layout,$1)
 
 $(BUILD)/$1/final/$1_%.lib: $(BUILD)/$1/final/$1.odb flow/lib/views.tcl
 	$$(call write_view,$1,$$*)
@@ -164,6 +165,23 @@ help:
 	@echo "make ci-corr        corr through global placement, its checks and equivalence"
 	@echo "make corr-early     early sign-off of the placed corr"
 	@echo "make corr-picture   picture of the placed corr for the documents"
+	@echo "make gayal-views    the top to its sealed, filled GDS and timing views"
+	@echo "make handoff        both levels' GDS, LEF, Liberty, netlist, SPEF and SDC in $(HANDOFF)"
+
+# HAND-OFF
+# The views that chip integration takes of each level, collected in one folder per level.
+HANDOFF := $(BUILD)/handoff
+handoff_views = $(foreach suffix,.gds .lef .v .spef _slow.lib _typ.lib _fast.lib,$(BUILD)/$1/final/$1$(suffix))
+
+.PHONY: handoff
+handoff: $(foreach level,$(LEVELS),$(call handoff_views,$(level))) doc/padmap.rst
+	@for level in $(LEVELS); do \
+	    mkdir -p $(HANDOFF)/$$level; \
+	    cp $(BUILD)/$$level/final/$$level.{gds,lef,v,spef} $(BUILD)/$$level/final/$${level}_{slow,typ,fast}.lib \
+	        constraints/$${level}_*.sdc $(HANDOFF)/$$level/; \
+	done
+	@cp doc/padmap.rst $(BUILD)/gayal/final/sram_clocks.rpt $(HANDOFF)/gayal/
+	@echo "hand-off views in $(HANDOFF)"
 
 # PICTURES
 # The placed correlator, as shown in the documents.

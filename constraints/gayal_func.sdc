@@ -31,7 +31,9 @@ if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
 
 # DRIVERS AND LOADS
 set board_outputs [get_ports {tx_clk tx_valid tx_data[*] adc_sclk adc_cnv adc_cs_n adc_rst_n}]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Parts on the board drive the pins, so each input is an edge of 1 ns at its pin. A core buffer as
+# the driver would take 2 ns to charge a pad's pin (1.8 pF once extracted), which no board part does.
+set_input_transition 1.0 [all_inputs]
 set_load 10.0 $board_outputs
 set_load 10.0 [get_ports {irq scan_out[*]}]
 set_max_fanout 8 [current_design]

@@ -28,7 +28,9 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Parts on the board drive the pins, so each input is an edge of 1 ns at its pin. A core buffer as
+# the driver would take 2 ns to charge a pad's pin (1.8 pF once extracted), which no board part does.
+set_input_transition 1.0 [all_inputs]
 set_load 10.0 [all_outputs]
 set_max_fanout 8 [current_design]
 

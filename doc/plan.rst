@@ -12,8 +12,9 @@ on ``core_clk`` at 140 MHz (7.142 ns).
 These notes derive the sizes and margins of the floorplan, and give the pad
 order, the clock plan, the power plan and the port budgets of ``corr``. The
 scripts that build the top are in ``flow/gayal/``. Figures marked as first
-come from the first synthesis of both levels and from a global placement of
-the top with the abstract of ``corr``, with estimated power.
+come from the first synthesis of both levels at eight lanes. The others come
+from the synthesis at six lanes and from the placed top with the abstract of
+``corr``, with estimated power.
 
 Sizes
 -----
@@ -24,8 +25,8 @@ Cells
 ==========  ==========  ==========  =================  ==================
 Level       Cells       Registers   Cell area (mm2)    Source
 ==========  ==========  ==========  =================  ==================
-``gayal``   35,334      7,011       0.601              first synthesis
-``corr``    16,023      2,682       0.264              first synthesis
+``gayal``   35,446      6,921       0.596              six lanes
+``corr``    12,482      2,122       0.206              six lanes
 ==========  ==========  ==========  =================  ==================
 
 The first synthesis of the whole chip at eight lanes counted these cells
@@ -74,20 +75,20 @@ The core is square and holds the cells after synthesis and all eleven SRAMs
 at 53% utilization, counting ``corr`` by its contents and not by its
 outline:
 
-- content = 0.601 + 0.191 (top) + 0.264 + 0.571 (``corr``) = 1.626 mm2
-- core area = 1.626 / 0.53 = 3.068 mm2, side 1751.6 um
+- content = 0.596 + 0.191 (top) + 0.206 + 0.571 (``corr``) = 1.564 mm2
+- core area = 1.564 / 0.53 = 2.951 mm2, side 1717.8 um
 - the side is rounded up to a multiple of 30.24 um, the least common
   multiple of the site width (0.48 um) and the row height (3.78 um), which
-  gives **1753.92 um** (464 rows) and 52.9% utilization.
+  gives **1723.68 um** (456 rows) and 52.6% utilization.
 
 The margin from the die edge to the core is the seal ring offset (70 um),
 the bond pad (70 um), the pad cell (180 um) and a channel of 22.72 um for
-the core ring, 342.72 um in all. The die is therefore **2439.36 um** square.
+the core ring, 342.72 um in all. The die is therefore **2409.12 um** square.
 Rows start on a multiple of their height from the die origin, so the core
 sits at (342.72, 343.98) and is 1.26 um above the centre.
 
-Each side carries 16 pads of 80 um in a pad row of 1799.36 um, so the pads
-stand at a pitch of 110 um with I/O fillers between them. No two pads abut,
+Each side carries 16 pads of 80 um in a pad row of 1769.12 um, so the pads
+stand at a pitch of 108 um with I/O fillers between them. No two pads abut,
 which keeps the kit's supply pads clear of each other. The die is set by the
 core, not by the pads.
 
@@ -97,8 +98,11 @@ Correlator outline
 ``corr`` is 1300.80 x 1001.70 um. Its width is its SRAM row (784.48 +
 40 + 416.64 um) with 25 um channels at the ends and its core inset, and its
 height is fixed so that the north arm of the top stays wide enough for two
-SRAM tiers. Its own utilization is then 65%. The rest of the top core holds
-0.792 mm2 of top cells and SRAMs in 1.773 mm2, which is 45%.
+SRAM tiers. Its own utilization is 60.5% at six lanes. We kept the outline
+when the lane count fell: the top's core shrank by 30.24 um only, and each
+outer band of ``corr`` must stay tall enough for a TopMetal2 pair of the
+top's grid to cross it. The rest of the top core holds 0.787 mm2 of top cells
+and SRAMs in 1.668 mm2, which is 47%.
 
 Floorplan
 ---------
@@ -108,10 +112,10 @@ Floorplan
 
    Floorplan with the pad ring, the correlator block and the three top SRAMs.
 
-.. figure:: figures/gayal_placement.png
+.. figure:: figures/gayal_placed.png
    :width: 70%
 
-   First global placement of the top cells in the L around the correlator.
+   Placement of the top cells in the L around the correlator.
 
 ``corr`` sits in the south-west of the core with its clock port beside the
 CLK pad. The top logic takes an L along the north and east of it. All
@@ -121,18 +125,18 @@ positions below are in core coordinates (um), lower-left corners.
 Instance                               Macro      Orientation  Position             Pins face
 =====================================  =========  ===========  ===================  ======================
 ``u_corr``                             ``corr``   R0           (40.32, 41.58)       the L, mostly north
-``u_attitude/u_ram_a``                 256x48     R0           (250.08, 1602.72)    sequencer band
-``u_attitude/u_ram_b``                 256x48     R0           (906.72, 1602.72)    sequencer band
-``u_sequencer/u_filter_ram``           256x32     MX           (924.48, 1353.24)    sequencer band
+``u_attitude/u_ram_a``                 256x48     R0           (235.20, 1572.48)    sequencer band
+``u_attitude/u_ram_b``                 256x48     R0           (891.84, 1572.48)    sequencer band
+``u_sequencer/u_filter_ram``           256x32     MX           (924.48, 1323.00)    sequencer band
 =====================================  =========  ===========  ===================  ======================
 
 - **Channels.** The 40.32 um channel west of ``corr`` and the 41.58 um
   channel south of it carry the clock trunk and the south pad nets. They are
   placement blockages, and only the trunk buffers are placed there, by hand.
-- **North arm** (710.64 um tall). From the north edge down it holds a band
+- **North arm** (680.4 um tall). From the north edge down it holds a band
   of 32.4 um for the transmit registers, the attitude SRAM tier, the
   sequencer band (130.7 um) with the filter SRAM under it, and a band of
-  310 um above ``corr``. The attitude pair stands symmetric about the core's
+  280 um above ``corr``. The attitude pair stands symmetric about the core's
   centre line with a 60 um channel between the two SRAMs, in line with the
   transmit pads. The channel carries the nets from the transmit logic below
   the tier to the pad registers above it, so none crosses an SRAM. The
@@ -158,8 +162,10 @@ Instance                               Macro      Orientation  Position         
 
 Scan flops are swapped in after the floorplan, before the grid. After global
 placement the three chains are stitched by location. Chain k leaves ``corr``
-on ``scan_out[k]``, runs through a third of the top's flops (2,337 each in
-the first placement) and ends at the pad of ``scan_out[k]``.
+on ``scan_out[k]``, runs through a third of the top's flops (2,307 each) and
+ends at the pad of ``scan_out[k]``. Each chain ends at its flop nearest to
+that pad, because a 4 mA pad into 10 pF takes 9 ns and leaves no time for a
+wire across the die.
 
 Pads
 ----
@@ -189,47 +195,84 @@ differs from it. The order follows the floorplan:
 Clocks
 ------
 
-core_clk drives about 7,000 top flops, the three top SRAMs and the clock
-port of ``corr``, behind which ``corr`` has its own tree to 2,682 flops and
+core_clk drives about 6,900 top flops, the three top SRAMs and the clock
+port of ``corr``, behind which ``corr`` has its own tree to 2,122 flops and
 eight SRAMs.
 
 Trunk
 ~~~~~
 
-- A root buffer is placed at the CLK pad's inner pin in the south-west
-  corner of the core.
-- From the root, three branches run as a planned trunk of placed buffers,
-  one every 250 to 350 um, routed on Metal4 (vertical) and Metal5
-  (horizontal) at double width and double spacing:
+- A root buffer stands in the south channel under the CLK pad's inner pin.
+- From the root, the trunk runs as placed buffers (``sg13g2_buf_16``), one
+  every 300 um at most, on Metal4 and Metal5 at double width and double
+  spacing:
 
   1. straight to the clock port of ``corr``, 83 um away,
-  2. up the west channel into the north arm, then east along the band above
-     ``corr``, with taps about every 400 um,
-  3. east along the south channel into the east arm, then north through it,
-     with taps about every 400 um.
+  2. up the west channel, then east along the middle of each clear band of
+     the north arm: the band between ``corr`` and the SRAMs above it, and the
+     sequencer band between the filter SRAM and the attitude SRAMs, each with
+     a tap at every buffer,
+  3. east along the south channel to the middle of the east arm, then north
+     through it, with a tap at every buffer.
 
-- Under each tap the tree builder makes the leaves with a fanout of at most
-  8 and a buffer distance of at least 150 um. The sinks are assigned to the
-  nearest tap before the tree is built.
+- Every sink goes to its nearest tap. Under each tap the tree builder makes
+  the leaves with a fanout of at most 8 and a buffer distance of at least
+  150 um.
+- A clock gate whose registers lie under several taps gets a copy at each
+  of them, with the same enable and test enable. The copies take their clock
+  from a buffer of their own beside the tap, off the tap's tree, and drive
+  their tree through a strong buffer. Otherwise the tree builder would pad
+  the tap's other registers to the gated ones.
+- SRAM clock pins are held on a buffer of their own while the tree is built,
+  for the same reason, and are led after it (see below). An SRAM behind a
+  clock gate gets a gate copy of its own.
 - ``corr`` is the earliest tap, because its own tree adds its internal
-  latency behind the port. The top balances the port's arrival to the top
-  leaves less that latency, as its timing views give it.
+  latency (1.66 ns at slow, 0.72 ns at fast, written by its final stage)
+  behind the port.
+- After the tree, the registers of each tap, of each gated group and of
+  ``corr`` are delayed to the latest of these groups with chains of buffers.
+  A gated group is delayed ahead of its gate, which gives the enable more
+  time.
+
+Test mode
+~~~~~~~~~
+
+In test mode the clock mux hands core_clk to the receive registers. Its
+core_clk input is led like an SRAM pin, by the delay of the mux and of the
+receive tree behind it, so that in shift the receive registers are clocked
+with the others. The flow times the receive registers on ``rx_clk``, apart
+from core_clk, and so cannot repair hold on a chain step between the two
+domains. Each such step (37 in all) gets a delay cell
+(``sg13g2_dlygate4sd3_1``) in front of its scan data pin.
 
 Insertion
 ~~~~~~~~~
 
-The budget is 3.5 ns from the CLK pad to every flop and SRAM clock pin, at
-the slow corner. The farthest sink is about 2.7 mm of trunk away.
+The budget is 3.5 ns from the CLK pad to every flop and SRAM clock pin.
+The figures below are from the routed and extracted top, with ``corr``
+counted by the earliest and latest sink of its own run (SRAM pins with L).
 
-==============================================  ====================
-Part of the path                                Slow, estimate (ns)
-==============================================  ====================
-CLK pad, rising                                 0.2
-root and trunk, 9 stages of about 0.12 ns       1.1
-leaf tree, 3 to 4 levels                        0.8
-total to the farthest top flop                  2.1
-margin to the budget                            1.4
-==============================================  ====================
+==============================================  ==========  ==========
+Part of the path (slow)                         Plan (ns)   Routed (ns)
+==============================================  ==========  ==========
+CLK pad and root buffer                         0.2         0.28
+trunk to the first and last tap                 1.1         1.09 to 1.94
+leaf trees and balance                          0.8         to 2.93
+total to the latest sink                        2.1         2.93
+margin to the budget                            1.4         0.57
+==============================================  ==========  ==========
+
+==============================  ==========  ==========
+Both levels                     slow (ns)   fast (ns)
+==============================  ==========  ==========
+insertion                       2.93        1.25
+skew, SRAMs counted with L      0.30        0.13
+==============================  ==========  ==========
+
+The pins of the chip are driven by parts on the board, so the constraints
+give each input an edge of 1 ns at its pin. Once extracted, every pad pin
+carries about 1.8 pF, and a core buffer as the driver would put 2 ns of the
+board's own edge into the insertion.
 
 Skew and SRAM latency
 ~~~~~~~~~~~~~~~~~~~~~
@@ -268,13 +311,25 @@ Macro       D at slow     Residual at either corner
 256x64      0.98 ns       0.064 ns
 ==========  ============  =============================
 
-The SRAM clock pins are taken off the clock net before the tree is built and
-are joined after it to the tree level whose arrival is nearest D ahead of
-the leaves, with delay cells to trim. The skew budget then splits as
-0.35 ns between registers, 0.07 ns for the SRAM leads and 0.18 ns of margin.
-The early SRAM clock also gives the read path its margin: the clock to
-output is 5.1 to 5.4 ns at slow, and the read register must sit in the band
-straight in front of the macro's pins.
+The SRAM clock pins are joined after the tree to a branch of their own from
+the tree net of their clock domain (behind the same clock gate, or none)
+whose arrival comes nearest to the mean register arrival less L. The branch
+has a ``sg13g2_buf_16`` every 400 um. The delay of a branch is only
+estimated when it is chosen, so an SRAM that then comes more than 0.05 ns
+early gets delay buffers in front of its pin. Both levels lead by L at slow,
+which leaves a residual of about 0.1 ns at fast. The early SRAM clock also
+gives the read path its margin: the clock to output is 5.1 to 5.4 ns at
+slow, and the read register must sit in the band straight in front of the
+macro's pins.
+
+============================  ==============  ==============
+SRAM, arrival + L less mean   slow (ns)       fast (ns)
+============================  ==============  ==============
+``u_attitude/u_ram_a``        -0.01           -0.01
+``u_attitude/u_ram_b``        -0.01           -0.04
+``u_sequencer/u_filter_ram``  +0.05           +0.02
+``corr`` SRAMs                -0.04 to +0.17  -0.08 to +0.11
+============================  ==============  ==============
 
 Power
 -----
@@ -286,7 +341,7 @@ Grid
   8 um per net with 2 um spacing, lies 2 um outside the core and is joined
   to the eight core supply pairs.
 - The mesh has TopMetal1 straps (vertical) and TopMetal2 straps
-  (horizontal), 10 um wide, a VDD and VSS pair every 60 um, down to the
+  (horizontal), 5 um wide, a VDD and VSS pair every 30 um, down to the
   Metal1 rails (0.44 um) through via stacks at every crossing.
 - Over the top's SRAMs only Metal5 and TopMetal1 are used. Metal5 straps of
   4 um every 20 um cross the SRAMs' vertical Metal4 supply pins
@@ -310,36 +365,61 @@ We plan with 0.2 W (about 0.1 W each for the top and ``corr``), which is
 resistance of R_s p / w, and a square of side D fed at its edge drops at
 most 0.074 I R_s p / w in the middle. With TopMetal1 (0.021 ohm per square)
 and TopMetal2 (0.0145 ohm per square) at p / w = 6 this is 1.3 mV, so the
-mesh itself is far inside the budget. The pitch is set by the bands of
-``corr`` instead: its outer bands are about 106 um tall, and each must be
-crossed by at least one TopMetal2 strap of each net clear of the 5 um
-keep-outs, so the pitch must stay below 106 - 10 - 10 = 86 um. We use 60 um,
-which also puts at least six TopMetal1 straps of each net over every SRAM.
+mesh itself is far inside the budget. The pitch is set by two other things:
 
-A vectorless analysis of the first placement (typical corner, input
-activity 0.2, top cells 0.1 W, ``corr`` as 0.1 W at its pins, sources at
-the supply pads) gave these drops on VDD:
+- The Metal1 rails. Between two via stacks of its net a rail carries the
+  current of the cells along it, and its drop grows with the square of the
+  span. Over the front end's product registers (about 0.65 W/mm2 at the
+  estimate's activity) a span of 60 um cost 13 mV on its own.
+- The bands of ``corr``. Its outer bands are 68 um tall and clear of the
+  TopMetal2 keep-outs for 63 um, and each must be crossed by a TopMetal2
+  strap of each net.
 
-==============================================  ==========
-Where                                           Drop
-==============================================  ==========
-north and east arms                             6 to 9 mV
-middle of ``corr``, at its pins                 15 mV
-over the front end's multiplier                 24 mV
-worst, VDD and VSS                              2.01%, 2.15%
-==============================================  ==========
+We use 5 um straps every 30 um. The metal share is that of 10 um every
+60 um, and the rails' span is halved.
 
-The worst spots lie over the front end's multiplier, whose activity the
-vectorless estimate takes as every cycle while the filter uses it for a few
-percent of the cycles. With the sources moved from the pads onto the ring
-the background falls by 3 to 4 mV, which is lost in the narrow joins that
-the grid generator draws from each pad to the ring. Sign-off judges the
-drop at the workload's activity. Until that run the top is not known to
-meet 1.5%, and joins of the pads' full width are the next step.
+A vectorless analysis of the placed top (typical corner, input activity 0.2,
+``corr`` as 0.1 W at its pins, the pads' own current left out, sources on the
+core ring next to each supply pad) gave:
+
+==============================================  ==========  ==========
+Grid                                            VDD         VSS
+==============================================  ==========  ==========
+10 um straps, a pair every 60 um                1.48%       1.46%
+5 um straps, a pair every 30 um                 0.81%       0.79%
+==============================================  ==========  ==========
+
+The worst spots lie over the front end's product registers, whose activity
+the vectorless estimate takes as every cycle while the filter uses them for
+a few percent of the cycles. The rest of the top drops about 4 mV, mostly in
+the ring between the supply pads. The grid generator joins the pad ring to
+the core ring only on the east and west sides, where the pads' supply pins
+lie along the ring's direction. The pad cells' own supply rails carry the
+current of the north and south pads round to them, so the core ring is fed
+on all sides, but a drop analysis of the routed wires alone does not see the
+pad cells and must be given its sources on the ring. Sign-off judges the
+drop at the workload's activity.
 
 The top metals have a density window of 25% to 70%. The straps give 33%,
 but over the SRAM tiers TopMetal2 is absent, so the fill of the bands beside
 the SRAMs must make up the TopMetal2 density there.
+
+Resets and the forwarded clock
+------------------------------
+
+Each reset synchronizer's output is a register (or, in test mode, the pin).
+Placement buffers a net of thousands of reset pins as one long chain, so the
+global placement stage strips the buffers off every net that reaches more
+than 64 reset pins and builds a tree from the loads' positions: clusters of
+at most 8 loads, cut along the longer side, with a buffer at each cluster's
+centre, level by level. The datapath reset (5,244 loads) gets 751 buffers in
+four levels, and its recovery slack is +1.5 ns after placement.
+
+``tx_clk`` is a generated clock on its port. Before the tree, the
+constraints give it the slow corner's divider and pad delay (5.0 ns), so
+hold on ``tx_data`` and ``tx_valid`` reads about 0.9 ns short at the fast
+corner until the tree is built. From the tree on, its latency is propagated
+through the divider and its pad at each corner.
 
 Port budgets of the correlator
 ------------------------------
@@ -363,31 +443,25 @@ the uncertainty of 0.2 ns.
 Ports                                              Max (ns)        Min (ns)
 =================================================  ==============  ==============
 inputs ``smp_*``, ``rpl_*``, ``ctl_run``,          4.285           0.1
-``test_mode``, ``scan_en``, ``scan_in``
-input ``rst_n``                                    2.0             0.1
+``test_mode``, ``scan_in``, ``rst_n``
+input ``scan_en``                                  1.0             0.1
 outputs ``ctl_*``, ``res_*``, ``scan_out``         4.285           0.0
 =================================================  ==============  ==============
 
-The times count from the mean clock arrival at the port registers. The
-reset gets a shorter outside share because its synchronizer at the top sits
-by the port, and ``corr`` keeps 5.1 ns for its own reset tree.
+The times count from the mean clock arrival at the port registers.
+``rst_n`` passes ``corr``'s own reset synchronizer, so inside ``corr`` only
+its wire to the synchronizer is bounded (one period, no hold check).
+``scan_en`` keeps most of the period for its tree to every scan flop.
 
 Risks and open items
 --------------------
 
 - The top is about 0.6 mm2 of cells against the 0.32 mm2 first planned,
-  which made the core 1.754 mm and the die 2.44 mm.
-- In the first placement, a read of the attitude SRAMs passes about 20
-  levels of logic before its register (``u_sequencer.u_search.att_addr``)
-  and misses by 0.99 ns at slow before the SRAM's clock lead, the worst
-  path of the top. The read register must take ``A_DOUT`` straight. The
-  placer also puts the sequencer's registers in the east part of the north
-  arm, about 450 um from the attitude SRAMs.
-- In the first placement the datapath reset runs from ``u_regs.dp_reset``
-  through gates and some 30 buffers to about 5,000 asynchronous resets, and
-  its release reaches the ``rst_n`` port of ``corr`` 0.98 ns late against
-  the 2.0 ns share. The reset has to leave a synchronizer's flop that stands
-  by the port and drive a buffered tree from there.
-- The top's IR drop is estimated above its share (see IR drop).
+  which made the core 1.724 mm and the die 2.41 mm.
+- The streamed GDS of the top has the kit's metal fill but no Activ or
+  GatPoly fill, whose kit step is very slow on a die of this size. Their
+  density is open.
+- The drop at the workload's activity, the full DRC and LVS of the merged
+  GDS, and the flat timing of both levels are not run yet.
 - The kit's pad ring left router DRC violations in an earlier use of it.
   The pad nets are routed inside the 22 um channel between pads and core.

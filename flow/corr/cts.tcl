@@ -17,10 +17,13 @@ estimate_parasitics -placement
 # SRAM CLOCK LEAD
 source flow/lib/clock.tcl
 puts [format "mean flop clock arrival before the taps: %.3f ns" [mean_flop_arrival slow]]
-lead_sram_clocks clk slow $sram_clock_lead A_CLK $clock_tap_buffer $clock_tap_stage_delay $clock_tap_spacing \
+lead_sram_clocks slow $sram_clock_lead A_CLK $clock_tap_buffer $clock_tap_stage_delay $clock_tap_spacing \
     $clock_cluster_size
 detailed_placement
-set_dont_touch [get_cells sram_clock_tap_*]
+estimate_parasitics -placement
+trim_sram_clocks slow $sram_clock_lead A_CLK $sram_clock_trim_buffer $sram_clock_trim_step $sram_clock_tolerance
+detailed_placement
+set_dont_touch [get_cells {clock_lead_* sram_clock_trim_*}]
 estimate_parasitics -placement
 set report [open [report_file sram_clocks.rpt] w]
 foreach corner {slow fast} {

@@ -80,6 +80,8 @@ set outline [open [stage_file floorplan outline.tcl] w]
 puts $outline "set corr_width $die_width"
 puts $outline "set corr_height $die_height"
 puts $outline "set corr_sram_rows {$stacks}"
+puts $outline [format "set corr_cell_area %.0f" $cell_area]
+puts $outline [format "set corr_sram_area %.0f" $sram_area]
 close $outline
 
 source flow/corr/pins.tcl

@@ -49,9 +49,12 @@ set sram_latency {
     fast {RM_IHPSG13_1P_256x32* 0.344 RM_IHPSG13_1P_256x64* 0.397}
 }                                   ;# L: A_DIN hold at the tree's clock slew
 set sram_clock_lead [dict get $sram_latency slow]
-set clock_tap_buffer sg13g2_buf_8
+set clock_tap_buffer sg13g2_buf_16
 set clock_tap_stage_delay 0.15      ;# one branch buffer and its wire, to rank the tree nets
-set clock_tap_spacing 250.0         ;# um between the buffers of an SRAM clock branch
+set clock_tap_spacing 400.0         ;# um between the buffers of an SRAM clock branch
+set sram_clock_tolerance 0.05       ;# ns that an SRAM's counted arrival may lie ahead of the mean
+set sram_clock_trim_buffer sg13g2_buf_2
+set sram_clock_trim_step 0.09       ;# ns of one trim buffer beside an SRAM clock pin, slow corner
 
 # TIMING REPAIR
 set electrical_margin 20            ;# percent of slew and load limits kept for routed wires

@@ -9,7 +9,11 @@ gayal_LEFS := $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x7
 gayal_LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(CORR_VIEWS)/corr_slow.lib
 gayal_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(CORR_VIEWS)/corr_fast.lib
 gayal_LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib $(CORR_VIEWS)/corr_typ.lib
+gayal_GDS := $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(CORR_VIEWS)/corr.gds
+gayal_FINISH := sealring fill
+gayal_FINISH_SKIP := no_activ
 gayal_floorplan_SCRIPTS := flow/gayal/pads.tcl flow/gayal/padmap.tcl flow/lib/scan.tcl $(BUILD)/corr/floorplan/corr.outline.tcl
+gayal_gplace_SCRIPTS := flow/lib/scan.tcl flow/lib/fanout.tcl
 
 # PAD MAP
 # The pad map document is generated from the list that the floorplan reads.
@@ -33,6 +37,7 @@ sram-latency:
 # PICTURES
 # The floorplan is drawn with its grid, the placement without.
 .PHONY: gayal-picture
-gayal-picture: $(BUILD)/gayal/pdn/gayal.def $(BUILD)/gayal/gplace/gayal.def
-	$(call draw_layout,$(BUILD)/gayal/pdn/gayal.def,$(BUILD)/gayal/pdn/gayal.png,900,gayal,true)
-	$(call draw_layout,$(BUILD)/gayal/gplace/gayal.def,$(BUILD)/gayal/gplace/gayal.png,900,gayal,false)
+gayal-picture: $(BUILD)/gayal/pdn/gayal.def $(BUILD)/gayal/dplace/gayal.def
+	@mkdir -p doc/figures
+	$(call draw_layout,$(BUILD)/gayal/pdn/gayal.def,doc/figures/gayal_floorplan.png,900,gayal,true)
+	$(call draw_layout,$(BUILD)/gayal/dplace/gayal.def,doc/figures/gayal_placed.png,900,gayal,false)

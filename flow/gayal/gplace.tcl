@@ -18,6 +18,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 stitch_scan_chains $scan_chains $scan_stripe $starts $ends
 
+# RESET TREES
+source flow/lib/fanout.tcl
+set index 0
+foreach net [reset_roots $reset_least] {
+    build_buffer_tree $net $reset_leaf_buffer $reset_branch_buffer $reset_fanout reset_tree_$index
+    incr index
+}
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design

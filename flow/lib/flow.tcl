@@ -200,14 +200,15 @@ proc make_cell_tracks {} {
     make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 }
 
-# Area of the cells whose masters or names match, against all standard cells without fill.
+# Area of the cells whose masters or names match, against all standard cells without fill, pads
+# and blocks.
 proc report_cell_share {label patterns} {
     set share 0.0
     set total 0.0
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [string match *fill* [$master getName]]} {
+        if {![$master isCore] || [string match *fill* [$master getName]]} {
             continue
         }
         lassign [master_size $inst] width height

@@ -178,6 +178,31 @@ proc stitch_scan_chains {count stripe_height {starts {}} {ends {}} {not_last {}}
             lappend order {*}$row
             set eastward [expr {!$eastward}]
         }
+        # A chain that ends at a pad's pin ends at the flop nearest to that pad, so that the
+        # output path does not cross the die.
+        set end_pin [[ord::get_db_block] findITerm [lindex $ends $chain]]
+        if {$end_pin ne "NULL"} {
+            lassign [[$end_pin getInst] getLocation] end_x end_y
+            set end_x [microns $end_x]
+            set end_y [microns $end_y]
+            set nearest 0
+            set best ""
+            for {set i 0} {$i < [llength $order]} {incr i} {
+                lassign [lindex $order $i] x y inst
+                set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+                set allowed 1
+                foreach pattern $not_last {
+                    if {[string match $pattern [$inst getName]]} {
+                        set allowed 0
+                    }
+                }
+                if {$allowed && ($best eq "" || $distance < $best)} {
+                    set best $distance
+                    set nearest $i
+                }
+            }
+            set order [concat [lreplace $order $nearest $nearest] [list [lindex $order $nearest]]]
+        }
         foreach pattern $not_last {
             if {[string match $pattern [[lindex $order end 2] getName]]} {
                 set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
@@ -197,4 +222,22 @@ proc stitch_scan_chains {count stripe_height {starts {}} {ends {}} {not_last {}}
     remove_idle_ties
     puts "scan: chains of [join $lengths {, }] flops"
     return $lengths
+}
+
+# A delay cell in front of one scan data pin, beside it.
+proc delay_scan_input {scd master name} {
+    set block [ord::get_db_block]
+    set cell [odb::dbInst_create $block [find_master $master] $name]
+    $cell setLocation {*}[lrange [$scd getAvgXY] 1 2]
+    $cell setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$cell getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect [$scd getNet]
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $net
+        }
+    }
+    $scd disconnect
+    $scd connect $net
 }

@@ -1,0 +1,24 @@
+Runs
+====
+
+One row per run that reached a stage worth keeping. Slack is at the slow corner for setup and at
+the fast corner for hold, from the flow's own reports (5% OCV, 0.2 ns setup uncertainty, scan flops
+in place). Area is the cells and macros over the core as the flow reports it, with corr counted by
+its outline at the top. Overflow is that of global routing, DRC the router's count.
+
+===============  =====  ======  ========  ========  =========  ========  ===  ==========  ===================
+Run              Level  Stage   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)  Record
+===============  =====  ======  ========  ========  =========  ========  ===  ==========  ===================
+corr-lanes6      corr   final   +0.73     0.00      +0.11      0         0    840,548     ``corr_lanes6.rst``
+corr-lead400     corr   final   +0.81     0.00      +0.11      0         0    840,548     ``corr_lanes6.rst``
+gayal-place-1    gayal  dplace  +0.39     0.00      -0.93      n/a       n/a  2,220,616   ``gayal_place.rst``
+gayal-place-2    gayal  dplace  +0.55     0.00      -0.88      n/a       n/a  2,227,277   ``gayal_place.rst``
+gayal-cts-stock  gayal  cts     failed    n/a       n/a        n/a       n/a  n/a         ``gayal_cts.rst``
+gayal-cts-trunk  gayal  cts     +0.04     0.00      +0.10      n/a       n/a  2,255,502   ``gayal_cts.rst``
+gayal-final-1    gayal  final   -2.06     -390.14   +0.10      0         0    2,273,191   ``gayal_final.rst``
+gayal-final-2    gayal  final   +0.21     0.00      +0.10      0         0    2,269,649   ``gayal_final.rst``
+===============  =====  ======  ========  ========  =========  ========  ===  ==========  ===================
+
+The hold figures of the placed top are those of the transmit outputs before the tree, which the
+constraints model with the slow corner's pad delay (see ``gayal_place.rst``). Overflow counts
+global-routing edges over their real capacity, not over the adjusted one.
