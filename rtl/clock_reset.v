@@ -80,12 +80,22 @@ module clock_reset (
 
     // UNIT CLOCK GATES
     // Each unit's busy output already includes the inputs that wake it. The sequencer's busy is
-    // a register, so the new peak and a waiting fix open its gate as well. Every gate stays open
-    // while the datapath reset is asserted, so the gated registers see clock edges in reset and
-    // leave it in their reset state even when the reset was low from power-up without an edge.
-    wire detector_enable = detector_busy | ~dp_rst_n;
-    wire bearing_enable = bearing_busy | ~dp_rst_n;
-    wire sequencer_enable = sequencer_busy | fix_valid | out_valid | ~dp_rst_n;
+    // a register, so the new peak and a waiting fix open its gate as well. Every gate also stays
+    // open while the datapath reset is asserted, so the gated registers see clock edges in reset
+    // and leave it in their reset state even when the reset was low from power-up without an
+    // edge. That term is registered on the free-running clock, so no reset net drives a gate.
+    reg gates_open;
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n)
+            gates_open <= 1'b1;
+        else
+            gates_open <= ~dp_rst_n;
+    end
+
+    wire detector_enable = detector_busy | gates_open;
+    wire bearing_enable = bearing_busy | gates_open;
+    wire sequencer_enable = sequencer_busy | fix_valid | out_valid | gates_open;
 
     clock_gate u_detector_gate (
         .clk         (clk),

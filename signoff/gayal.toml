@@ -123,8 +123,14 @@ reason = "Gray-coded FIFO pointers between rx_clk and core_clk, one two-stage sy
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_host_rx.u_fifo.storage*"]
+from = ["u_host_rx.u_fifo.store"]
+to = ["u_host_rx.u_fifo.out_data"]
 reason = "FIFO words are read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_regs.link_reset"]
+reason = "the link reset register asserts the receive domain's reset at once; its release passes the receive reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
