@@ -511,30 +511,87 @@ def attitude_timeout(replicas):
     return finish_case(case, replicas, ready + 1000 * timeout + 20000)
 
 
-def stamp(replicas):
-    case = Case("stamp", "one ping a code, constant attitude sent by the bench")
-    case.vehicle = scenario.Vehicle(position=(4.0, -3.0, 15.0), velocity=(1.2, 1.5, 0.05))
+# The vehicle runs at 3 m/s, the speed that the outer lanes are set for, so
+# that the peaks fall in lanes 5, 0, 5 and 1. Code 2 has a stronger echo five
+# samples after its direct arrival, one sample past the confirmation.
+STAMP_BEACONS = {0: (150.0, -3.0, 75.0), 1: (-150.0, -3.0, 75.0),
+                 2: (110.0, 100.0, 75.0), 3: (-110.0, -100.0, 75.0)}
+STAMP_CONFIRM = 4
+STAMP_ECHO_CODE = 2
+STAMP_ECHO_GAIN = 1.4
+
+# The bench stamps an entry one or two cycles before T of peak 1. LATENCY is
+# raised until that T is 4 modulo 4096, so the entry's stamp has bits 11 to 2
+# clear, and any of them stuck at 1 in the peak queue's newest stamp would
+# release the peak.
+STAMP_PROBE_CODE = 1
+STAMP_PROBE_RESIDUE = 4
+
+
+def code_magnitude(model, code, sample, shift=8):
+    result_i, result_q = model.results[sample][code]
+    return int(max(datapath.lane_magnitudes(result_i, result_q, shift)[2]))
+
+
+def stamp_case(replicas, draws, latency):
+    case = Case("stamp", "one ping a code, outer lanes, an echo, "
+                         "constant attitude sent by the bench")
+    case.vehicle = scenario.Vehicle(position=(4.0, -3.0, 15.0), velocity=(3.0, 0.0, 0.0))
     case.pings = []
     offset = 0x0BC00000
-    start_run(case.link, 200, 0xF, {code: 24000 for code in range(4)}, WORKLOAD_BEACONS,
-              confirm=4, r_bearing=1.6e-3)
+    start_run(case.link, 200, 0xF, {code: 24000 for code in range(4)}, STAMP_BEACONS,
+              confirm=STAMP_CONFIRM, latency=latency, r_bearing=1.6e-3)
     pps = 100000
     case.link.place(pps - 30000, packets.time_sync(host_time(pps, offset)), "time sync")
     case.pps = [pps]
-    rng = np.random.default_rng(100)
     times = []
-    for code in range(4):
-        arrival = add_ping(case, code, WORKLOAD_BEACONS[code], 258 + 24 * code,
-                           float(rng.uniform(2600, 3400)), float(rng.uniform(0, 2 * np.pi)),
+    for code, (amplitude, phase, arrival_offset) in enumerate(draws):
+        arrival = add_ping(case, code, STAMP_BEACONS[code], 258 + 24 * code, amplitude, phase,
                            offset, transmit_at=pps + 20000 + 10000 * code,
-                           arrival_offset=int(rng.integers(-1500, 1500)))
+                           arrival_offset=arrival_offset)
         times += [arrival - 20000, arrival + 40000]
+        if code == STAMP_ECHO_CODE:
+            direct = case.pings[-1]
+            delay = (STAMP_CONFIRM + 1) * datapath.SAMPLE_CYCLES / CYCLES_PER_SECOND
+            case.pings.append(scenario.Ping(code, direct.beacon, direct.start + delay,
+                                            direct.amplitude * STAMP_ECHO_GAIN, direct.phase + 0.5))
 
     # The model needs entries around every arrival. The bench sends its own.
     attitude_stream(case.link, case.vehicle, times, HIDDEN_ATTITUDE)
     case.scene = scenario.Scene(case.vehicle, case.pings, noise=250.0, seed=101,
                                 first_cnv=FIRST_CNV)
     return finish_case(case, replicas, convert_cycle(4 * (258 + 72 + 40)))
+
+
+def stamp(replicas):
+    rng = np.random.default_rng(100)
+    draws = [(float(rng.uniform(2600, 3400)), float(rng.uniform(0, 2 * np.pi)),
+              int(rng.integers(-1500, 1500))) for _ in range(4)]
+
+    def probe_arrival(case):
+        return next(fix["peak"]["time"] for fix in case.model.fixes
+                    if fix["peak"]["code"] == STAMP_PROBE_CODE)
+
+    case = stamp_case(replicas, draws, LATENCY)
+    latency = LATENCY + (probe_arrival(case) - STAMP_PROBE_RESIDUE) % 4096
+    case = stamp_case(replicas, draws, latency)
+    if probe_arrival(case) % 4096 != STAMP_PROBE_RESIDUE:
+        raise chip.ScenarioError(f"stamp: T of code {STAMP_PROBE_CODE} is {probe_arrival(case)}")
+
+    # peak lanes
+    lanes = sorted(fix["peak"]["lane"] for fix in case.model.fixes)
+    if lanes != [0, 1, 5, 5]:
+        raise chip.ScenarioError(f"stamp peaks in lanes {lanes}")
+
+    # The echo must be the larger peak, and only the confirmation keeps it out.
+    peak = next(fix["peak"] for fix in case.model.fixes if fix["peak"]["code"] == STAMP_ECHO_CODE)
+    quiet = [code_magnitude(case.model, STAMP_ECHO_CODE, peak["sample"] + step)
+             for step in range(1, STAMP_CONFIRM + 1)]
+    echo = code_magnitude(case.model, STAMP_ECHO_CODE, peak["sample"] + STAMP_CONFIRM + 1)
+    if max(quiet) >= peak["magnitude"] or echo <= peak["magnitude"]:
+        raise chip.ScenarioError(f"echo of code {STAMP_ECHO_CODE}: peak {peak['magnitude']}, "
+                                 f"then {quiet} and {echo}")
+    return case
 
 
 HIDDEN_ATTITUDE = "attitude sent by the bench"

@@ -101,7 +101,6 @@ module corr_tb;
     logic [3:0]  loaded = 4'd0;
     int          progress [0:3];
     int          pointer = 0;
-    logic        clear_done = 1'b0;
     logic        sweep_pending = 1'b0;    // sweep started and last result not yet seen
     int          sweep_start = 0;         // cycle of the channel 0 write
     int          sweep_cycles_max = 0;
@@ -214,7 +213,6 @@ module corr_tb;
         expected.delete();
         sweep_pending = 1'b0;
         reference_clear();
-        clear_done = 1'b0;
         tick(length);
         rst_n = 1'b1;
     endtask
@@ -240,12 +238,12 @@ module corr_tb;
         if (ctl_loaded !== 4'd0) begin
             fail($sformatf("ctl_loaded %b after the clear", ctl_loaded));
         end
-        clear_done = 1'b1;
     endtask
 
+    // A write is judged by ctl_busy and ctl_sweeping in its own cycle at the ports.
     task automatic write_replica(input int code, input int address, input logic [63:0] word);
         bit dropped;
-        dropped = !clear_done || ctl_busy !== 1'b0 || sweep_pending;
+        dropped = ctl_busy !== 1'b0 || ctl_sweeping !== 1'b0;
         rpl_valid = 1'b1;
         rpl_code = 2'(code);
         rpl_addr = 8'(address);
@@ -258,29 +256,52 @@ module corr_tb;
         end
     endtask
 
-    // One sample, channels 0 to 3 in consecutive cycles; a sweep starts with
-    // the write of channel 3 when run is high.
-    task automatic write_sample(input logic [31:0] channel_value [0:3], input bit run);
+    // One sample, channels 0 to 3 in consecutive cycles. A write seen with
+    // ctl_busy high is ignored, and an accepted write of channel 3 advances
+    // the pointer and, with run high, starts a sweep. The caller may hold
+    // back the reference sweep to add replica writes in the first two
+    // cycles of the sweep.
+    bit sweep_deferred = 1'b0;
+
+    task automatic write_sample(input logic [31:0] channel_value [0:3], input bit run, input bit defer = 1'b0);
+        bit accepted;
         if (sweep_pending) begin
             fail("sample written while a sweep is in flight");
         end
         ctl_run = run;
+        accepted = 1'b0;
         for (int channel = 0; channel < 4; channel++) begin
             smp_valid = 1'b1;
             smp_channel = 2'(channel);
             smp_i = channel_value[channel][31:16];
             smp_q = channel_value[channel][15:0];
-            history[channel][pointer] = channel_value[channel];
+            accepted = ctl_busy === 1'b0 && rst_n === 1'b1;
+            if (accepted) begin
+                history[channel][pointer] = channel_value[channel];
+            end
             if (channel == 0) begin
                 sweep_start = cycle;
             end
             tick();
         end
         smp_valid = 1'b0;
-        pointer = (pointer + 1) % DEPTH;
-        if (run && clear_done) begin
-            sweep_pending = 1'b1;
-            sweeps++;
+        if (accepted) begin
+            pointer = (pointer + 1) % DEPTH;
+            if (run) begin
+                sweep_pending = 1'b1;
+                sweeps++;
+                if (defer) begin
+                    sweep_deferred = 1'b1;
+                end else begin
+                    reference_sweep();
+                end
+            end
+        end
+    endtask
+
+    task automatic release_sweep();
+        if (sweep_deferred) begin
+            sweep_deferred = 1'b0;
             reference_sweep();
         end
     endtask
@@ -339,6 +360,11 @@ module corr_tb;
         if (res_lane != 3'd0 && cycle != last_result_cycle + 1) begin
             fail($sformatf("lane %0d not in the cycle after lane %0d", res_lane, res_lane - 3'd1));
         end
+        if (sweep_pending
+            && cycle != sweep_start + 3 + 265 + 256 * (4 * int'(res_code) + int'(res_channel)) + int'(res_lane)) begin
+            fail($sformatf("result code %0d channel %0d lane %0d in cycle p + %0d", res_code, res_channel, res_lane,
+                           cycle - sweep_start - 3));
+        end
         last_result_cycle = cycle;
         if (expected.size() == 0) begin
             fail($sformatf("unexpected result code %0d channel %0d lane %0d", res_code, res_channel, res_lane));
@@ -380,8 +406,12 @@ module corr_tb;
     // falls after its last result.
     always @(negedge clk) begin
         if (rst_n === 1'b1 && sweep_pending) begin
-            if (cycle == sweep_start + 8 && ctl_sweeping !== 1'b1) begin
-                fail("ctl_sweeping low after a sweep started");
+            // channel 3 is on the ports in cycle sweep_start + 3 (p)
+            if (cycle == sweep_start + 4 && ctl_sweeping !== 1'b0) begin
+                fail("ctl_sweeping high in the cycle after the start");
+            end
+            if (cycle == sweep_start + 5 && ctl_sweeping !== 1'b1) begin
+                fail("ctl_sweeping low two cycles after the start");
             end
             if (cycle > sweep_start + 8 && ctl_sweeping === 1'b0) begin
                 if (expected.size() != 0) begin
@@ -393,6 +423,8 @@ module corr_tb;
                 end
                 sweep_pending = 1'b0;
             end
+        end else if (rst_n === 1'b1 && ctl_sweeping === 1'b1) begin
+            fail("ctl_sweeping high with no sweep started");
         end
     end
 
@@ -576,13 +608,21 @@ module corr_tb;
         fill_random(TAPS);
         sweep_random();
 
-        // a drop in the middle of a sweep unloads the code for later sweeps
+        // Drops in the middle of a sweep unload their codes for later sweeps
+        // but leave this sweep alone. The first, a word of code 2, comes
+        // while code 0 is read and the last, a word of code 0, while code 2
+        // is read, so a dropped word that reached an SRAM address or data
+        // port shows in the results.
         random_sample(value);
         write_sample(value, 1'b1);
-        tick(1500);
+        tick(300);
+        write_replica(2, 100, random_word());
+        tick(1200);
         write_replica(0, 5, random_word());
+        tick(900);
+        write_replica(0, 200, random_word());
         wait_sweep();
-        check_loaded("after a drop during a sweep");
+        check_loaded("after drops during a sweep");
         sweep_random();
 
         // accepted in the cycle after the last result of a sweep
@@ -600,6 +640,31 @@ module corr_tb;
             write_replica(0, tap, random_word());
         end
         check_loaded("after a load that starts right after a sweep");
+        sweep_random();
+
+        // A write in the cycle after the start takes part in the sweep, and
+        // one a cycle later is dropped but leaves the sweep's codes alone.
+        load_random_code(2);
+        for (int tap = 0; tap < TAPS - 1; tap++) begin
+            write_replica(1, tap, random_word());
+        end
+        check_loaded("before a load that ends in a sweep's second cycle");
+        random_sample(value);
+        write_sample(value, 1'b1, 1'b1);
+        write_replica(1, TAPS - 1, random_word());
+        release_sweep();
+        write_replica(2, 17, random_word());
+        wait_sweep();
+        check_loaded("after writes in the second and third cycles of a sweep");
+        sweep_random();
+
+        // loads of all codes interleaved word by word
+        for (int tap = 0; tap < TAPS; tap++) begin
+            for (int code = 0; code < 4; code++) begin
+                write_replica(code, tap, random_word());
+            end
+        end
+        check_loaded("after an interleaved load of every code");
         sweep_random();
 
         // a jump in address and a second word 0 spoil a load
@@ -626,6 +691,23 @@ module corr_tb;
     // Clear after reset, reset in the middle of a sweep
     task automatic test_reset();
         logic [31:0] value [0:3];
+
+        // Samples written with run high during the clear, in each of the
+        // four phases against its end, are ignored and start no sweep, and
+        // replica writes straight after the clear are accepted.
+        for (int phase = 0; phase < 4; phase++) begin
+            reset_pulse(14);
+            tick(phase);
+            while (ctl_busy !== 1'b0) begin
+                random_sample(value);
+                write_sample(value, 1'b1);
+            end
+            wait_sweep();
+            load_random_code(phase);
+            check_loaded($sformatf("after samples in the clear, phase %0d", phase));
+            fill_random(TAPS);
+            sweep_random();
+        end
 
         reset_pulse(14);
         wait_clear();

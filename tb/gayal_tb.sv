@@ -812,7 +812,7 @@ module gayal_tb;
             fail("sweep_max not cleared by the datapath reset");
         end
 
-        // soft resets together, chip reset inside one
+        // soft resets together
         send(attitude_packet(IDENTITY));
         wait_link_idle();
         write_register(REG_CTRL, CTRL_LINK_RESET | CTRL_DP_RESET);
@@ -820,6 +820,18 @@ module gayal_tb;
         request_status(status);
         want = status_of(8'b0011, int'(status.rpl_drops), 1, 0, 0, 4'd0, 0);
         check_status(status, want, 8'b0111, "after both soft resets");
+
+        // A status packet taken while corr clears after a datapath reset
+        // shows the clear as not done.
+        send_wait(register_packet(REG_CTRL, CTRL_DP_RESET));
+        wait_cycles(110);
+        request_status(status);
+        if (status.flags[FLAG_CLEAR_DONE] !== 1'b0) begin
+            fail($sformatf("status during the clear after a datapath reset: %s", status_text(status)));
+        end
+        wait_cycles(400);
+
+        // chip reset inside a datapath reset
         send_wait(register_packet(REG_CTRL, CTRL_DP_RESET));
         wait_cycles(20);
         chip_reset_now();
@@ -879,6 +891,9 @@ module gayal_tb;
         packet = register_packet(REG_IRQ_ENABLE, 32'd0);
         packet.count = 8'd8;
         send_wait(packet);                                      // long
+        // One payload byte short, with a good checksum. Had it acted, its
+        // bytes would have written 0x0000FC00 to IRQ_ENABLE.
+        send_wait(make_packet({TYPE_REGISTER, REG_IRQ_ENABLE, 24'h0000FC, 88'd0}, 6));   // short
         send_wait(register_packet(8'h30, 32'h0000_0001));         // no register
         send_wait(register_packet(8'h03, 32'h0000_0001));         // no register
         packet = attitude_packet(IDENTITY);
@@ -889,7 +904,7 @@ module gayal_tb;
         send_wait(packet);                                      // type byte alone
         send_wait(replica_packet(8'd4, 8'd0, 64'd0));            // code
         send_wait(make_packet({TYPE_TRANSMIT, 8'd5, 32'h0000_1000, 80'd0}, 7));   // code
-        errors_sent = 10;
+        errors_sent = 11;
         wait_cycles(100);
         if (irq !== 1'b1) begin
             fail("irq low after receive errors with the event enabled");

@@ -23,7 +23,8 @@ package gayal_tb_pkg;
     localparam logic [31:0] CTRL_LINK_RESET = 32'h0000_0100;
     localparam logic [31:0] CTRL_DP_RESET   = 32'h0000_0200;
 
-    localparam int FLAG_SYNC_VALID = 2;    // status flag of the time-sync pair
+    localparam int FLAG_CLEAR_DONE = 0;    // status flags
+    localparam int FLAG_SYNC_VALID = 2;
 
     localparam int SAMPLE_CYCLES = 4480;
     localparam int FRAME_CYCLES  = 1120;

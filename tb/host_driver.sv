@@ -73,10 +73,14 @@ module host_driver
         if (!$value$plusargs("rx_phase_ns=%f", phase_ns)) begin
             phase_ns = 3.0;
         end
-        #(phase_ns);
+        // Edges are placed on planned times rather than on the last edge plus
+        // a period, so that the rounding of each delay to the time precision
+        // does not add up over a packet and miss an aligned start.
+        next_edge_ns = phase_ns;
+        #(next_edge_ns - $realtime);
         forever begin
             rx_clk = 1'b1;
-            now_ns = $realtime;
+            now_ns = next_edge_ns;
             last_edge_ns = now_ns;
             next_edge_ns = now_ns + period_ns;
             previous_valid = rx_valid;
@@ -111,15 +115,15 @@ module host_driver
                 idle = 1'b1;
             end
 
-            #(HOLD_NS);
+            #(now_ns + HOLD_NS - $realtime);
             rx_valid = ~rx_valid;
             rx_data = ~rx_data;
-            #(period_ns / 2.0 - HOLD_NS);
+            #(now_ns + period_ns / 2.0 - $realtime);
             rx_clk = 1'b0;
-            #(next_edge_ns - $realtime - SETUP_NS);
+            #(next_edge_ns - SETUP_NS - $realtime);
             rx_valid = next_valid;
             rx_data = next_data;
-            #(SETUP_NS);
+            #(next_edge_ns - $realtime);
         end
     end
 
