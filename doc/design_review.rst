@@ -6,8 +6,8 @@ concrete cases worked through the data flow, the floorplan, the timing budgets
 and the clock and power plans. A second reading of the plan added the cases
 SR-1 to SR-4. Each row gives the failing case, its severity, the fix now in the
 plan and the specification, and the test or run that covers it. The last
-column says where the covering test stands; "planned" means it is not written
-or not run yet.
+column says where the covering test or run stands, from the runs named in
+``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ or not run yet.
        values of 16 + 16 bits (768 bits at eight lanes).
      - Top testbench workload against the model; cell count per unit at
        first synthesis.
-     - planned
+     - passes (workload run); counts in the plan
    * - DR-02
      - Replica words arrive with no flow control while the single-port
        replica SRAM is read by the sweep, so words are overwritten or mixed
@@ -37,8 +37,10 @@ or not run yet.
      - Replica writes only while the sweep is stopped and the clear is done;
        others are dropped and counted; the loaded bit needs a complete
        in-order load.
-     - Bench run ``replica_midsweep``; corr bench drop test.
-     - planned
+     - Bench run ``midsweep``; corr bench drop test. A dropped word also
+       clears its code's loaded bit, so that code's results stop until a
+       complete reload while other codes are unchanged.
+     - passes (``midsweep`` and corr ``replica`` runs)
    * - DR-03
      - SRAM rows wider than the core, and rows facing another row's back
        leave read registers 350 um from their macro.
@@ -47,7 +49,7 @@ or not run yet.
        lane band, outer rows the north and south bands; top SRAMs in the
        north arm.
      - Floorplan check script in CI; placed timing of the SRAM read paths.
-     - planned
+     - passes (floorplan check on placed corr and top)
    * - DR-04
      - Results unloaded in the following correlation make the last one of a
        sweep wait for the next sample, so a stopped stream never delivers it.
@@ -56,7 +58,7 @@ or not run yet.
        correlation inside the 384-cycle gap.
      - ``FIGURE sweep_cycles`` in the workload run; corr bench test of a
        stopped stream.
-     - planned
+     - passes (4,113 cycles; corr ``stop`` run)
    * - DR-05
      - Never-written SRAM words are unknown in simulation and random in
        silicon, and reach the detector, ``irq`` and ``tx_valid``.
@@ -66,7 +68,7 @@ or not run yet.
        filter initialization program.
      - Four-state run with no unknown control output after reset; bench run
        ``idle``.
-     - planned
+     - passes (reset X check, ``idle`` run)
    * - DR-06
      - The detector had no threshold, no confirmation rule and divided 0 by 0
        on idle input.
@@ -76,7 +78,7 @@ or not run yet.
        wins.
      - Bench run ``idle``; detector unit bench (tie, zero denominator,
        confirmation latency).
-     - planned
+     - passes (``idle``; detector ``det`` runs)
    * - DR-07
      - Time stamps wrap every 30.7 s; differences formed in FP32 across a
        wrap are off by 30 s.
@@ -84,7 +86,7 @@ or not run yet.
      - Wrapping 32-bit integer subtraction before conversion to FP32; ring
        searched by wrapping difference.
      - Bench run ``wrap``.
-     - planned
+     - passes for host-time wraps; the time base's own 30.7 s wrap is not simulated
    * - DR-08
      - A receive reset released mid-packet lets payload bytes be parsed as a
        header, and framing stays lost.
@@ -92,7 +94,7 @@ or not run yet.
      - FIFO word carries a start flag; the receive side accepts from the
        first start flag after reset; the parser restarts on a start flag.
      - Bench run ``resets``.
-     - planned
+     - passes (``resets`` run)
    * - DR-09
      - The kit's SRAM views give no clock latency, so skew is misjudged or
        SRAM input hold fails.
@@ -102,7 +104,7 @@ or not run yet.
        adds L.
      - Own skew and insertion script per SRAM at both corners; SRAM input
        hold in sign-off timing.
-     - planned
+     - corr: SRAM arrival plus L within 0.30 ns of its flops; sign-off hold passes at both levels
    * - DR-10
      - A transmit window of "data changes after the rising edge" fails hold
        at the host on all nine pins.
@@ -110,14 +112,14 @@ or not run yet.
      - Data settles within 2.5 ns of the ``tx_clk`` rising edge; the host
        samples on the falling edge.
      - Sign-off port budgets on ``tx_data`` and ``tx_valid`` at both corners.
-     - planned
+     - passes (sign-off slack on the routed top)
    * - DR-11
      - A 2 mm die leaves only 1,327 um of core inside pads, bond pads and
        seal ring.
      - low
      - Die is the core plus about 340 um a side.
      - Floorplan script; die area figure.
-     - planned
+     - die 2409 um from 53% utilization (plan)
    * - DR-12
      - TopMetal1 and TopMetal2 directions were swapped, leaving no crossing
        layer over the SRAMs.
@@ -125,7 +127,7 @@ or not run yet.
      - TopMetal1 vertical, TopMetal2 horizontal; top straps over ``corr``
        only over the bands between SRAM rows.
      - Sign-off grid and IR checks at both levels.
-     - planned
+     - grid passes at both levels; IR passes at corr
    * - DR-13
      - An attitude strobe stamped after the FIFO lands 5.9 to 6.9 cycles
        after the pad, and moves with phase.
@@ -133,26 +135,26 @@ or not run yet.
      - The captured ``rx_valid`` rise passes its own synchronizer; offset
        stated as a window of one cycle.
      - Bench run ``stamp`` over swept ``rx_clk`` phases.
-     - planned
+     - passes (``stamp`` run)
    * - DR-14
      - Negating ADC code -32768 wraps to -32768.
      - low
      - Negation saturates; FIR output saturates.
      - Bench run ``fullscale``.
-     - planned
+     - passes (``fullscale`` run, also replayed in ``resets``)
    * - DR-15
      - ADC data sampled five cycles after launch misses the 42 ns round trip.
      - low
      - Sample seven cycles after the launching edge; 16 mA output pads.
      - Sign-off port budgets on ``adc_*``; bench check of the capture cycle.
-     - planned
+     - passes (sign-off slack; the bench's ADC model drives each bit only around the seventh cycle)
    * - DR-16
      - Clock insertion across ``corr`` and each arm exceeds 3.5 ns at a
        100 um buffer distance.
      - low
      - Trunk extended into both arms; tree buffer distance at least 150 um.
      - Own insertion script at both corners.
-     - planned
+     - flow report on the routed top: 2.93 ns slow, 1.25 ns fast; own check pending
    * - SR-1
      - Loading the time base at a PPS breaks every time difference that spans
        the load (a 5 s error in travel time, and an interpolation fraction of
@@ -161,7 +163,7 @@ or not run yet.
      - The time base is never loaded. At the PPS the chip latches the pair
        (local time, host time) and converts host times through it.
      - Bench run ``timesync``.
-     - planned
+     - passes (``timesync`` run)
    * - SR-2
      - With no time propagation the filter only shrinks its covariance and
        lags a moving vehicle by tens of metres after 100 fixes.
@@ -169,7 +171,7 @@ or not run yet.
      - A propagation program runs before each update (constant velocity,
        clock drift, process noise).
      - Workload run with a moving vehicle against the model.
-     - planned
+     - passes (workload run, propagation in model and microcode)
    * - SR-3
      - A peak can be confirmed before the attitude entry after it exists, so
        interpolation would extrapolate or wait forever.
@@ -177,7 +179,7 @@ or not run yet.
      - A confirmed peak waits until an entry at or after its arrival exists,
        with a timeout after which it is discarded and counted.
      - Bench runs ``attitude_wait`` and ``attitude_timeout``.
-     - planned
+     - passes (both runs)
    * - SR-4
      - Replica packets dropped during a sweep or the clear are lost without
        the host knowing, and a loaded code then mixes old and new taps.
@@ -185,5 +187,5 @@ or not run yet.
      - A status packet on request carries the drop count and the clear-done
        and sweep-stopped flags; the clear drops writes like a sweep; the
        loaded bit needs a complete in-order load.
-     - Bench runs ``replica_midsweep`` and ``status``.
-     - planned
+     - Bench runs ``midsweep`` and ``status``.
+     - passes (``midsweep`` and ``status`` runs)
