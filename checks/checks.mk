@@ -122,10 +122,11 @@ check-gds: $(CHIP_GDS)
 
 # SCAN FLUSH
 # Shift through every chain of the routed netlists, from the scan inputs to the scan outputs.
+# The top's netlist holds the bond pads, which the kit models nowhere.
 .PHONY: check-scan-flush check-scan-flush-corr
 check-scan-flush: $(BUILD)/corr/final/corr.v $(BUILD)/gayal/final/gayal.v
 	$(check_simulator)
-	$(call file_list,$(CHECKS)/scan_flush.f,$(KIT_VERILOG) $^ checks/scan_flush_tb.sv)
+	$(call file_list,$(CHECKS)/scan_flush.f,$(KIT_VERILOG) checks/bondpad_70x70.v $^ checks/scan_flush_tb.sv)
 	$(call simulate,$(CHECKS)/scan_flush.f,scan_flush_tb,1) \
 	    +scan_flops=$$($(PYTHON) checks/scan_flops.py $(BUILD)/gayal/final/gayal.v:gayal $(BUILD)/corr/final/corr.v:corr) \
 	    | tee $(CHECKS)/scan_flush.log
@@ -175,10 +176,11 @@ selftest-clock:
 	    env $(call bad_timing_env,slow) CHECK_SRAM_SLEWS="$(SRAM_SLEWS_slow)" CHECK_INSERTION=3.5 CHECK_SKEW=0.6 \
 	    CHECK_REPORT=$(CHECKS)/selftest_clock.rpt $(STA) checks/clock_targets.tcl
 
+# The flat case also reads a SPEF that leaves the delay chain's nets out.
 selftest-flat:
 	$(call expect_failure,flat,$(CHECK_CASES)/flat_bad.expected) \
-	    env $(call bad_timing_env,fast) CHECK_MODE=func CHECK_REPORT=$(CHECKS)/selftest_flat.rpt \
-	    $(STA) checks/flat_timing.tcl
+	    env $(call bad_timing_env,fast) CHECK_SPEF=clock_bad=$(CHECK_CASES)/clock_bad.spef CHECK_MODE=func \
+	    CHECK_REPORT=$(CHECKS)/selftest_flat.rpt $(STA) checks/flat_timing.tcl
 
 selftest-ir:
 	$(call expect_failure,ir,$(CHECK_CASES)/ir_bad.expected) \

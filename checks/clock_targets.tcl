@@ -16,7 +16,21 @@ proc clock_targets {} {
     # ARRIVALS
     # The clock is created at the CLK pad, so each arrival counts from the pad. SRAM clock pins
     # are among the registers' clock pins.
-    set sinks [all_registers -clock core_clk -clock_pins -rise_clock core_clk]
+    # all_registers -clock also returns the receive registers behind the clock mux, which the
+    # mode's case analysis gives to rx_clk alone, so each pin's own clocks decide.
+    set sinks {}
+    set other_clocks 0
+    set mixed {}
+    foreach pin [all_registers -clock_pins] {
+        set clocks [lsort [lmap clock [get_property $pin clocks] {get_full_name $clock}]]
+        if {"core_clk" ni $clocks} {
+            incr other_clocks
+        } elseif {[llength $clocks] > 1} {
+            lappend mixed "[get_full_name $pin] ([join $clocks {, }])"
+        } else {
+            lappend sinks $pin
+        }
+    }
     set flops {}
     set srams {}
     set missing {}
@@ -71,10 +85,12 @@ proc clock_targets {} {
             $value $limit]
         set passed [expr {$passed && $ok}]
     }
-    set ok [expr {[llength $missing] == 0}]
+    set ok [expr {[llength $missing] == 0 && [llength $mixed] == 0}]
     puts "[expr {$ok ? "PASS" : "FAIL"}] clock sinks $::corner: [llength $sinks] clock pins,\
-        [llength $missing] without an arrival[expr {$ok ? "" : " ([lrange $missing 0 2])"}]"
-    return [expr {$passed && $ok}]
+        [llength $missing] without an arrival, [llength $mixed] also on another clock,\
+        $other_clocks on other clocks left out[expr {$ok ? "" : " ([lrange [concat $missing $mixed] 0 2])"}]"
+    set annotated [report_annotation]
+    return [expr {$passed && $ok && $annotated}]
 }
 
 if {[catch {

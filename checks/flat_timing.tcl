@@ -18,7 +18,8 @@ proc flat_timing {} {
     report_checks -path_delay min -group_path_count 5 >> $report
     set setup [slack_line setup $::corner $mode]
     set hold [slack_line hold $::corner $mode]
-    return [expr {$setup && $hold}]
+    set annotated [report_annotation]
+    return [expr {$setup && $hold && $annotated}]
 }
 
 if {[catch {

@@ -382,32 +382,27 @@ def check_layers(report, chip, settings, allowed):
         report.result(f"setting {name}", layer_span(settings[name]) <= levels,
                       f"{settings[name]}, allowed {allowed}")
 
-    # A chip's own ports sit on its bond pads, so the nets from a pad cell's outer pin are left out.
-    outer = set()
-    for net_name, net in list(chip.design.nets.items()) + list(chip.design.special_nets.items()):
-        for inst, pin in net["terms"]:
-            if inst != "PIN" and chip.kind.get(inst) == "PAD" and pin == "pad":
-                outer.add(net_name)
+    # A chip's signal ports on its bond pads count too, since their pin shapes are signal metal.
     wrong_pins = []
     for name, pin in chip.design.pins.items():
-        if pin["use"] in ("POWER", "GROUND") or pin["net"] in outer:
+        if pin["use"] in ("POWER", "GROUND"):
             continue
         for layer, box in pin["rects"]:
             if LEVEL_OF.get(layer) not in levels:
                 wrong_pins.append(f"{name} {layer}")
     report.result("pin layers", not wrong_pins, f"signal ports on {allowed}"
-                  + (f", off: {', '.join(wrong_pins[:4])}" if wrong_pins else ""))
+                  + (f", {len(wrong_pins)} off: {', '.join(wrong_pins[:4])}" if wrong_pins else ""))
     routed = 0
     wrong_nets = []
     for name, net in chip.design.nets.items():
-        if net["use"] in ("POWER", "GROUND") or name in outer or not net["layers"]:
+        if net["use"] in ("POWER", "GROUND") or not net["layers"]:
             continue
         routed += 1
         bad = [layer for layer in net["layers"] if LEVEL_OF.get(layer) not in levels]
         if bad:
             wrong_nets.append(f"{name} {'/'.join(sorted(bad))}")
     report.result("routed layers", not wrong_nets, f"{routed} routed signal nets on {allowed}"
-                  + (f", off: {', '.join(wrong_nets[:4])}" if wrong_nets else ""))
+                  + (f", {len(wrong_nets)} off: {', '.join(wrong_nets[:4])}" if wrong_nets else ""))
 
 
 def main():

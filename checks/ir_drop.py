@@ -12,7 +12,7 @@ import layout  # noqa: E402
 
 TILE = 20.0                         # um, the grid of the wire index
 NEAR = 0.002                        # um, a solver node on the edge of a shape
-VIA_REACH = 6.0                     # um, from a via's centre to the solver's nodes of it
+VIA_REACH = 6.0                     # um, from a via's outline to the solver's nodes of it
 
 
 # IR DROP
@@ -78,22 +78,33 @@ def net_shapes(design, library, net):
         if pin["net"] == net:
             for layer, box in pin["rects"]:
                 shapes.add(layer, box)
-    # Macro and cell supply pins on the net, where the solver also puts nodes.
+    # Supply pins of macros, cells, pads and bond pads on the net, where the solver also puts
+    # nodes. The pad ring's own rails join the supply pads, so current runs through them too.
     pin_names = {pin for inst, pin in special["terms"] if inst == "*"}
+    instance_pins = defaultdict(set)
+    for inst, pin in special["terms"]:
+        if inst not in ("*", "PIN"):
+            instance_pins[inst].add(pin)
     for component in design.components.values():
         macro = library.macros.get(component.master)
-        if macro is None or macro.kind not in ("BLOCK", "CORE"):
+        if macro is None:
             continue
-        for name in pin_names & macro.pins.keys():
+        for name in (pin_names | instance_pins.get(component.name, set())) & macro.pins.keys():
             for layer, *rect in macro.pins[name]["rects"]:
                 shapes.add(layer, layout.place_rect(rect, macro.width, macro.height, component.orient,
                                                     component.x, component.y))
+
+    # A via's metal pads count as wire too. In a via stack the solver puts nodes on the pads of
+    # the middle metals, which no strap holds.
     vias = defaultdict(list)
     for x, y, name in special["vias"]:
         box = via_box(design, library, name, x, y)
         for column in range(int(box[0] // TILE), int(box[2] // TILE) + 1):
             for row in range(int(box[1] // TILE), int(box[3] // TILE) + 1):
                 vias[(column, row)].append((box, name))
+        for layer in (design.vias.get(name) or library.vias.get(name) or {}):
+            if library.layers.get(layer, {}).get("type") == "ROUTING":
+                shapes.add(layer, box)
     return shapes, vias
 
 
@@ -108,21 +119,22 @@ def via_box(design, library, name, x, y):
     return (x - half_x, y - half_y, x + half_x, y + half_y)
 
 
-# The solver puts a via's two nodes on its two metals, where their own node grids cross the via,
-# so a node can stand a few um from the via's centre.
+# The solver joins a via's two metals between nodes of their own grids, which can stand a few um
+# outside a large via array. The via that both nodes come nearest to is taken.
 def find_via(vias, design, library, low, high, points):
     best = None
     for px, py in points:
         for column in range(int(px // TILE) - 1, int(px // TILE) + 2):
             for row in range(int(py // TILE) - 1, int(py // TILE) + 2):
                 for box, name in vias.get((column, row), []):
-                    cx, cy = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
-                    distances = [abs(x - cx) + abs(y - cy) for x, y in points]
-                    if max(distances) > VIA_REACH:
+                    outside = [max(box[0] - x, 0.0, x - box[2]) + max(box[1] - y, 0.0, y - box[3]) for x, y in points]
+                    if max(outside) > VIA_REACH:
                         continue
+                    cx, cy = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+                    score = (sum(outside), sum(abs(x - cx) + abs(y - cy) for x, y in points))
                     cut, count = via_cuts(design, library, name, low, high)
-                    if cut and (best is None or sum(distances) < best[0]):
-                        best = (sum(distances), cut, count)
+                    if cut and (best is None or score < best[0]):
+                        best = (score, cut, count, (name, box))
     return best
 
 
@@ -153,11 +165,25 @@ def via_cuts(design, library, name, low, high):
     return cuts[0] if len(cuts) == 1 else (None, 0)
 
 
+# Outlines of the pad ring's cells and bond pads. The solver joins a bond pad to its supply pad
+# through metal inside the kit's cell, which its LEF does not show.
+def pad_outlines(design, library):
+    outlines = Shapes()
+    for component in design.components.values():
+        macro = library.macros.get(component.master)
+        if macro is not None and macro.kind in ("PAD", "COVER"):
+            outlines.add("pad", design.instance_box(component, library))
+    return outlines
+
+
 def check_current(report, library, design, level, net, path):
     shapes, vias = net_shapes(design, library, net)
+    pads = pad_outlines(design, library)
     worst = {}
     unsized = []
+    in_pads = []
     segments = 0
+    via_current = defaultdict(float)
     with open(path) as handle:
         rows = csv.reader(handle)
         header = next(rows)
@@ -167,20 +193,22 @@ def check_current(report, library, design, level, net, path):
             segments += 1
             low, x0, y0, high, x1, y1 = row[0], float(row[1]), float(row[2]), row[3], float(row[4]), float(row[5])
             current = abs(float(row[6])) * 1e3        # mA
+            inside_pads = all(pads.holding("pad", [point]) for point in ((x0, y0), (x1, y1)))
             if low == high:
                 width = segment_width(shapes, low, (x0, y0), (x1, y1))
                 if width is None:
-                    unsized.append((current, row))
+                    (in_pads if inside_pads else unsized).append((current, row))
                     continue
                 layer, density = low, current / width
             else:
-                # The solver puts a via's two nodes on its two metals, not always at its centre.
                 found = find_via(vias, design, library, low, high, [(x0, y0), (x1, y1)])
                 if not found:
-                    unsized.append((current, row))
+                    (in_pads if inside_pads else unsized).append((current, row))
                     continue
-                distance, layer, count = found
-                density = current / count
+                # Every segment of one via adds to its current, since the solver can split it.
+                score, layer, count, key = found
+                via_current[key] += current
+                density = via_current[key] / count
             limit = library.layers[layer]["dc_current"]
             if limit is None:
                 raise layout.CheckError(f"layer {layer} has no DCCURRENTDENSITY")
@@ -194,10 +222,15 @@ def check_current(report, library, design, level, net, path):
         cut = library.layers[layer]["type"] == "CUT"
         report.result(f"current {level} {net} {layer}", ratio <= 1.0,
                       f"{density:.3g} {unit[cut]} at ({x:.1f}, {y:.1f}), {100 * ratio:.0f}% of {limit:g}")
-    largest = max((current for current, row in unsized), default=0.0)
-    report.result(f"current {level} {net} sized", not unsized,
-                  f"{segments - len(unsized)} of {segments} segments matched to wires and vias"
-                  + (f", largest unmatched {largest:.3g} mA at {','.join(unsized[0][1][:3])}" if unsized else ""))
+    matched = segments - len(unsized) - len(in_pads)
+    text = f"{matched} of {segments} segments matched to wires and vias"
+    if in_pads:
+        current, row = max(in_pads)
+        text += f", {len(in_pads)} inside pad cells not judged (largest {current:.3g} mA)"
+    if unsized:
+        current, row = max(unsized)
+        text += f", largest unmatched {current:.3g} mA at {','.join(row[:3])}"
+    report.result(f"current {level} {net} sized", not unsized, text)
 
 
 def main():
