@@ -189,3 +189,22 @@ handoff: $(foreach level,$(LEVELS),$(call handoff_views,$(level))) doc/padmap.rs
 corr-picture: $(BUILD)/corr/dplace/corr.def
 	@mkdir -p doc/figures
 	$(call draw_layout,$<,doc/figures/corr_placed.png,800,corr,false)
+
+# SIGN-OFF
+# Both levels from their sources to GDS, the sign-off command on corr and then on the top, whose
+# run reads corr's verdict, and the project's own checks on the routed layouts. Each step after
+# the build runs even when an earlier one failed, and only SIGNOFF PASS counts as passed.
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff
+signoff:
+	$(MAKE) corr-views $(BUILD)/gayal/final/gayal.gds
+	@mkdir -p $(SIGNOFF_OUT)
+	@failed=""; \
+	for level in corr gayal; do \
+	    signoff run signoff/$$level.toml $(SIGNOFF_ARGS) | tee $(SIGNOFF_OUT)/$$level.log \
+	        && tail -n 1 $(SIGNOFF_OUT)/$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
+	done; \
+	$(MAKE) -k checks-routed || failed="$$failed checks-routed"; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL ($${failed# })"; exit 1; fi; \
+	echo "make signoff: PASS"

@@ -398,7 +398,10 @@ lie along the ring's direction. The pad cells' own supply rails carry the
 current of the north and south pads round to them, so the core ring is fed
 on all sides, but a drop analysis of the routed wires alone does not see the
 pad cells and must be given its sources on the ring. Sign-off judges the
-drop at the workload's activity.
+drop at the workload's activity: with sources on the ring next to each
+supply pad, the routed top drew 48.5 mW and dropped 0.14% on VDD and 0.15%
+on VSS. ``corr``'s share of that power comes from its Liberty alone, so
+these figures are estimates.
 
 The top metals have a density window of 25% to 70%. The straps give 33%,
 but over the SRAM tiers TopMetal2 is absent, so the fill of the bands beside
@@ -458,10 +461,12 @@ Risks and open items
 
 - The top is about 0.6 mm2 of cells against the 0.32 mm2 first planned,
   which made the core 1.724 mm and the die 2.41 mm.
-- The streamed GDS of the top has the kit's metal fill but no Activ or
-  GatPoly fill, whose kit step is very slow on a die of this size. Their
-  density is open.
-- The drop at the workload's activity, the full DRC and LVS of the merged
-  GDS, and the flat timing of both levels are not run yet.
+- The kit's fill leaves the 800 um windows over ``corr`` short of the 25%
+  metal density on Metal2 to Metal5 (19.5% to 23.1% in the worst window),
+  and Metal2 short of its global minimum. The SRAMs take most of those
+  windows and take no fill. Activ and GatPoly meet their global minimum
+  with the kit's fill, which takes about 20 minutes on this die.
+- The full DRC and LVS of the merged GDS and the flat timing of both levels
+  are not run yet.
 - The kit's pad ring left router DRC violations in an earlier use of it.
   The pad nets are routed inside the 22 um channel between pads and core.

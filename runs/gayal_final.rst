@@ -40,7 +40,7 @@ clock insertion, both levels, slow / fast         5.11 ns     2.93 / 1.25 ns
 clock skew, both levels, slow / fast              0.21 ns     0.30 / 0.13 ns
 router DRC markers                                0           0
 antenna violations after repair                   0           0
-hold buffers (share of the top's cell area)       n/a         2,112 um2
+hold buffers, share of the top's cell area       n/a         0.3%
 ================================================  ==========  ==========
 
 The tightest setup path is ``rst_n`` into the enable of a copy of the detector's clock gate, bounded
@@ -50,5 +50,21 @@ The three configuration entries are a ``[platform]`` LEF list with the pad and b
 DEF cannot be read without them), ``[[timing.macro_pin]]`` for the 18 output pads, whose Liberty
 limits lie below the board's 10 pF, and ``power.sources`` on the core ring.
 
-Not run: sign-off's layout, power, IR, DRC and LVS checks, and the flat timing of both levels.
-The GDS has the seal ring and the kit's metal fill, without Activ and GatPoly fill.
+Sign-off's power and IR checks, with sources on the core ring beside each supply pad, pass: the
+workload draws 48.5 mW, and the drop is 0.14% on VDD and 0.15% on VSS (corr's power from its Liberty
+alone).
+
+The kit's density rules on the sealed GDS:
+
+==========================================  ======================  ======================
+Rule                                        metal fill only         with Activ and GatPoly
+==========================================  ======================  ======================
+AFil.g, GFil.g (global Activ, GatPoly)      fail                    pass
+M2Fil.h to M5Fil.h (800 um windows)         7 to 9 windows fail     fail, over corr
+M2.j (global Metal2)                        fail                    fail
+==========================================  ======================  ======================
+
+In the worst window over corr the kit's fill adds 2.6% to 6.6% and the layers reach 19.5% (Metal5)
+to 23.1% (Metal4) against 25%. The Activ and GatPoly step took 18.5 minutes and 20 GB.
+
+Not run: sign-off's layout, DRC and LVS checks, and the flat timing of both levels.

@@ -8,7 +8,3 @@ corr_check_SCRIPTS := flow/lib/scan.tcl flow/lib/checks.tcl
 corr_cts_SCRIPTS := flow/lib/clock.tcl
 corr_final_SCRIPTS := flow/lib/clock.tcl
 
-# corr's metal gets the kit's fill in its own GDS, since the top's fill leaves its outline alone.
-# TopMetal2 stays free for the top's straps, and TopMetal1 for its own.
-corr_FINISH := fill
-corr_FINISH_SKIP := no_activ no_topmetal
