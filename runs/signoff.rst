@@ -55,9 +55,9 @@ IR drop (%)               error            0.29
 LVS                       fail             pass
 ========================  ===============  ===============
 
-The power of the second run counts the pads (9.1 mW) and the SRAMs' own
-power from their Liberty (36.8 mW), which the first run's IR error cut short.
-Still failing:
+The second run's power holds 36.8 mW of SRAMs and 9.1 mW of pads. The first
+run's breakdown was not kept, so the cause of the difference between the two
+figures has not been checked. Still failing:
 
 ::
 
