@@ -1,3 +1,4 @@
 --timescale 1ns/1ps
++incdir+tb
 rtl/bearing.v
 tb/unit/bearing_tb.sv

@@ -6,27 +6,7 @@ module front_end_tb;
     localparam int WRITE_WINDOW = 400;
     localparam logic [63:0] FILL = 64'h5A5A_A5A5_5A5A_A5A5;
 
-    // CLOCK AND RESET
-    real  period_ns = 7.142;
-    logic clk = 1'b0;
-    logic rst_n = 1'b0;
-    int   cycle = 0;
-    int   half_periods = 0;
-
-    initial begin
-        if (!$value$plusargs("period_ns=%f", period_ns)) begin
-            period_ns = 7.142;
-        end
-        forever begin
-            half_periods++;
-            #(real'(half_periods) * period_ns / 2.0 - $realtime);
-            clk = ~clk;
-        end
-    end
-
-    always @(posedge clk) begin
-        cycle = cycle + 1;
-    end
+    `include "unit/bench_clock.svh"
 
     // DESIGN
     logic        frame_valid = 1'b0;
