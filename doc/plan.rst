@@ -242,7 +242,7 @@ core_clk input is led like an SRAM pin, by the delay of the mux and of the
 receive tree behind it, so that in shift the receive registers are clocked
 with the others. The flow times the receive registers on ``rx_clk``, apart
 from core_clk, and so cannot repair hold on a chain step between the two
-domains. Each such step (37 in all) gets a delay cell
+domains. Each such step (68 in all) gets a delay cell
 (``sg13g2_dlygate4sd3_1``) in front of its scan data pin.
 
 Insertion
@@ -257,16 +257,16 @@ Part of the path (slow)                         Plan (ns)   Routed (ns)
 ==============================================  ==========  ==========
 CLK pad and root buffer                         0.2         0.28
 trunk to the first and last tap                 1.1         1.09 to 1.94
-leaf trees and balance                          0.8         to 2.93
-total to the latest sink                        2.1         2.93
-margin to the budget                            1.4         0.57
+leaf trees and balance                          0.8         to 2.89
+total to the latest sink                        2.1         2.89
+margin to the budget                            1.4         0.61
 ==============================================  ==========  ==========
 
 ==============================  ==========  ==========
 Both levels                     slow (ns)   fast (ns)
 ==============================  ==========  ==========
-insertion                       2.93        1.25
-skew, SRAMs counted with L      0.30        0.13
+insertion                       2.89        1.24
+skew, SRAMs counted with L      0.36        0.16
 ==============================  ==========  ==========
 
 The pins of the chip are driven by parts on the board, so the constraints

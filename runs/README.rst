@@ -16,9 +16,12 @@ gayal-place-2    gayal  dplace  +0.55     0.00      -0.88      n/a       n/a  2,
 gayal-cts-stock  gayal  cts     failed    n/a       n/a        n/a       n/a  n/a         ``gayal_cts.rst``
 gayal-cts-trunk  gayal  cts     +0.04     0.00      +0.10      n/a       n/a  2,255,502   ``gayal_cts.rst``
 gayal-final-1    gayal  final   -2.06     -390.14   +0.10      0         0    2,273,191   ``gayal_final.rst``
-gayal-final-2    gayal  final   +0.21     0.00      +0.10      0         0    2,269,649   ``gayal_final.rst``
+gayal-final-2    gayal  final   +0.21     0.00      -0.18      0         0    2,269,649   ``gayal_final.rst``
 ===============  =====  ======  ========  ========  =========  ========  ===  ==========  ===================
 
 The hold figures of the placed top are those of the transmit outputs before the tree, which the
 constraints model with the slow corner's pad delay (see ``gayal_place.rst``). Overflow counts
 global-routing edges over their real capacity, not over the adjusted one.
+The flow's hold figure of gayal-final-2 is on scan enable paths that only the flow times (it leaves
+scan_en free in functional mode). Sign-off's hold slack on that layout is +0.053 ns in every mode
+and corner.

@@ -25,7 +25,7 @@ core_clk through the clock mux::
          u_host_rx.u_fifo.write_gray[2]/SCD
 
 The mux's core_clk input hung on a balanced tap, so in shift the receive tree came 1.5 ns after the
-other registers. It is now led like an SRAM clock, and each of the 37 chain steps between the
+other registers. It is now led like an SRAM clock, and each of the 68 chain steps between the
 receive registers and the others has a delay cell, kept from repair by a don't-touch (repair had
 taken 35 of them out again).
 
@@ -33,18 +33,19 @@ taken 35 of them out again).
 Figure                                            before      after
 ================================================  ==========  ==========
 flow setup slack, extracted, slow                 -2.06 ns    +0.21 ns
-flow hold slack, fast                             +0.10 ns    +0.10 ns
-sign-off setup slack, all modes and corners       +0.44 ns    +0.035 ns
-sign-off hold slack, all modes and corners        -1.79 ns    +0.017 ns
-clock insertion, both levels, slow / fast         5.11 ns     2.93 / 1.25 ns
-clock skew, both levels, slow / fast              0.21 ns     0.30 / 0.13 ns
+flow hold slack, fast                             +0.10 ns    -0.18 ns
+sign-off setup slack, all modes and corners       +0.44 ns    +0.47 ns
+sign-off hold slack, all modes and corners        -1.79 ns    +0.053 ns
+clock insertion, both levels, slow and fast       5.11 ns     2.89, 1.24
+clock skew, both levels, slow and fast            0.21 ns     0.36, 0.16
 router DRC markers                                0           0
 antenna violations after repair                   0           0
-hold buffers, share of the top's cell area       n/a         0.3%
+hold buffers, share of the top's cell area        n/a         0.2%
 ================================================  ==========  ==========
 
-The tightest setup path is ``rst_n`` into the enable of a copy of the detector's clock gate, bounded
-by its maximum delay of one period.
+The after column is the layout of the RTL with the clock gates' enable held open from a register in
+reset. Sign-off's electrical check passes with the output pads listed as facing the board. The
+flow's hold figure of that layout is on scan enable paths, which only the flow times.
 
 The three configuration entries are a ``[platform]`` LEF list with the pad and bond pad LEFs (the
 DEF cannot be read without them), ``[[timing.macro_pin]]`` for the 18 output pads, whose Liberty
