@@ -29,9 +29,9 @@ is frozen at that commit. LANES is 6.
 | core_clk | 140 MHz (7.142 ns) | met at both levels | corr-signoff-2, gayal-partial-2 |
 | setup slack, slow 1.08 V 125 C, 5% OCV, 0.2 ns | >= 0 | corr +0.68 ns, top +0.47 ns | corr-signoff-2, gayal-partial-2 |
 | hold slack, slow and fast | >= 0 | corr +0.075 ns, top +0.053 ns | corr-signoff-2, gayal-partial-2 |
-| core_clk insertion, CLK pad to flops and SRAMs | <= 3.5 ns | 2.93 ns slow, 1.25 ns fast (flow report; own check open) | gayal-final-2 |
-| skew, counting SRAM latency L | <= 0.6 ns | 0.30 ns slow, 0.13 ns fast (flow report; own check open) | gayal-final-2 |
-| hold buffers | < 10% of cell area | corr 0.2%; top not yet measured by the own check | corr-lanes6 |
+| core_clk insertion, CLK pad to flops and SRAMs | <= 3.5 ns | 2.89 ns slow, 1.24 ns fast (flow report, corr by its own run's sink span; own flat check open) | gayal-final-2 |
+| skew, counting SRAM latency L | <= 0.6 ns | 0.36 ns slow, 0.16 ns fast (flow report; own flat check open) | gayal-final-2 |
+| hold buffers | < 10% of cell area | 0.2% at each level (flow report; own check open) | corr-lanes6, gayal-final-2 |
 | utilization at start, square core | 53% | 52.6%, core 1723.68 um square, die 2409.12 um | gayal-place-2 |
 | signal layers | Metal1 to Metal5 | corr met; top: 40 port pins on TopMetal2 at the bond pads | gayal-partial-2 |
 | static IR drop per rail | <= 2.5% (1.5% top, 1.0% corr) | top 0.29%, corr 0.07% | corr-signoff-2, gayal-partial-2 |
