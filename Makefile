@@ -192,19 +192,16 @@ corr-picture: $(BUILD)/corr/dplace/corr.def
 
 # SIGN-OFF
 # Both levels from their sources to GDS, the sign-off command on corr and then on the top, whose
-# run reads corr's verdict, and the project's own checks on the routed layouts. Each step after
-# the build runs even when an earlier one failed, and only SIGNOFF PASS counts as passed.
+# run reads corr's verdict, and the project's own checks on the routed layouts. The steps after
+# the build run in this order even when one fails, and only SIGNOFF PASS counts as passed.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff
+.PHONY: signoff $(addprefix signoff-,$(LEVELS))
 signoff:
 	$(MAKE) corr-views $(BUILD)/gayal/final/gayal.gds
+	$(MAKE) -k -j1 $(addprefix signoff-,$(LEVELS)) checks-routed
+
+$(addprefix signoff-,$(LEVELS)): signoff-%:
 	@mkdir -p $(SIGNOFF_OUT)
-	@failed=""; \
-	for level in corr gayal; do \
-	    signoff run signoff/$$level.toml $(SIGNOFF_ARGS) | tee $(SIGNOFF_OUT)/$$level.log \
-	        && tail -n 1 $(SIGNOFF_OUT)/$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
-	done; \
-	$(MAKE) -k checks-routed || failed="$$failed checks-routed"; \
-	if [ -n "$$failed" ]; then echo "make signoff: FAIL ($${failed# })"; exit 1; fi; \
-	echo "make signoff: PASS"
+	signoff run signoff/$*.toml $(SIGNOFF_ARGS) | tee $(SIGNOFF_OUT)/$*.log
+	@tail -n 1 $(SIGNOFF_OUT)/$*.log | grep -q '^SIGNOFF PASS' || { echo "$*: not signed off"; exit 1; }

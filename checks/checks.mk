@@ -140,9 +140,12 @@ check-scan-flush-corr: $(BUILD)/corr/final/corr.v
 # GROUPS
 # CI holds the placed partition to its floorplan and scan targets and the RTL to known outputs
 # after reset. The rest needs routed layouts and sign-off's parasitics, and runs with make signoff.
-.PHONY: checks-ci checks-routed
+.PHONY: checks-ci checks-routed check-floorplan-final
 checks-ci: check-floorplan-corr check-reset-x checks-selftest
-checks-routed: check-hold-buffers check-clock check-flat-timing check-ir check-gds check-scan-flush
+checks-routed: check-hold-buffers check-clock check-flat-timing check-ir check-gds check-scan-flush \
+    check-floorplan-final
+
+check-floorplan-final:
 	$(MAKE) check-floorplan-corr check-floorplan-gayal CHECK_STAGE=final
 
 # SELF-TESTS
