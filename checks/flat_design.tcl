@@ -54,6 +54,7 @@ proc parasitic_gaps {} {
         set pin [get_pins -quiet $name]
         set net [expr {$pin eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
         if {$net eq ""} {
+            lappend gaps "$name (no net found)"
             continue
         }
         foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
