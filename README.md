@@ -29,12 +29,12 @@ is frozen at that commit. LANES is 6.
 | core_clk | 140 MHz (7.142 ns) | met at both levels | corr-signoff-2, gayal-partial-2 |
 | setup slack, slow 1.08 V 125 C, 5% OCV, 0.2 ns | >= 0 | corr +0.68 ns, top +0.47 ns | corr-signoff-2, gayal-partial-2 |
 | hold slack, slow and fast | >= 0 | corr +0.075 ns, top +0.053 ns | corr-signoff-2, gayal-partial-2 |
-| core_clk insertion, CLK pad to flops and SRAMs | <= 3.5 ns | 2.89 ns slow, 1.24 ns fast (flow report, corr by its own run's sink span; own flat check open) | gayal-final-2 |
-| skew, counting SRAM latency L | <= 0.6 ns | 0.36 ns slow, 0.16 ns fast (flow report; own flat check open) | gayal-final-2 |
-| hold buffers | < 10% of cell area | 0.2% at each level (flow report; own check open) | corr-lanes6, gayal-final-2 |
+| core_clk insertion, CLK pad to flops and SRAMs | <= 3.5 ns | 2.91 ns slow, 1.28 ns fast (own flat check) | checks on gayal-final-2, `runs/checks_routed.rst` |
+| skew, counting SRAM latency L | <= 0.6 ns | 0.39 ns slow, 0.16 ns fast (own flat check) | checks on gayal-final-2 |
+| hold buffers | < 10% of cell area | 0.4% (own check) | checks on gayal-final-2 |
 | utilization at start, square core | 53% | 52.6%, core 1723.68 um square, die 2409.12 um | gayal-place-2 |
 | signal layers | Metal1 to Metal5 | corr met; top: 40 port pins on TopMetal2 at the bond pads | gayal-partial-2 |
-| static IR drop per rail | <= 2.5% (1.5% top, 1.0% corr) | top 0.29%, corr 0.07% | corr-signoff-2, gayal-partial-2 |
+| static IR drop per rail | <= 2.5% (1.5% top, 1.0% corr) | top 0.29%, corr 0.07%, 0.36% summed (own check) | corr-signoff-2, gayal-partial-2 |
 | seal ring and fill | present, density rules | seal ring and kit fill in the GDS; Metal2 to Metal5 fill coverage 19.5 to 23.1% over corr (25% needed) | gayal-signoff-1 |
 | sweep_cycles (throughput) | <= 4,480 | 4,113 | workload run |
 | cells (estimate) | about 32,000 | 12,474 (corr) + 35,781 (top) after synthesis | corr-signoff-2, gayal-signoff-1 |
@@ -46,8 +46,7 @@ starts); mutants and coverage at both levels; corr's whole sign-off; the top's
 timing, power, IR and LVS. What is open: the top's crossing entries for the
 reset synchronizers, the port pin layer at the bond pads, the top's DRC
 (Metal2 spacing and Metal1 pin grid markers in one region, and fill coverage
-over corr), the own clock, flat timing and hold-buffer checks on the routed
-top, and a whole sign-off run of the top after these fixes. Six mutants
+over corr), and a whole sign-off run of the top after these fixes. Six mutants
 survive that no test reaches: two extra SRAM reads that change only power, a
 bit of `sweep_max` that no sweep length sets, the clock gate's enable polarity
 during operation, the divider's magnitude by one LSB below the fix time
