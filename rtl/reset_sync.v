@@ -19,7 +19,14 @@ module reset_sync (
         end
     end
 
-    // scan controls reset directly from the pin
-    assign rst_n_out = test_mode ? rst_n_in : stage2;
+    // Scan controls the reset directly from the pin. The select is a library mux so that
+    // synthesis cannot fold it into AND logic, which would pass the raw reset combinationally
+    // to every register in functional mode (test_mode = 0) and skip the synchronizer.
+    sg13g2_mux2_1 u_bypass (
+        .A0 (stage2),
+        .A1 (rst_n_in),
+        .S  (test_mode),
+        .X  (rst_n_out)
+    );
 
 endmodule
