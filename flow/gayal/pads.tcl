@@ -73,3 +73,37 @@ set pads [lmap inst [$block getInsts] {
 }]
 place_bondpad -bond $bondpad_master -offset [list $bondpad_shift [expr {-$bondpad_size}]] $pads
 remove_io_rows
+
+# PORT PINS ON METAL5
+# The bond pad's pin has a shape on every layer from Metal2 to TopMetal2, and the pad placement
+# puts each signal port on the topmost. Signals stay at Metal5 and below (the supplies alone
+# reach TopMetal2), so each signal port is drawn again on Metal5 over the same pad opening.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        set boxes {}
+        set above 0
+        foreach box [$bpin getBoxes] {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {[[$box getTechLayer] getRoutingLevel] > [$metal5 getRoutingLevel]} {
+                set above 1
+            }
+        }
+        if {!$above} {
+            continue
+        }
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set new [odb::dbBPin_create $bterm]
+        foreach box $boxes {
+            odb::dbBox_create $new $metal5 {*}$box
+        }
+        $new setPlacementStatus $status
+        incr moved
+    }
+}
+puts "$moved signal port pins drawn on Metal5 at their bond pads"
