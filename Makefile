@@ -105,7 +105,7 @@ $(call stage_rules,$1,eco,$(BUILD)/$1/final/$1.odb)
 
 $(BUILD)/$1/final/$1.v $(BUILD)/$1/final/$1.lef $(BUILD)/$1/final/$1.spef: $(BUILD)/$1/final/$1.odb
 
-$(BUILD)/$1/final/$1.gds: $(BUILD)/$1/final/$1.def flow/lib/stream.py $($1_GDS)
+$(BUILD)/$1/final/$1.gds: $(BUILD)/$1/final/$1.def flow/lib/stream.py flow/lib/metal_fill.py $($1_GDS)
 	$$(call stream_layout,$1)
 	$$(call finish_layout,$1)
 

@@ -8,3 +8,8 @@ corr_check_SCRIPTS := flow/lib/scan.tcl flow/lib/checks.tcl
 corr_cts_SCRIPTS := flow/lib/clock.tcl
 corr_final_SCRIPTS := flow/lib/clock.tcl
 
+
+# corr's GDS carries its own Metal1 to Metal5 fill, 2 um inside its outline, since the chip's fill
+# leaves the block alone. TopMetal1 keeps its straps only, and TopMetal2 stays free for the top.
+corr_FINISH := metalfill
+corr_METALFILL_ARGS := -rd inset=2.0

@@ -10,9 +10,12 @@ gayal_LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(CORR
 gayal_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(CORR_VIEWS)/corr_fast.lib
 gayal_LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib $(CORR_VIEWS)/corr_typ.lib
 gayal_GDS := $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(CORR_VIEWS)/corr.gds
-# The kit's Activ and GatPoly fill takes about 20 minutes and 20 GB on this die.
-gayal_FINISH := sealring fill
-gayal_FINISH_SKIP :=
+# The project's metal fill covers Metal1 to Metal5 outside corr, which carries its own; the kit's
+# fill then adds Activ, GatPoly and the top metals. Its Activ and GatPoly step takes about
+# 20 minutes and 20 GB on this die.
+gayal_FINISH := sealring metalfill fill
+gayal_FINISH_SKIP := no_metal
+gayal_METALFILL_ARGS := -rd exclude_cells=corr
 gayal_floorplan_SCRIPTS := flow/gayal/pads.tcl flow/gayal/padmap.tcl flow/lib/scan.tcl $(BUILD)/corr/floorplan/corr.outline.tcl
 gayal_gplace_SCRIPTS := flow/lib/scan.tcl flow/lib/fanout.tcl
 
