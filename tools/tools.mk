@@ -56,9 +56,10 @@ endef
 # $1 file list, $2 top module, $3 seed
 simulate = poppy sim -nospecify --threads 2 -f $1 --top $2 --seed $3
 
-# $1 level. A level that lists $1_FINISH gets the kit's fill in its own top cell ($1_FINISH_SKIP
-# names the areas left out) and, if the list holds sealring, the kit's seal ring around its die
-# first. Other levels are left as streamed.
+# $1 level. A level's $1_FINISH list names the steps after streaming, in this order: sealring (the
+# kit's seal ring around the die), metalfill (the project's Metal1 to Metal5 fill, with
+# $1_METALFILL_ARGS) and fill (the kit's fill, which works only inside a seal ring; $1_FINISH_SKIP
+# names the areas it leaves out). A level without the list is left as streamed.
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 kit_klayout = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/$1
 define finish_layout
@@ -68,7 +69,10 @@ $(if $(filter sealring,$($1_FINISH)),@read die_x die_y < <(awk '/^DIEAREA/ {prin
     $(call kit_klayout,sealring.py) -rd width=$$die_x -rd height=$$die_y -rd input=$(BUILD)/$1/final/$1_streamed.gds \
     -rd output=$(BUILD)/$1/final/$1_sealed.gds > $(BUILD)/$1/final/sealring.log 2>&1 \
     || { tail -20 $(BUILD)/$1/final/sealring.log; exit 1; },@cp $(BUILD)/$1/final/$1_streamed.gds $(BUILD)/$1/final/$1_sealed.gds)
-@$(call kit_klayout,filler.py) $(foreach area,$($1_FINISH_SKIP),-rd $(area)) -rd output_file=$(BUILD)/$1/final/$1.gds \
-    $(BUILD)/$1/final/$1_sealed.gds > $(BUILD)/$1/final/fill.log 2>&1 || { tail -20 $(BUILD)/$1/final/fill.log; exit 1; }
-@rm -f $(BUILD)/$1/final/$1_streamed.gds $(BUILD)/$1/final/$1_sealed.gds)
+$(if $(filter metalfill,$($1_FINISH)),@klayout -zz -r flow/lib/metal_fill.py -rd input=$(BUILD)/$1/final/$1_sealed.gds \
+    -rd output=$(BUILD)/$1/final/$1_metal.gds -rd report=$(BUILD)/$1/final/metal_fill.rpt $($1_METALFILL_ARGS) \
+    > $(BUILD)/$1/final/metal_fill.log 2>&1 || { tail -20 $(BUILD)/$1/final/metal_fill.log; exit 1; },@cp $(BUILD)/$1/final/$1_sealed.gds $(BUILD)/$1/final/$1_metal.gds)
+$(if $(filter fill,$($1_FINISH)),@$(call kit_klayout,filler.py) $(foreach area,$($1_FINISH_SKIP),-rd $(area)) -rd output_file=$(BUILD)/$1/final/$1.gds \
+    $(BUILD)/$1/final/$1_metal.gds > $(BUILD)/$1/final/fill.log 2>&1 || { tail -20 $(BUILD)/$1/final/fill.log; exit 1; },@cp $(BUILD)/$1/final/$1_metal.gds $(BUILD)/$1/final/$1.gds)
+@rm -f $(BUILD)/$1/final/$1_streamed.gds $(BUILD)/$1/final/$1_sealed.gds $(BUILD)/$1/final/$1_metal.gds)
 endef
