@@ -688,6 +688,29 @@ module corr_tb;
         sweep_random();
     endtask
 
+    // CLEAR LENGTH
+    // ctl_busy falls on the (DEPTH + 2)th rising edge after rst_n rises: two edges of corr's reset
+    // synchronizer, then one zero write per history word (interface, order of events in corr).
+    int clear_edges = -1;    // rising edges since rst_n rose, while the clear runs
+
+    always @(posedge clk) begin
+        if (rst_n !== 1'b1) begin
+            clear_edges = 0;
+        end else if (clear_edges >= 0) begin
+            clear_edges++;
+        end
+    end
+
+    always @(negedge clk) begin
+        if (rst_n === 1'b1 && clear_edges >= 0 && ctl_busy === 1'b0) begin
+            if (clear_edges != DEPTH + 2) begin
+                fail($sformatf("ctl_busy fell %0d rising edges after rst_n rose, not %0d",
+                               clear_edges, DEPTH + 2));
+            end
+            clear_edges = -1;
+        end
+    end
+
     // Clear after reset, reset in the middle of a sweep
     task automatic test_reset();
         logic [31:0] value [0:3];
