@@ -23,6 +23,9 @@ NO_METAL_FILLER = (160, 0)
 TRANS = (26, 0)
 
 TO_METAL_UM = 0.5
+# One grid per pass for the whole layout: with a grid fitted to each free polygon, squares of two
+# polygons that touch at a corner came closer than the fill spacing rule.
+ORIGIN = pya.Point(0, 0)
 PASSES = [  # (square side, space between squares) in um
     (3.0, 1.0),
     (1.0, 0.8),
@@ -91,9 +94,9 @@ def main():
             step = um(side + space)
             left = pya.Region()
             top.fill_region(free, square.cell_index(), box, pya.Vector(step, 0), pya.Vector(0, step),
-                            None, left, pya.Vector(um(space), um(space)), None)
+                            ORIGIN, left, pya.Vector(um(space), um(space)), None)
             placed += sum(inst.size() for inst in top.each_inst() if inst.cell_index == square.cell_index())
-            free = left
+            free = left.merged()
         after = region(layer, FILLER)
         window = lambda shapes: 100.0 * (shapes & area).area() / total if total else 0.0
         lines.append(f"{name}: {placed} squares, metal {window(metal):.1f}%, with fill {window(metal + after):.1f}%")
