@@ -44,6 +44,9 @@ set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
 # HOST RECEIVE
 set_input_delay -clock rx_clk -max 17.0 [get_ports {rx_data[*] rx_valid}]
 set_input_delay -clock rx_clk -min 2.0 [get_ports {rx_data[*] rx_valid}]
+# In shift every scan flop takes SCD, so the receive inputs, which reach only the D pins of the
+# capture flops, are not sampled; rx_clk itself reaches no register. They have no hold relation.
+set_false_path -hold -from [get_ports {rx_data[*] rx_valid}]
 
 # HOST TRANSMIT
 set_output_delay -clock core_clk -max -4.858 [get_ports tx_clk]
