@@ -1,4 +1,4 @@
-# Metal fill on Metal1 to Metal5 in a GDS, as floating squares on each layer's filler datatype.
+# Metal fill on Metal1 to Metal5 in a GDS, as floating rectangles on each layer's filler datatype.
 #
 #   klayout -zz -r flow/lib/metal_fill.py -rd input=IN.gds -rd output=OUT.gds
 #       [-rd inset=UM] [-rd exclude="x1,y1,x2,y2;..."] [-rd exclude_cells="NAME ..."] [-rd report=FILE]
@@ -7,28 +7,35 @@
 # cell's outline less 'inset' um on every side, so that a block's fill keeps clear of the wires
 # that reach its edge from the level above. 'exclude' lists boxes in um that get no fill (a
 # hardened block that carries its own); 'exclude_cells' does the same for every placement of the
-# named cells, 1 um wider on each side. Each layer is filled in two passes: 3 um squares 1 um apart,
-# then 1 um squares 0.8 um apart in what is left. Every square keeps 0.5 um from drawn metal and
-# pins (the kit's rule MFil.c asks 0.42) and 0.8 um from other fill (MFil.b asks 0.6), and none is
-# wider than the 5 um of MFil.a2. The report lists each layer's shapes and coverage before and after.
+# named cells, 1 um wider on each side.
+#
+# Each layer is filled in passes, each in what the last left: 3 um squares 1 um apart for open
+# ground, then 1 um wide bars of 4.8 um and 2 um along the layer's routing direction, which fit the
+# channels between wires, then 1 um squares. Every shape keeps 0.45 um from drawn metal and pins
+# (the kit's rule MFil.c asks 0.42), 0.6 um from other fill (MFil.b) and is at most 5 um wide
+# (MFil.a2). Each pass fits its grid to each free polygon, so where two polygons meet at a corner
+# two shapes can come too close: those are removed, and the script stops if any fill shape is
+# still closer than 0.6 um to another or 0.45 um to metal. The fill goes into the top cell as flat
+# shapes. The report lists each layer's shapes and coverage before and after.
 import sys
 
 import pya
 
-# layer: (drawing, pin, filler, no-fill, slit) datatypes share the layer number
-LAYERS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+# layer number and routing direction; the datatypes below share the layer number
+LAYERS = {"Metal1": (8, "h"), "Metal2": (10, "v"), "Metal3": (30, "h"), "Metal4": (50, "v"), "Metal5": (67, "h")}
 DRAWING, PIN, FILLER, NOFILL, SLIT = 0, 2, 22, 23, 24
 EDGE_SEAL = (39, 0)
 NO_METAL_FILLER = (160, 0)
 TRANS = (26, 0)
 
-TO_METAL_UM = 0.5
-# One grid per pass for the whole layout: with a grid fitted to each free polygon, squares of two
-# polygons that touch at a corner came closer than the fill spacing rule.
-ORIGIN = pya.Point(0, 0)
-PASSES = [  # (square side, space between squares) in um
-    (3.0, 1.0),
-    (1.0, 0.8),
+TO_METAL_UM = 0.45
+FILL_SPACE_UM = 0.6
+# (length along the routing direction, width across it, space to the next shape) in um
+PASSES = [
+    (3.0, 3.0, 1.0),
+    (4.8, 1.0, FILL_SPACE_UM),
+    (2.0, 1.0, FILL_SPACE_UM),
+    (1.0, 1.0, FILL_SPACE_UM),
 ]
 
 
@@ -79,27 +86,51 @@ def main():
 
     total = area.area()
     lines = [f"metal fill of {top.name}, {where}, {total * dbu * dbu / 1e6:.3f} mm2"]
-    for name, layer in LAYERS.items():
+    for name, (layer, direction) in LAYERS.items():
         metal = region(layer, DRAWING) + region(layer, PIN)
         metal.merge()
         old_fill = region(layer, FILLER)
-        keepout = metal.sized(um(TO_METAL_UM)) + old_fill.sized(um(0.8)) + region(layer, NOFILL) + region(layer, SLIT)
+        keepout = (metal.sized(um(TO_METAL_UM)) + old_fill.sized(um(FILL_SPACE_UM))
+                   + region(layer, NOFILL) + region(layer, SLIT))
         free = area - keepout
         target = layout.layer(layer, FILLER)
-        placed = 0
-        for side, space in PASSES:
-            square = layout.create_cell(f"{top.name}_{name}_fill_{int(side * 1000)}")
-            square.shapes(target).insert(pya.Box(0, 0, um(side), um(side)))
-            box = pya.Box(0, 0, um(side), um(side))
-            step = um(side + space)
+        scratch = layout.create_cell(f"{top.name}_{name}_fill_scratch")
+        sizes = set()
+        for along, across, space in PASSES:
+            width, height = (along, across) if direction == "h" else (across, along)
+            sizes.add((um(width), um(height)))
+            shape = layout.create_cell(f"{top.name}_{name}_fill_{int(width * 1000)}x{int(height * 1000)}")
+            box = pya.Box(0, 0, um(width), um(height))
+            shape.shapes(target).insert(box)
             left = pya.Region()
-            top.fill_region(free, square.cell_index(), box, pya.Vector(step, 0), pya.Vector(0, step),
-                            ORIGIN, left, pya.Vector(um(space), um(space)), None)
-            placed += sum(inst.size() for inst in top.each_inst() if inst.cell_index == square.cell_index())
+            scratch.fill_region_multi(free, shape.cell_index(), box, pya.Vector(um(width + space), 0),
+                                      pya.Vector(0, um(height + space)), pya.Vector(um(space), um(space)),
+                                      left, pya.Box())
             free = left.merged()
-        after = region(layer, FILLER)
-        window = lambda shapes: 100.0 * (shapes & area).area() / total if total else 0.0
-        lines.append(f"{name}: {placed} squares, metal {window(metal):.1f}%, with fill {window(metal + after):.1f}%")
+
+        # Each shape on its own, then the pieces that came too close or overlap.
+        # A flat copy, since the scratch cell that the shapes come from is deleted below.
+        fill = pya.Region([polygon for polygon in pya.Region(scratch.begin_shapes_rec(target)).each()])
+        fill.merged_semantics = False
+        merged = fill.merged()
+        odd = pya.Region([polygon for polygon in merged.each()
+                          if not polygon.is_box() or (polygon.bbox().width(), polygon.bbox().height()) not in sizes])
+        close = merged.space_check(um(FILL_SPACE_UM)).polygons(1)
+        bad = fill.interacting(odd + close)
+        fill = fill.not_interacting(odd + close)
+        merged = fill.merged()
+        if merged.count() != fill.count() or not merged.space_check(um(FILL_SPACE_UM)).is_empty():
+            sys.exit(f"metal_fill: {name}: fill shapes still overlap or stand closer than {FILL_SPACE_UM} um")
+        if not merged.separation_check(metal, um(TO_METAL_UM)).is_empty():
+            sys.exit(f"metal_fill: {name}: fill closer than {TO_METAL_UM} um to metal")
+        shapes = top.shapes(target)
+        for polygon in fill.each():
+            shapes.insert(polygon.bbox())
+        layout.prune_cell(scratch.cell_index(), -1)
+
+        coverage = lambda shapes: 100.0 * (shapes & area).area() / total if total else 0.0
+        lines.append(f"{name}: {fill.count()} shapes ({bad.count()} removed as too close), "
+                     f"metal {coverage(metal):.1f}%, with fill {coverage(metal + merged):.1f}%")
 
     layout.write(arg("output"))
     report = "\n".join(lines)
