@@ -17,8 +17,6 @@
 # two shapes can come too close: those are removed, and the script stops if any fill shape is
 # still closer than 0.6 um to another or 0.45 um to metal. The fill goes into the top cell as flat
 # shapes. The report lists each layer's shapes and coverage before and after.
-import sys
-
 import pya
 
 # layer number and routing direction; the datatypes below share the layer number
@@ -29,6 +27,7 @@ NO_METAL_FILLER = (160, 0)
 TRANS = (26, 0)
 
 TO_METAL_UM = 0.45
+SQUARE = 3  # corner mode of Region.sized
 FILL_SPACE_UM = 0.6
 # (length along the routing direction, width across it, space to the next shape) in um
 PASSES = [
@@ -39,10 +38,16 @@ PASSES = [
 ]
 
 
+def fail(text):
+    # Under klayout -zz, sys.exit with a message ends the run silently with status 0; an exception
+    # prints its message and gives status 1.
+    raise RuntimeError(f"metal_fill: {text}")
+
+
 def arg(name, default=None):
     value = globals().get(name, default)
     if value is None:
-        sys.exit(f"metal_fill: missing -rd {name}=...")
+        fail(f"missing -rd {name}=...")
     return value
 
 
@@ -75,10 +80,10 @@ def main():
     for name in arg("exclude_cells", "").split():
         cell = layout.cell(name)
         if cell is None:
-            sys.exit(f"metal_fill: no cell {name} to exclude")
+            fail(f"no cell {name} to exclude")
         boxes = [inst.bbox() for inst in top.each_inst() if inst.cell_index == cell.cell_index()]
         if not boxes:
-            sys.exit(f"metal_fill: cell {name} is not placed in {top.name}")
+            fail(f"cell {name} is not placed in {top.name}")
         for box in boxes:
             area -= pya.Region(box).sized(um(1.0))
     area -= region(*NO_METAL_FILLER)
@@ -90,7 +95,9 @@ def main():
         metal = region(layer, DRAWING) + region(layer, PIN)
         metal.merge()
         old_fill = region(layer, FILLER)
-        keepout = (metal.sized(um(TO_METAL_UM)) + old_fill.sized(um(FILL_SPACE_UM))
+        # Square corner limits, and 10 nm more than the distance checked below: a 45-degree edge
+        # (the pad corners') moved outward lands on the database grid up to 1 nm short.
+        keepout = (metal.sized(um(TO_METAL_UM + 0.01), SQUARE) + old_fill.sized(um(FILL_SPACE_UM), SQUARE)
                    + region(layer, NOFILL) + region(layer, SLIT))
         free = area - keepout
         target = layout.layer(layer, FILLER)
@@ -120,9 +127,12 @@ def main():
         fill = fill.not_interacting(odd + close)
         merged = fill.merged()
         if merged.count() != fill.count() or not merged.space_check(um(FILL_SPACE_UM)).is_empty():
-            sys.exit(f"metal_fill: {name}: fill shapes still overlap or stand closer than {FILL_SPACE_UM} um")
-        if not merged.separation_check(metal, um(TO_METAL_UM)).is_empty():
-            sys.exit(f"metal_fill: {name}: fill closer than {TO_METAL_UM} um to metal")
+            fail(f"{name}: fill shapes still overlap or stand closer than {FILL_SPACE_UM} um")
+        near = merged.separation_check(metal, um(TO_METAL_UM))
+        if not near.is_empty():
+            where = ", ".join(f"({pair.bbox().center().x * dbu:.2f}, {pair.bbox().center().y * dbu:.2f}) "
+                              f"{pair.distance() * dbu:.3f} um" for pair in list(near.each())[:5])
+            fail(f"{name}: {near.count()} fill shapes closer than {TO_METAL_UM} um to metal, at {where}")
         shapes = top.shapes(target)
         for polygon in fill.each():
             shapes.insert(polygon.bbox())
