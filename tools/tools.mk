@@ -71,7 +71,8 @@ $(if $(filter sealring,$($1_FINISH)),@read die_x die_y < <(awk '/^DIEAREA/ {prin
     || { tail -20 $(BUILD)/$1/final/sealring.log; exit 1; },@cp $(BUILD)/$1/final/$1_streamed.gds $(BUILD)/$1/final/$1_sealed.gds)
 $(if $(filter metalfill,$($1_FINISH)),@klayout -zz -r flow/lib/metal_fill.py -rd input=$(BUILD)/$1/final/$1_sealed.gds \
     -rd output=$(BUILD)/$1/final/$1_metal.gds -rd report=$(BUILD)/$1/final/metal_fill.rpt $($1_METALFILL_ARGS) \
-    > $(BUILD)/$1/final/metal_fill.log 2>&1 || { tail -20 $(BUILD)/$1/final/metal_fill.log; exit 1; },@cp $(BUILD)/$1/final/$1_sealed.gds $(BUILD)/$1/final/$1_metal.gds)
+    > $(BUILD)/$1/final/metal_fill.log 2>&1 && test -s $(BUILD)/$1/final/$1_metal.gds \
+    || { tail -20 $(BUILD)/$1/final/metal_fill.log; echo "metal fill of $1 failed"; exit 1; },@cp $(BUILD)/$1/final/$1_sealed.gds $(BUILD)/$1/final/$1_metal.gds)
 $(if $(filter fill,$($1_FINISH)),@$(call kit_klayout,filler.py) $(foreach area,$($1_FINISH_SKIP),-rd $(area)) -rd output_file=$(BUILD)/$1/final/$1.gds \
     $(BUILD)/$1/final/$1_metal.gds > $(BUILD)/$1/final/fill.log 2>&1 || { tail -20 $(BUILD)/$1/final/fill.log; exit 1; },@cp $(BUILD)/$1/final/$1_metal.gds $(BUILD)/$1/final/$1.gds)
 @rm -f $(BUILD)/$1/final/$1_streamed.gds $(BUILD)/$1/final/$1_sealed.gds $(BUILD)/$1/final/$1_metal.gds)
