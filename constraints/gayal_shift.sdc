@@ -42,10 +42,12 @@ set_output_delay -clock core_clk -max 0.0 [get_ports {scan_out[*]}]
 set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
 
 # HOST RECEIVE
-set_input_delay -clock rx_clk -max 17.0 [get_ports {rx_data[*] rx_valid}]
-set_input_delay -clock rx_clk -min 2.0 [get_ports {rx_data[*] rx_valid}]
 # In shift every scan flop takes SCD, so the receive inputs, which reach only the D pins of the
-# capture flops, are not sampled; rx_clk itself reaches no register. They have no hold relation.
+# capture flops, are not sampled, and rx_clk itself reaches no register. No host drives them during
+# scan shift, so, as for the other asynchronous inputs, only their wire delay is bounded, to half the
+# shift period, with no hold relation.
+set_input_delay -clock core_clk 0.0 [get_ports {rx_data[*] rx_valid}]
+set_max_delay -ignore_clock_latency 20.0 -from [get_ports {rx_data[*] rx_valid}]
 set_false_path -hold -from [get_ports {rx_data[*] rx_valid}]
 
 # HOST TRANSMIT
