@@ -15,8 +15,9 @@
 # (the kit's rule MFil.c asks 0.42), 0.6 um from other fill (MFil.b) and is at most 5 um wide
 # (MFil.a2). Each pass fits its grid to each free polygon, so where two polygons meet at a corner
 # two shapes can come too close: those are removed, and the script stops if any fill shape is
-# still closer than 0.6 um to another or 0.45 um to metal. The fill goes into the top cell as flat
-# shapes. The report lists each layer's shapes and coverage before and after.
+# still closer than 0.6 um to another or 0.45 um to metal. Shapes are moved onto the kit's 5 nm
+# drawing grid. The fill goes into the top cell as flat shapes. The report lists each layer's
+# shapes and coverage before and after.
 import pya
 
 # layer number and routing direction; the datatypes below share the layer number
@@ -28,6 +29,7 @@ TRANS = (26, 0)
 
 TO_METAL_UM = 0.45
 SQUARE = 3  # corner mode of Region.sized
+GRID_UM = 0.005  # the kit's drawing grid
 FILL_SPACE_UM = 0.6
 # (length along the routing direction, width across it, space to the next shape) in um
 PASSES = [
@@ -89,6 +91,7 @@ def main():
     area -= region(*NO_METAL_FILLER)
     area -= region(*TRANS).sized(um(1.0))
 
+    grid = um(GRID_UM)
     total = area.area()
     lines = [f"metal fill of {top.name}, {where}, {total * dbu * dbu / 1e6:.3f} mm2"]
     for name, (layer, direction) in LAYERS.items():
@@ -115,10 +118,17 @@ def main():
                                       left, pya.Box())
             free = left.merged()
 
-        # Each shape on its own, then the pieces that came too close or overlap.
-        # A flat copy, since the scratch cell that the shapes come from is deleted below.
-        fill = pya.Region([polygon for polygon in pya.Region(scratch.begin_shapes_rec(target)).each()])
+        # Each shape on its own, as a flat copy (the scratch cell is deleted below) on the kit's
+        # 5 nm drawing grid. A polygon whose outline comes off the grid (the pads' 45-degree edges,
+        # moved outward) gets its fill grid fitted off it too. Every step is a multiple of the
+        # grid, so the shapes of one polygon all move together by the same few nm, down and to the
+        # left, which the 10 nm of extra keepout covers.
+        fill = pya.Region()
         fill.merged_semantics = False
+        for polygon in pya.Region(scratch.begin_shapes_rec(target)).each():
+            box = polygon.bbox()
+            fill.insert(box.moved(-(box.left % grid), -(box.bottom % grid)))
+        # Then the pieces that came too close or overlap.
         merged = fill.merged()
         odd = pya.Region([polygon for polygon in merged.each()
                           if not polygon.is_box() or (polygon.bbox().width(), polygon.bbox().height()) not in sizes])
@@ -126,6 +136,9 @@ def main():
         bad = fill.interacting(odd + close)
         fill = fill.not_interacting(odd + close)
         merged = fill.merged()
+        if any(value % grid for box in (polygon.bbox() for polygon in fill.each())
+               for value in (box.left, box.bottom, box.right, box.top)):
+            fail(f"{name}: fill shapes off the {GRID_UM * 1000:.0f} nm grid")
         if merged.count() != fill.count() or not merged.space_check(um(FILL_SPACE_UM)).is_empty():
             fail(f"{name}: fill shapes still overlap or stand closer than {FILL_SPACE_UM} um")
         near = merged.separation_check(metal, um(TO_METAL_UM))
