@@ -461,12 +461,18 @@ Risks and open items
 
 - The top is about 0.6 mm2 of cells against the 0.32 mm2 first planned,
   which made the core 1.724 mm and the die 2.41 mm.
-- The kit's fill leaves the 800 um windows over ``corr`` short of the 25%
-  metal density on Metal2 to Metal5 (19.5% to 23.1% in the worst window),
-  and Metal2 short of its global minimum. The SRAMs take most of those
-  windows and take no fill. Activ and GatPoly meet their global minimum
-  with the kit's fill, which takes about 20 minutes on this die.
-- The full DRC and LVS of the merged GDS and the flat timing of both levels
-  are not run yet.
+- The kit's metal fill left the 800 um windows over ``corr`` short of the
+  25% metal coverage on Metal2 to Metal5 (19.5% to 23.1% in the worst
+  window), and Metal2 short of its global minimum. Metal1 to Metal5 now take
+  the project's own fill (``flow/lib/metal_fill.py``): squares, then bars
+  along each layer's routing direction, 0.45 um from metal and 0.6 um from
+  other fill. ``corr`` carries it in its own GDS, 2 um inside its outline,
+  and the chip fills around ``corr``; the kit's fill still does Activ,
+  GatPoly and the top metals, its Activ and GatPoly step taking about
+  20 minutes on this die (``runs/closure.rst``).
+- Global Metal4 and Metal5 come within 2.5 points of the kit's 60% upper
+  bound once filled, since the pad ring and bond pads carry 40% of those
+  layers outside ``corr``. A denser block or a wider ring needs lighter fill
+  on those layers.
 - The kit's pad ring left router DRC violations in an earlier use of it.
   The pad nets are routed inside the 22 um channel between pads and core.

@@ -17,6 +17,8 @@ gayal-cts-stock  gayal  cts     failed    n/a       n/a        n/a       n/a  n/
 gayal-cts-trunk  gayal  cts     +0.04     0.00      +0.10      n/a       n/a  2,255,502   ``gayal_cts.rst``
 gayal-final-1    gayal  final   -2.06     -390.14   +0.10      0         0    2,273,191   ``gayal_final.rst``
 gayal-final-2    gayal  final   +0.21     0.00      -0.18      0         0    2,269,649   ``gayal_final.rst``
+corr-final-3     corr   final   +0.82     0.00      +0.10      0         0    838,384     ``closure.rst``
+gayal-final-3    gayal  final   +0.14     0.00      +0.10      0         0    2,268,578   ``closure.rst``
 ===============  =====  ======  ========  ========  =========  ========  ===  ==========  ===================
 
 The hold figures of the placed top are those of the transmit outputs before the tree, which the

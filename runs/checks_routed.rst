@@ -46,23 +46,32 @@ chain out, so it covers this too.
 Figures
 -------
 
-=============================  ==========================  ==========================
-Check                          previous layouts            final layouts
-=============================  ==========================  ==========================
-hold buffers                   0.3% of 1,047,328 um2       0.4% of 1,044,806 um2
-insertion, slow / fast         3.119 / 1.376 ns            2.914 / 1.275 ns
-skew with L, slow / fast       0.453 / 0.215 ns            0.391 / 0.162 ns
-flat func, setup slow          +0.035 ns                   +0.474 ns
-flat func, hold slow / fast    +0.300 / +0.029 ns          +0.315 / +0.075 ns
-flat shift, setup slow / fast  +2.906 / +2.493 ns          +2.926 / +2.508 ns
-flat shift, hold slow / fast   +0.089 / +0.017 ns          +0.053 / +0.075 ns
-IR drop VDD / VSS, summed      could not run, see below    0.36% / 0.34%
-worst current density          Metal1, 27% of limit        Metal1, 25% of limit
-scan chains                    could not run               3014, 3014, 3016 flops
-seal ring, every side          97% on 8 layers             97% on 8 layers
-floorplan ``corr``             pass                        pass
-floorplan top                  pass                        fail, 40 ports on TM2
-=============================  ==========================  ==========================
+The third column is ``make checks-routed`` on corr-final-3 and gayal-final-3, read against the
+outputs of the whole sign-off runs corr-signoff-6 and gayal-signoff-5; the seal ring and fill
+check ran on the GDS of commit f0631e3.
+
+=============================  ======================  ======================  ======================
+Check                          previous layouts        final-2 layouts         final-3 layouts
+=============================  ======================  ======================  ======================
+hold buffers                   0.3% of 1,047,328 um2   0.4% of 1,044,806 um2   0.3% of 1,042,086 um2
+insertion, slow / fast         3.119 / 1.376 ns        2.914 / 1.275 ns        2.885 / 1.289 ns
+skew with L, slow / fast       0.453 / 0.215 ns        0.391 / 0.162 ns        0.318 / 0.209 ns
+flat func, setup slow          +0.035 ns               +0.474 ns               +0.530 ns
+flat func, hold slow / fast    +0.300 / +0.029 ns      +0.315 / +0.075 ns      +0.311 / +0.088 ns
+flat shift, setup slow / fast  +2.906 / +2.493 ns      +2.926 / +2.508 ns      +10.914 / +16.349 ns
+flat shift, hold slow / fast   +0.089 / +0.017 ns      +0.053 / +0.075 ns      +0.312 / +0.077 ns
+IR drop VDD / VSS, summed      could not run           0.36% / 0.34%           0.36% / 0.33%
+worst current density          Metal1, 27% of limit    Metal1, 25% of limit    Metal1, 22% of limit
+scan chains                    could not run           3014, 3014, 3016 flops  3014, 3014, 3016 flops
+seal ring, every side          97% on 8 layers         97% on 8 layers         97% on 8 layers
+floorplan ``corr``             pass                    pass                    pass
+floorplan top                  pass                    fail, 40 ports on TM2   pass
+fill, inside the ring          every layer             every layer             every layer; Metal2
+                                                                               27.4%, Metal5 24.9%
+=============================  ======================  ======================  ======================
+
+In gayal-final-3 the shift constraints bound the receive inputs by a maximum delay of half the
+shift period (no host drives them during shift), which is why the shift setup figures rose.
 
 The previous top layout was checked against sign-off outputs in which the
 drop of VDD had no figure (a power source off the wire), so the IR check failed
@@ -73,21 +82,21 @@ The final IR figures are 0.29% / 0.27% at the top, with ``corr`` counted by
 its own run's 36.7 mW, and 0.07% / 0.07% inside ``corr``. Segments inside pad
 cells (595 on VDD, 538 on VSS, up to 1.9 mA) are not judged.
 
-Insertion and skew per SRAM at slow, arrival plus L less the flop mean of
-2.745 ns:
+Insertion and skew per SRAM at slow on gayal-final-3, arrival plus L less the flop mean of
+2.756 ns (the final-2 figures, against a mean of 2.745 ns, in brackets):
 
-============================  ===============  ========  ==================
+============================  ===============  ========  ===================================
 SRAM clock pin                arrival (ns)     L (ns)    vs mean (ns)
-============================  ===============  ========  ==================
-``u_attitude.u_ram_a``        1.581            1.076     -0.088
-``u_attitude.u_ram_b``        1.532            1.076     -0.137
-``u_sequencer.u_filter_ram``  1.728            0.905     -0.112
-``u_corr/u_history0`` to 3    1.830 to 2.075   0.905     -0.009 to +0.235
-``u_corr/u_replica0`` to 3    1.675 to 1.807   1.044     -0.025 to +0.107
-============================  ===============  ========  ==================
+============================  ===============  ========  ===================================
+``u_attitude.u_ram_a``        1.661            1.076     -0.020 (-0.088)
+``u_attitude.u_ram_b``        1.647            1.076     -0.033 (-0.137)
+``u_sequencer.u_filter_ram``  1.728            0.905     -0.123 (-0.112)
+``u_corr/u_history0`` to 3    1.789 to 2.031   0.905     -0.062 to +0.180 (-0.009 to +0.235)
+``u_corr/u_replica0`` to 3    1.573 to 1.776   1.044     -0.138 to +0.064 (-0.025 to +0.107)
+============================  ===============  ========  ===================================
 
-At fast the same pins lie within -0.086 and +0.070 ns of the flop mean of
-1.199 ns.
+At fast the same pins lie within -0.126 and +0.015 ns of the flop mean of
+1.206 ns.
 
 The chip's chains run from ``corr`` into the top, and ``corr`` alone flushes
 707, 707 and 708 flops. The whole of ``make checks-routed`` takes about five
@@ -96,10 +105,5 @@ minutes.
 Open
 ----
 
-- The top's 40 signal ports still have their pin shapes on TopMetal2 at the
-  bond pads, so the floorplan check and sign-off's routing check fail.
-- Sign-off's DRC still fails the Metal2 to Metal5 fill coverage in the 800 um
-  windows over ``corr`` and the global Metal2 density. The fill check here
-  only asks for fill on every layer.
 - Not judged here: current density inside the kit's pad cells, and the
   receive registers' skew on rx_clk.

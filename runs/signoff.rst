@@ -17,6 +17,21 @@ corr-signoff-2     corr    final of commit 8b518e2, --record    SIGNOFF PASS
 gayal-partial-2    gayal   final of commit 8b518e2              crossings and routing fail; placement,
                                                                 grid, electrical, slack, macros, clocks,
                                                                 power, IR, LVS and levels pass; DRC not run
+gayal-signoff-3    gayal   final of commit 8b518e2 with the     FAIL: crossings, routing, DRC (density
+                           chip fill of commit 2fbab2d          only), levels, record
+corr-signoff-3     corr    corr-final-3, first metal fill       FAIL on DRC: M2Fil.b 25, M3Fil.b 2
+corr-signoff-4     corr    corr-final-3, fill on one grid       SIGNOFF PASS (not recorded)
+corr-signoff-5     corr    corr-final-3, fill with bars         SIGNOFF PASS (not recorded)
+corr-signoff-6     corr    corr-final-3, fill of commit         SIGNOFF PASS, --record
+                           98d0336
+gayal-early-3      gayal   gayal-final-3, crossings, routing,   crossings and routing pass; one shift hold
+                           slack and electrical only            miss of 0.033 ns on rx_data[0]
+gayal-signoff-4    gayal   gayal-final-3                        stopped after 270 s: constrained fails on
+                                                                the receive inputs' shift constraints
+gayal-signoff-5    gayal   gayal-final-3, shift constraints     FAIL: DRC (filler off the 5 nm grid, open),
+                           of commit f4ae4ff, --record          record (stale pending row); 29 pass
+corr-signoff-7     corr    corr-final-3, fill on the 5 nm       SIGNOFF PASS, --record (figures unchanged)
+                           grid (commit f0631e3)
 =================  ======  ==================================  ===========================================
 
 gayal-signoff-1
@@ -70,3 +85,47 @@ figures has not been checked. Still failing:
 An attempt to name the synchronizer stages in the reset entries (``to``)
 moved the failure to 6,670 unlisted crossings from ``rst_n`` through the
 synchronizers' asynchronous clear, so it was not kept. DRC was not run again.
+
+gayal-signoff-3
+---------------
+
+A whole run at the end of the previous layout's work, on the final layout of commit 8b518e2 with
+the chip fill of commit 2fbab2d (``runs/signoff/gayal_excerpt_run3.txt``). Crossings and routing
+failed as in gayal-partial-2. DRC passed every rule but density: the M2.b and Metal1 pin grid
+markers of gayal-signoff-1 were gone, and what was left were M2.j (global Metal2) and
+M2Fil.h to M5Fil.h in seven to nine 800 um windows, all over ``corr``. Levels failed because the
+``corr`` run in that folder had failed on ``record`` alone (no row for its figures yet). The
+fixes are in ``runs/closure.rst``.
+
+gayal-signoff-4
+---------------
+
+The first whole run of gayal-final-3 was stopped after 270 s, when ``constrained`` failed::
+
+    fail port_hold: 9 ports are timed against a clock for setup, with hold cut (give an
+         asynchronous one a set_max_delay): rx_data[0], rx_data[1], rx_data[2], rx_data[3],
+         rx_data[4] and 4 more
+
+The shift constraints had cut the hold of the receive inputs while still timing their setup
+against rx_clk. They are now bounded like the other asynchronous inputs (a maximum delay of half
+the shift period, no hold relation); ``constrained``, ``sdc`` and ``exceptions`` then passed in a
+partial run, and the whole run was started again. Up to the stop, 17 checks had passed, among them
+crossings, placement, antenna, parasitics, electrical, corners, slack, grid, coverage and clocks.
+
+gayal-signoff-5
+---------------
+
+The whole run of gayal-final-3 with the receive inputs bounded in shift
+(``runs/signoff/gayal_excerpt_run5.txt``) passed 29 checks, among them crossings, routing, slack
+in both modes at every corner (setup +0.530 ns, hold +0.077 ns), clocks, power (86.3 mW), IR,
+LVS, gatesim, equivalence, rtl, mutants and levels. DRC passed every density rule with the
+project's metal fill, and failed only on the filler layers' drawing grid::
+
+    fail rule/metal1_filler_Offgrid: 10540 of '3.1 metal1_filler_Offgrid: metal1_filler layer
+         is Offgrid (All features are on a drawing grid of 5 nm)' at (2235.60, 2231.79) in gayal
+
+and likewise on Metal3 (17,820), Metal4 (8,532) and Metal5 (17,876). The first markers stand by
+the north-east corner cell, whose 45-degree edges, moved outward for the keepout, leave the free
+polygons off the grid, and the fill's grid with them. The fill now moves each shape onto the
+5 nm grid (``runs/closure.rst``). ``record`` failed only because ``signoff/pending`` still held the
+row for the top's record, which the run then wrote.
