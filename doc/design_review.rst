@@ -154,7 +154,8 @@ column says where the covering test or run stands, from the runs named in
      - low
      - Trunk extended into both arms; tree buffer distance at least 150 um.
      - Own insertion script at both corners.
-     - flow report on the routed top: 2.93 ns slow, 1.25 ns fast; own check pending
+     - passes (own insertion check on gayal-final-3 with both levels' parasitics: 2.885 ns
+       slow, 1.289 ns fast)
    * - SR-1
      - Loading the time base at a PPS breaks every time difference that spans
        the load (a 5 s error in travel time, and an interpolation fraction of

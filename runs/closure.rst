@@ -111,3 +111,19 @@ off it. The fill now moves each shape down and to the left onto the grid. All sh
 polygon move together, since every step is a multiple of the grid, and the 10 nm of extra
 keepout covers the move; the close-pair removal runs after it, and the script stops on a shape
 off the grid.
+
+Antenna probe of the top (gayal-final-3)
+----------------------------------------
+
+Sign-off's antenna check reads the router's report, and the kit's antenna deck credits a diode to a
+net even where only a higher metal joins them. A copy of the kit's ``antenna.drc`` made at run time
+with the diode credit moved into each layer's own net evaluation (so that a diode counts only once
+the metal counted so far reaches it) ran once on the top's GDS of gayal-final-3::
+
+    klayout -b -r strict.drc -rd input=build/gayal/final/gayal.gds -rd topcell=gayal \
+        -rd report=antenna.lyrdb
+
+It took 22 minutes and 3 GB and reported no marker in any of its categories (Ant.a to Ant.i). The
+flow puts an ``sg13g2_antennanp`` beside each of ``corr``'s inputs and each gate that ``corr``
+drives, since ``corr``'s abstract carries no antenna figures. The copy was not run on a layout
+without those diodes, so this zero is a probe, not a check that has been seen to fail.

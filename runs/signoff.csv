@@ -13,3 +13,18 @@ corr,setup_slack_ns,0.74068
 corr,synth_cells,12436
 corr,timed_endpoints,13839
 corr,wire_length_um,1.15366e+06
+gayal,bench_sweep_cycles,4113
+gayal,cell_area_um2,774379
+gayal,core_area_um2,2.97107e+06
+gayal,die_area_um2,5.80386e+06
+gayal,excepted_endpoints,13604
+gayal,exceptions,24
+gayal,hold_slack_ns,0.076941
+gayal,max_delays_ns,81.426
+gayal,multicycles,12
+gayal,period_ns,7.142
+gayal,power_mw,86.3011
+gayal,setup_slack_ns,0.530199
+gayal,synth_cells,35366
+gayal,timed_endpoints,41644
+gayal,wire_length_um,2.21519e+06

@@ -32,6 +32,10 @@ gayal-signoff-5    gayal   gayal-final-3, shift constraints     FAIL: DRC (fille
                            of commit f4ae4ff, --record          record (stale pending row); 29 pass
 corr-signoff-7     corr    corr-final-3, fill on the 5 nm       SIGNOFF PASS, --record (figures unchanged)
                            grid (commit f0631e3)
+gayal-signoff-6    gayal   gayal-final-3, fill on the 5 nm      stopped in mutants after 26 checks passed;
+                           grid (commit f0631e3)                DRC clean but for a stale pending row
+gayal-signoff-7    gayal   the same, pending file of commit     SIGNOFF PASS, 30 checks, --record
+                           ecaad8e, --record
 =================  ======  ==================================  ===========================================
 
 gayal-signoff-1
@@ -129,3 +133,22 @@ the north-east corner cell, whose 45-degree edges, moved outward for the keepout
 polygons off the grid, and the fill's grid with them. The fill now moves each shape onto the
 5 nm grid (``runs/closure.rst``). ``record`` failed only because ``signoff/pending`` still held the
 row for the top's record, which the run then wrote.
+
+gayal-signoff-6 and -7
+----------------------
+
+gayal-signoff-6 ran on the GDS with the fill on the 5 nm grid
+(``runs/signoff/gayal_excerpt_run6.txt``). Every check that finished passed, DRC included, whose
+only failing item was the pending row left in ``signoff/pending`` for it::
+
+    fail pending/*: nothing fails under the pending row gayal:drc: remove the row
+
+The rows for the top's DRC and record had been removed from the work tree but not committed, so the
+copy that the run read still held them. The run was stopped during mutants, the file committed
+(commit ecaad8e), and the whole run started again as gayal-signoff-7.
+
+gayal-signoff-7 (``runs/signoff/gayal_excerpt_run7.txt``) gave SIGNOFF PASS with 30 checks passed:
+setup +0.530 ns and hold +0.077 ns over both modes and the three corners, 86.3 mW with ``corr``,
+IR 0.29% (VDD) and 0.26% (VSS) at the top, DRC clean (the 854 markers where a bond pad meets its
+I/O cell lie inside the kit's cells and are not counted), LVS, crossings and levels passing. Its
+figures are the top's row in ``runs/signoff.csv``.

@@ -10,48 +10,65 @@ byte-wide link. The chip is built in IHP SG13G2 at 140 MHz inside a 64-pad
 ring, with one hardened partition (`corr`, the correlator bank with eight
 SRAMs) under the top (`gayal`, with three more SRAMs).
 
-<img src="doc/figures/gayal_placed.png" width="360" alt="Placed top level">
+<img src="doc/figures/gayal_routed.png" width="360" alt="Routed top level">
 
-Placed top level (run `gayal-place-2`); the routed layout of `gayal-final-2` is in `doc/figures/gayal_routed.png`.
+Routed top level (run `gayal-final-3`); the floorplan and placement are in `doc/figures/`.
 
-**Status: not signed off.** `corr` gives SIGNOFF PASS on its routed
-layout. The top routes clean by the router's checks and passes timing in both
-modes at every corner, power, IR, LVS and the level check, but sign-off still
-fails on reset crossings, port pins above Metal5 and DRC (see
-`signoff/pending`). The figures below come from commit 8b518e2's layouts
-(runs `corr-signoff-2` and `gayal-partial-2` in `runs/signoff.rst`); the RTL
-is frozen at that commit. LANES is 6.
+**Status: signed off at both levels.** `corr` and the top (`gayal`) each give
+SIGNOFF PASS on their routed layouts, in both modes at the slow, typical and
+fast corners. The figures below come from the layouts
+`corr-final-3` and `gayal-final-3`, whose GDS is that of commit f0631e3, judged by the
+sign-off runs `corr-signoff-7` and `gayal-signoff-7` (`runs/signoff.rst`) and by the own checks
+on the same layouts (`runs/checks_routed.rst`). RTL freeze was declared at commit
+8b518e2, with the outline that 53% utilization gives: die 2409.12 um square
+(die_area_um2 5,803,860) and a core side of 1723.68 um. The one RTL change since, the reset synchronizer's bypass built from a library mux, came
+from the crossing check's report (`runs/closure.rst`). LANES is 6.
 
 ## Targets and results
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk | 140 MHz (7.142 ns) | met at both levels | corr-signoff-2, gayal-partial-2 |
-| setup slack, slow 1.08 V 125 C, 5% OCV, 0.2 ns | >= 0 | corr +0.68 ns, top +0.47 ns | corr-signoff-2, gayal-partial-2 |
-| hold slack, slow and fast | >= 0 | corr +0.075 ns, top +0.053 ns | corr-signoff-2, gayal-partial-2 |
-| core_clk insertion, CLK pad to flops and SRAMs | <= 3.5 ns | 2.91 ns slow, 1.28 ns fast (own flat check) | checks on gayal-final-2, `runs/checks_routed.rst` |
-| skew, counting SRAM latency L | <= 0.6 ns | 0.39 ns slow, 0.16 ns fast (own flat check) | checks on gayal-final-2 |
-| hold buffers | < 10% of cell area | 0.4% (own check) | checks on gayal-final-2 |
+| core_clk | 140 MHz (7.142 ns) | met at both levels, both modes, every corner | corr-signoff-7, gayal-signoff-7 |
+| setup slack, slow 1.08 V 125 C, 5% OCV, 0.2 ns | >= 0 | corr +0.741 ns, top +0.530 ns | corr-signoff-7, gayal-signoff-7 |
+| hold slack, all corners | >= 0 | corr +0.092 ns, top +0.077 ns | corr-signoff-7, gayal-signoff-7 |
+| flat timing across both levels, slow and fast, both modes | >= 0 | setup +0.530 ns, hold +0.077 ns (own check) | checks on gayal-final-3, `runs/checks_routed.rst` |
+| core_clk insertion, CLK pad to flops and SRAMs | <= 3.5 ns | 2.885 ns slow, 1.289 ns fast (own check) | checks on gayal-final-3 |
+| skew, counting SRAM latency L | <= 0.6 ns | 0.318 ns slow, 0.209 ns fast (own check) | checks on gayal-final-3 |
+| hold buffers | < 10% of cell area | 0.3% (own check) | checks on gayal-final-3 |
 | utilization at start, square core | 53% | 52.6%, core 1723.68 um square, die 2409.12 um | gayal-place-2 |
-| signal layers | Metal1 to Metal5 | corr met; top: 40 port pins on TopMetal2 at the bond pads | gayal-partial-2 |
-| static IR drop per rail | <= 2.5% (1.5% top, 1.0% corr) | top 0.29%, corr 0.07%, 0.36% summed (own check) | corr-signoff-2, gayal-partial-2 |
-| seal ring and fill | present, density rules | seal ring and kit fill in the GDS; Metal2 to Metal5 fill coverage 19.5 to 23.1% over corr (25% needed) | gayal-signoff-1 |
-| sweep_cycles (throughput) | <= 4,480 | 4,113 | workload run |
-| cells (estimate) | about 32,000 | 12,474 (corr) + 35,781 (top) after synthesis | corr-signoff-2, gayal-signoff-1 |
-| power at the workload | none | corr 36.7 mW, top 85.6 mW | corr-signoff-2, gayal-partial-2 |
+| signal layers | Metal1 to Metal5 | met at both levels; signal ports on Metal5 at the bond pads | gayal-signoff-7 |
+| static IR drop per rail | <= 2.5% (1.5% top, 1.0% corr) | top 0.29% / 0.26%, corr 0.07% / 0.07%, summed 0.36% / 0.33% (VDD / VSS) | corr-signoff-7, gayal-signoff-7, own check |
+| seal ring and fill | present, density rules | seal ring on every side (97% of each edge on 8 layers); the project's metal fill on Metal1 to Metal5, the kit's Activ, GatPoly and top-metal fill; every density rule passes, global Metal4 and Metal5 at 57.5% against 60% | gayal-signoff-7 |
+| sweep_cycles (throughput) | <= 4,480 | 4,113 | workload run in both sign-off runs |
+| cells (estimate) | about 32,000 | 12,436 (corr) + 35,366 (top) after synthesis | corr-signoff-7, gayal-signoff-7 |
+| power at the workload | none | corr 36.9 mW, top 86.3 mW (with corr) | corr-signoff-7, gayal-signoff-7 |
 
 What is closed: the specification, model and RTL of every unit; the
-testbenches (all runs pass on RTL and, at corr, on both netlists from random
-starts); mutants and coverage at both levels; corr's whole sign-off; the top's
-timing, power, IR and LVS. What is open: the top's crossing entries for the
-reset synchronizers, the port pin layer at the bond pads, the top's DRC
-(Metal2 spacing and Metal1 pin grid markers in one region, and fill coverage
-over corr), and a whole sign-off run of the top after these fixes. Six mutants
-survive that no test reaches: two extra SRAM reads that change only power, a
-bit of `sweep_max` that no sweep length sets, the clock gate's enable polarity
-during operation, the divider's magnitude by one LSB below the fix time
-tolerance, and a counter clear moved between two states where the count is
-already 0.
+testbenches (all runs pass on RTL and on both levels' netlists from random
+starts); mutants and coverage at both levels, in CI; the whole sign-off of
+both levels in both modes at the slow, typical and fast corners; the
+project's own checks on the routed layouts (flat timing across both levels,
+clock insertion and skew with each SRAM's latency, hold buffers, IR drop and
+current density, scan flush of the three chains, seal ring and fill, and the
+floorplans).
+
+What is open or not done:
+
+- A stricter copy of the kit's antenna deck, which credits a diode only
+  where the metal counted so far joins it, ran once on the top's GDS and
+  reported no marker (`runs/closure.rst`). It was not run on a bad input, so
+  it stands as a probe and not as a check.
+- Global Metal4 and Metal5 density is 57.5%, 2.5 points under the kit's 60%
+  bound, since the pad ring and bond pads carry 40% of those layers.
+- Not judged: current density inside the kit's pad cells, the receive
+  registers' skew on rx_clk, and the 854 DRC markers inside the kit's cells
+  where a bond pad meets its I/O cell, which sign-off leaves out of its count.
+- Five mutants survive that no test reaches: at `corr`, two extra SRAM reads
+  that change only power; at the top, a bit of `sweep_max` that no sweep
+  length sets, the divider's magnitude by one LSB below the fix time
+  tolerance, and a counter clear moved between two states where the count is
+  already 0. The clock gate's enable polarity during operation survived in
+  earlier runs and was not drawn in the last.
 
 ## Layout of the repository
 
@@ -72,8 +89,8 @@ already 0.
 ## Building and testing
 
 The tools needed are synthesis, place and route, simulation and equivalence
-as listed in `tools/README.rst`, OpenROAD and KLayout for pictures and the GDS
-merge, the IHP SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform in
+as listed in `tools/README.rst`, OpenROAD and KLayout for pictures, the GDS merge and the
+metal fill, the IHP SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform in
 `$FLOW_HOME`, and the sign-off command `signoff`, which is the project's
 sign-off. Only its verdict SIGNOFF PASS counts as signed off.
 
