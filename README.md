@@ -60,6 +60,10 @@ What is open or not done:
   it stands as a probe and not as a check.
 - Global Metal4 and Metal5 density is 57.5%, 2.5 points under the kit's 60%
   bound, since the pad ring and bond pads carry 40% of those layers.
+- Not run on these layouts: `make signoff` as one command from a clean
+  checkout (the layouts came from its make targets in the build tree, and
+  each sign-off run read a copy of the tree and databases), and sign-off's
+  release bars (`signoff run --release`).
 - Not judged: current density inside the kit's pad cells, the receive
   registers' skew on rx_clk, and the 854 DRC markers inside the kit's cells
   where a bond pad meets its I/O cell, which sign-off leaves out of its count.
