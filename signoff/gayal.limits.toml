@@ -85,3 +85,9 @@ against = "pin"
 [[goal]]
 figure = "bench_sweep_cycles"
 max = 4480
+
+# Outline at RTL freeze: 53% utilization at the start, square core of 1723.68 um, die 2409.12 um square
+[[goal]]
+figure = "die_area_um2"
+min = 5803000
+max = 5804700
