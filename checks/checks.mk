@@ -150,7 +150,7 @@ check-floorplan-final:
 
 # SELF-TESTS
 # Each check runs once on a bad input and must fail there with every expected FAIL line.
-SELFTESTS := floorplan reset-x hold clock flat ir gds scan-flush
+SELFTESTS := floorplan outline reset-x hold clock flat ir gds scan-flush
 
 .PHONY: checks-selftest $(addprefix selftest-,$(SELFTESTS))
 checks-selftest: $(addprefix selftest-,$(SELFTESTS))
@@ -160,6 +160,13 @@ selftest-floorplan:
 	    $(PYTHON) checks/floorplan.py --level corr --def $(CHECK_CASES)/floorplan_bad.def \
 	    --lef $(TECH_LEF) $(SC_LEF) $(call sram_lef,RM_IHPSG13_1P_256x32_c2_bm_bist) \
 	    --settings $(CHECK_CASES)/floorplan_bad.tcl --chain $(corr_CHAINS)
+
+# The top's outline: a die and core other than the settings' and a start utilization of 20%.
+selftest-outline:
+	$(call expect_failure,outline,$(CHECK_CASES)/outline_bad.expected) \
+	    $(PYTHON) checks/floorplan.py --level gayal --def $(CHECK_CASES)/outline_bad.def \
+	    --lef $(TECH_LEF) $(SC_LEF) $(call sram_lef,RM_IHPSG13_1P_256x32_c2_bm_bist) \
+	    --settings $(CHECK_CASES)/outline_bad.tcl --netlist $(CHECK_CASES)/outline_bad.v:outline_bad
 
 selftest-reset-x:
 	$(check_simulator)

@@ -251,8 +251,25 @@ def centre_of(boxes):
     return ((x0 + x1) / 2, (y0 + y1) / 2)
 
 
-# UTILIZATION
-def check_utilization(report, chip, netlists, target, tolerance):
+# OUTLINE
+# The die and core are numbers in the settings. The start utilization that they give is the
+# synthesized cells and every SRAM over the core, with corr counted by its contents.
+def check_outline(report, chip, settings, netlists, target, tolerance):
+    for name in ("core_side", "die_side", "margin_x", "margin_y"):
+        if name not in settings:
+            raise layout.CheckError(f"the settings give no {name}")
+    core_side = float(settings["core_side"])
+    die_side = float(settings["die_side"])
+    margin_x = float(settings["margin_x"])
+    margin_y = float(settings["margin_y"])
+    die = (0.0, 0.0, die_side, die_side)
+    core = (margin_x, margin_y, margin_x + core_side, margin_y + core_side)
+    report.result("die", all(abs(a - b) < 0.01 for a, b in zip(chip.design.die, die)),
+                  f"{format_box(chip.design.die)} in the layout, {format_box(die)} in the settings")
+    report.result("core", all(abs(a - b) < 0.01 for a, b in zip(chip.core, core)),
+                  f"{format_box(chip.core)} in the layout, {format_box(core)} in the settings")
+    if not netlists:
+        raise layout.CheckError("no synthesized netlist is given for the start utilization")
     cells = 0.0
     srams = 0.0
     for path, top in netlists:
@@ -262,13 +279,15 @@ def check_utilization(report, chip, netlists, target, tolerance):
                 srams += count * macro.width * macro.height
             elif macro.kind == "CORE":
                 cells += count * macro.width * macro.height
-    width = chip.core[2] - chip.core[0]
-    height = chip.core[3] - chip.core[1]
-    share = (cells + srams) / (width * height)
+    share = (cells + srams) / (core_side * core_side)
     report.result("utilization", abs(share - target) <= tolerance + 1e-9,
-                  f"{100 * share:.1f}% ({cells:.0f} um2 of cells, {srams:.0f} um2 of SRAM), target "
-                  f"{100 * target:.0f}% +- {100 * tolerance:.0f}%")
-    report.result("square core", abs(width - height) < 0.01, f"{width:.2f} x {height:.2f} um")
+                  f"start utilization {100 * share:.1f}% ({cells:.0f} um2 of cells, {srams:.0f} um2 of SRAM) "
+                  f"in a core of {core_side:.2f} um square, target {100 * target:.0f}% +- "
+                  f"{100 * tolerance:.0f} point")
+
+
+def format_box(box):
+    return "(" + ", ".join(f"{value:.2f}" for value in box) + ")"
 
 
 # SCAN
@@ -429,14 +448,15 @@ def main():
         design = layout.read_def(arguments.def_file)
         chip = Layout(design, library)
         settings = layout.read_tcl_settings(*arguments.settings)
+        if arguments.level == "gayal":
+            netlists = [tuple(item.rsplit(":", 1)) for item in arguments.netlist]
+            check_outline(report, chip, settings, netlists, arguments.utilization, arguments.tolerance)
         check_macros(report, chip, arguments.halo, arguments.band)
         if arguments.level == "corr":
             check_corr_pins(report, chip, settings)
         else:
             check_pads(report, chip, settings)
             check_partition(report, chip, "u_corr", ("u_pad_clk", "p2c"), 100.0)
-            netlists = [tuple(item.rsplit(":", 1)) for item in arguments.netlist]
-            check_utilization(report, chip, netlists, arguments.utilization, arguments.tolerance)
         chains = [tuple(item.split(">")) for item in arguments.chain]
         entries = [tuple(item.split(">")) for item in arguments.entry]
         check_scan(report, chip, chains, entries, arguments.chains, arguments.balance, arguments.first_stage)

@@ -73,7 +73,11 @@ Core and die
 
 The core is square and holds the cells after synthesis and all eleven SRAMs
 at 53% utilization, counting ``corr`` by its contents and not by its
-outline:
+outline. The figures below are those of the netlists at RTL freeze. The core
+and die sides are fixed numbers in the top's settings since then, so that a
+later netlist moves no pad, macro or placement, and the floorplan check
+reports the start utilization that they give and fails beyond one point from
+53%:
 
 - content = 0.596 + 0.191 (top) + 0.206 + 0.571 (``corr``) = 1.564 mm2
 - core area = 1.564 / 0.53 = 2.951 mm2, side 1717.8 um

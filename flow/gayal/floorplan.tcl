@@ -6,7 +6,8 @@ read_constraints $::env(SDC_FILE)
 set block [ord::get_db_block]
 
 # CORE SIZE
-# The correlator counts with its contents, not its outline, as its floorplan stage reports them.
+# The core and die are fixed numbers, so that a later netlist moves no pad or macro. The contents
+# are only reported, with the correlator counted by its contents rather than its outline.
 proc content_area {} {
     set cells 0.0
     set srams 0.0
@@ -29,14 +30,15 @@ foreach name {corr_cell_area corr_sram_area} {
 }
 lassign [content_area] cell_area sram_area
 set content [expr {$cell_area + $sram_area + $corr_cell_area + $corr_sram_area}]
-set core_side [snap_up [expr {sqrt($content / $utilization)}] $core_step]
 puts [format "floorplan: top cells %.0f um2, top SRAMs %.0f um2, corr cells %.0f um2, corr SRAMs %.0f um2" \
     $cell_area $sram_area $corr_cell_area $corr_sram_area]
-puts [format "floorplan: core %.2f um square, utilization %.1f%%" \
+puts [format "floorplan: core %.2f um square, start utilization %.1f%%" \
     $core_side [expr {100.0 * $content / ($core_side * $core_side)}]]
 
 # DIE AND CORE
-set die_side [expr {$core_side + 2 * $margin_x}]
+if {abs($die_side - $core_side - 2 * $margin_x) > 0.001} {
+    error "die side $die_side is not the core side $core_side and two margins of $margin_x"
+}
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_side $die_side] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_side}] [expr {$margin_y + $core_side}]]

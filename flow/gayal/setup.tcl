@@ -1,6 +1,6 @@
 # FLOORPLAN
-set utilization 0.53                ;# cells after synthesis and all eleven SRAMs over the core
-set core_step 30.24                 ;# the least multiple of both the site width and the row height
+set core_side 1723.68               ;# frozen with the RTL, 53% of cells and SRAMs after synthesis
+set die_side 2409.12                ;# core and two margins
 set margin_x 342.72                 ;# die edge to core, a multiple of the site width
 set margin_y 343.98                 ;# die edge to core, a multiple of the row height
 set corr_origin {40.32 41.58}       ;# core coordinates, 40 um channels south and west
