@@ -193,8 +193,9 @@ corr-picture: $(BUILD)/corr/dplace/corr.def
 # SIGN-OFF
 # Both levels from their sources to GDS, the sign-off command on corr and then on the top, whose
 # run reads corr's verdict, and the project's own checks on the routed layouts. The steps after
-# the build run in this order even when one fails, and only SIGNOFF PASS counts as passed.
-SIGNOFF_ARGS ?=
+# the build run in this order even when one fails, and only SIGNOFF PASS counts as passed. Each
+# run records its figures in runs/signoff.csv; SIGNOFF_ARGS=--release applies the release bars.
+SIGNOFF_ARGS ?= --record
 
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
 signoff:

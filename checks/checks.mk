@@ -142,7 +142,7 @@ check-scan-flush-corr: $(BUILD)/corr/final/corr.v
 # after reset. The rest needs routed layouts and sign-off's parasitics, and runs with make signoff.
 .PHONY: checks-ci checks-routed check-floorplan-final
 checks-ci: check-floorplan-corr check-reset-x checks-selftest
-checks-routed: check-hold-buffers check-clock check-flat-timing check-ir check-gds check-scan-flush \
+checks-routed: check-reset-x check-hold-buffers check-clock check-flat-timing check-ir check-gds check-scan-flush \
     check-floorplan-final
 
 check-floorplan-final:
