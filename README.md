@@ -14,9 +14,12 @@ SRAMs) under the top (`gayal`, with three more SRAMs).
 
 Routed top level (run `gayal-final-3`); the floorplan and placement are in `doc/figures/`.
 
-**Status: signed off at both levels.** `corr` and the top (`gayal`) each give
-SIGNOFF PASS on their routed layouts, in both modes at the slow, typical and
-fast corners. The figures below come from the layouts
+**Status: SIGNOFF PASS on the final layouts of both levels; the clean-checkout
+run is open.** `corr` and the top (`gayal`) each give SIGNOFF PASS on their
+routed layouts, in both modes at the slow, typical and fast corners. The
+project counts as signed off only when one `make signoff` from a clean
+checkout gives SIGNOFF PASS at both levels with every own check passing, and
+that run has not been made yet. The figures below come from the layouts
 `corr-final-3` and `gayal-final-3`, whose GDS is that of commit f0631e3, judged by the
 sign-off runs `corr-signoff-7` and `gayal-signoff-7` (`runs/signoff.rst`) and by the own checks
 on the same layouts (`runs/checks_routed.rst`). RTL freeze was declared at commit
