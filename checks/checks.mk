@@ -120,6 +120,47 @@ check-gds: $(CHIP_GDS)
 	@mkdir -p $(CHECKS)
 	$(KLAYOUT_PYTHON) checks/gds_finish.py --gds $< --layers $(KIT_LAYERS) --top gayal | tee $(CHECKS)/gds.log
 
+# ANTENNAS
+# The kit's antenna deck credits a diode to a net where only a higher metal joins it, and
+# sign-off cannot see antennas on the nets that cross corr's edge. The strict copy, written
+# here at run time, takes each layer's ratio only where no diode joins the net up to that layer.
+KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DECK := $(CHECKS)/antenna_strict.drc
+ANTENNA_THREADS ?= 4
+
+# Every edit must take, since a copy that sed left unchanged is the lenient deck again. The copy
+# is replaced only when it differs, so an edit elsewhere in this file reruns no layout.
+$(ANTENNA_DECK): $(KIT_DECKS)/antenna.drc checks/checks.mk
+	@mkdir -p $(CHECKS)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/' -e 's/{ var =>/{ "d" => diode, var =>/' \
+	    -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' -e "s|^ *script_dir = .*|  script_dir = '$(KIT_DECKS)'|" \
+	    $< > $@.new
+	@test "$$(diff $< $@.new | grep -c '^>')" -eq 4 \
+	    || { echo "FAIL antenna deck: the edits did not change exactly four lines of $<" >&2; exit 1; }
+	@for expected in "put('has_diode', 0)" '{ "d" => diode, var =>' "area(d) > 0.16 ? 0 : area(#{var}) / area" \
+	        "script_dir = '$(KIT_DECKS)'"; do \
+	    grep -qF "$$expected" $@.new || { echo "FAIL antenna deck: no '$$expected' in the strict copy" >&2; exit 1; }; \
+	done
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: written"; fi
+
+# $1 GDS, $2 top cell, $3 report. KLayout takes a relative report path from the deck's folder, and
+# exits 0 when it cannot write the report, so paths are absolute and the report must exist.
+antenna_run = rm -f $3 && klayout -b -r $(ANTENNA_DECK) -rd input=$(abspath $1) -rd topcell=$2 -rd report=$(abspath $3) \
+    -rd threads=$(ANTENNA_THREADS) > $(basename $3).log 2>&1 && test -s $3 \
+    || { tail -n 20 $(basename $3).log; echo "FAIL antenna deck: no report $3" >&2; exit 1; }
+
+$(CHECKS)/antenna_corr.lyrdb: $(BUILD)/corr/final/corr.gds $(ANTENNA_DECK)
+	$(call antenna_run,$<,corr,$@)
+
+$(CHECKS)/antenna_gayal.lyrdb: $(CHIP_GDS) $(ANTENNA_DECK)
+	$(call antenna_run,$<,gayal,$@)
+
+.PHONY: check-antenna check-antenna-corr check-antenna-gayal
+check-antenna: check-antenna-corr check-antenna-gayal
+
+check-antenna-corr check-antenna-gayal: check-antenna-%: $(CHECKS)/antenna_%.lyrdb
+	$(PYTHON) checks/antenna.py --report $*=$< --pending signoff/pending | tee $(CHECKS)/antenna_$*.txt
+
 # SCAN FLUSH
 # Shift through every chain of the routed netlists, from the scan inputs to the scan outputs.
 # The top's netlist holds the bond pads, which the kit models nowhere.
@@ -142,15 +183,15 @@ check-scan-flush-corr: $(BUILD)/corr/final/corr.v
 # after reset. The rest needs routed layouts and sign-off's parasitics, and runs with make signoff.
 .PHONY: checks-ci checks-routed check-floorplan-final
 checks-ci: check-floorplan-corr check-reset-x checks-selftest
-checks-routed: check-hold-buffers check-clock check-flat-timing check-ir check-gds check-scan-flush \
-    check-floorplan-final
+checks-routed: check-hold-buffers check-clock check-flat-timing check-ir check-gds check-antenna \
+    check-scan-flush check-floorplan-final
 
 check-floorplan-final:
 	$(MAKE) check-floorplan-corr check-floorplan-gayal CHECK_STAGE=final
 
 # SELF-TESTS
 # Each check runs once on a bad input and must fail there with every expected FAIL line.
-SELFTESTS := floorplan reset-x hold clock flat ir gds scan-flush
+SELFTESTS := floorplan reset-x hold clock flat ir gds antenna scan-flush
 
 .PHONY: checks-selftest $(addprefix selftest-,$(SELFTESTS))
 checks-selftest: $(addprefix selftest-,$(SELFTESTS))
@@ -198,6 +239,15 @@ selftest-gds:
 	$(KLAYOUT_PYTHON) $(CHECK_CASES)/gds_bad.py $(KIT_LAYERS) $(CHECKS)/gds_bad.gds
 	$(call expect_failure,gds,$(CHECK_CASES)/gds_bad.expected) \
 	    $(KLAYOUT_PYTHON) checks/gds_finish.py --gds $(CHECKS)/gds_bad.gds --layers $(KIT_LAYERS)
+
+# The bad GDS has one plate net without a diode and one whose diode only Metal3 joins, which the
+# kit's deck passes. Its pending list holds one open row, one stale row and one of sign-off's.
+selftest-antenna: $(ANTENNA_DECK)
+	$(check_klayout)
+	$(KLAYOUT_PYTHON) $(CHECK_CASES)/antenna_bad.py $(KIT_LAYERS) $(CHECKS)/antenna_bad.gds
+	$(call antenna_run,$(CHECKS)/antenna_bad.gds,antenna_bad,$(CHECKS)/antenna_bad.lyrdb)
+	$(call expect_failure,antenna,$(CHECK_CASES)/antenna_bad.expected) \
+	    $(PYTHON) checks/antenna.py --report bad=$(CHECKS)/antenna_bad.lyrdb --pending $(CHECK_CASES)/antenna_bad.pending
 
 selftest-scan-flush:
 	$(check_simulator)
