@@ -99,8 +99,42 @@ At fast the same pins lie within -0.126 and +0.015 ns of the flop mean of
 1.206 ns.
 
 The chip's chains run from ``corr`` into the top, and ``corr`` alone flushes
-707, 707 and 708 flops. The whole of ``make checks-routed`` takes about five
-minutes.
+707, 707 and 708 flops. The whole of ``make checks-routed`` took about five
+minutes before the antenna check, which adds about 25.
+
+Strict antenna check
+--------------------
+
+``make check-antenna-corr`` and ``make check-antenna-gayal`` ran side by side on the final GDS of
+corr-final-3 and gayal-final-3, the top with seal ring and fill, at four threads each. Neither
+level has a marker in any of the deck's 31 categories::
+
+    corr: 0 markers in 31 categories of build/checks/antenna_corr.lyrdb
+    gayal: 0 markers in 31 categories of build/checks/antenna_gayal.lyrdb
+
+=====  ===================  =======  ===========  ===========
+Level  Polygons (deep)      Markers  Wall time    Peak memory
+=====  ===================  =======  ===========  ===========
+corr   15,943,037           0        3 min 17 s   1.1 GiB
+gayal  35,662,396           0        21 min 21 s  2.9 GiB
+=====  ===================  =======  ===========  ===========
+
+Every net of the chip, those that cross ``corr``'s edge included, therefore stays under the
+limits without a diode (200 for metal, 20 for vias) when each layer counts only until a diode
+joins the net. The deck's net evaluations run on one core whatever the thread count, and both
+runs used about one CPU.
+
+The self-test's GDS shows the difference between the decks. Its net whose diode only Metal3
+joins to the Metal2 plate passes the kit's deck and fails the strict one:
+
+==========================  ===========  ===========
+Category                    kit's deck   strict copy
+==========================  ===========  ===========
+Ant.b_Metal2                0            1 (8,002.5)
+Ant.b_Metal3 to TopMetal2   1 each       2 each
+==========================  ===========  ===========
+
+The figure in brackets is the cumulative ratio, against the limit of 200.
 
 Open
 ----

@@ -126,4 +126,6 @@ the metal counted so far reaches it) ran once on the top's GDS of gayal-final-3:
 It took 22 minutes and 3 GB and reported no marker in any of its categories (Ant.a to Ant.i). The
 flow puts an ``sg13g2_antennanp`` beside each of ``corr``'s inputs and each gate that ``corr``
 drives, since ``corr``'s abstract carries no antenna figures. The copy was not run on a layout
-without those diodes, so this zero is a probe, not a check that has been seen to fail.
+without those diodes, so this zero is a probe, not a check that has been seen to fail. The copy
+has since become the project's ``check-antenna``, with a self-test, and its runs on both levels
+stand in ``checks_routed.rst``.
