@@ -51,6 +51,29 @@ proc clock_targets {} {
         error "no flop clock pin on core_clk"
     }
 
+    # REFERENCE
+    # Arrivals count from the clock's source, the CLK pad's input. Where that port feeds one cell
+    # (the pad), the cell's output is shown too, so the pad's share of the insertion can be read.
+    set source [lindex [get_property [get_clocks core_clk] sources] 0]
+    set source_name [get_full_name $source]
+    set references [list [list $source_name "" 0.0]]
+    # A top port's net carries the port's name.
+    if {[get_ports -quiet $source_name] ne ""} {
+        set source_net [get_nets -quiet $source_name]
+    } else {
+        set source_net [get_nets -quiet -of_objects $source]
+    }
+    set loads [get_pins -quiet -of_objects $source_net -filter "direction == input"]
+    if {[llength $loads] == 1} {
+        set cell [get_cells -of_objects [lindex $loads 0]]
+        foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+            set arrival [get_property $pin arrival_max_rise]
+            if {[string is double -strict $arrival]} {
+                lappend references [list [get_full_name $pin] [get_property $cell ref_name] $arrival]
+            }
+        }
+    }
+
     set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
     set counted $flops
     foreach sram $srams {
@@ -61,30 +84,66 @@ proc clock_targets {} {
     set skew [expr {[tcl::mathfunc::max {*}$counted] - [tcl::mathfunc::min {*}$counted]}]
 
     # TABLE
-    set report [open $::env(CHECK_REPORT) w]
+    # The report is read by people, and the CSV beside it by the hand-off's SRAM clock table.
+    set flop_min [tcl::mathfunc::min {*}$flops]
+    set flop_max [tcl::mathfunc::max {*}$flops]
     set lines [list \
         [format "corner %s: %d flops, %d SRAMs" $::corner [llength $flops] [llength $srams]] \
-        [format "flop arrival: min %.3f, mean %.3f, max %.3f ns" \
-            [tcl::mathfunc::min {*}$flops] $mean [tcl::mathfunc::max {*}$flops]] \
-        "" \
-        [format "%-40s %-34s %8s %7s %8s %8s" "SRAM clock pin" "macro" "arrival" "L" "counted" "vs mean"]]
+        [format "flop arrival: min %.3f, mean %.3f, max %.3f ns" $flop_min $mean $flop_max]]
+    foreach reference $references {
+        lassign $reference name cell arrival
+        lappend lines [format "reference %s%s: %.3f ns" $name [expr {$cell eq "" ? "" : " ($cell)"}] $arrival]
+    }
+    lappend lines "" [format "%-40s %-34s %8s %7s %8s %8s" "SRAM clock pin" "macro" "arrival" "L" "counted" "vs mean"]
+    set rows [list [list corner kind name macro arrival_ns latency_ns counted_ns vs_mean_ns limit_ns verdict]]
     foreach sram [lsort -index 0 $srams] {
         lassign $sram name macro arrival sram_latency
         set total [expr {$arrival + $sram_latency}]
         lappend lines [format "%-40s %-34s %8.3f %7.3f %8.3f %+8.3f" $name $macro $arrival $sram_latency \
             $total [expr {$total - $mean}]]
+        lappend rows [list $::corner sram $name $macro [format %.3f $arrival] [format %.3f $sram_latency] \
+            [format %.3f $total] [format %+.3f [expr {$total - $mean}]] "" ""]
     }
-    puts $report [join $lines \n]
-    close $report
-    puts [join $lines \n]
+    foreach {label value} [list minimum $flop_min mean $mean maximum $flop_max] {
+        lappend rows [list $::corner flop $label "" [format %.3f $value] "" [format %.3f $value] \
+            [format %+.3f [expr {$value - $mean}]] "" ""]
+    }
+    foreach reference $references {
+        lassign $reference name cell arrival
+        lappend rows [list $::corner reference $name $cell [format %.3f $arrival] "" "" "" "" ""]
+    }
 
     set passed 1
+    set verdicts {}
     foreach {label value limit} [list insertion $insertion $::env(CHECK_INSERTION) skew $skew $::env(CHECK_SKEW)] {
         set ok [expr {$value <= $limit}]
-        puts [format "%s clock %s %s: %.3f ns, limit %.3f ns" [expr {$ok ? "PASS" : "FAIL"}] $label $::corner \
-            $value $limit]
+        lappend verdicts [format "%s clock %s %s: %.3f ns, limit %.3f ns" [expr {$ok ? "PASS" : "FAIL"}] $label \
+            $::corner $value $limit]
+        lappend rows [list $::corner target $label "" "" "" [format %.3f $value] "" [format %.3f $limit] \
+            [expr {$ok ? "PASS" : "FAIL"}]]
         set passed [expr {$passed && $ok}]
     }
+
+    set report [open $::env(CHECK_REPORT) w]
+    puts $report [join $lines \n]
+    close $report
+    set table [open [file rootname $::env(CHECK_REPORT)].csv w]
+    foreach row $rows {
+        puts $table [join $row ,]
+    }
+    close $table
+    puts [join $lines \n]
+    puts [join $verdicts \n]
+
+    # Every SRAM must have its row, so one whose clock pin is not on core_clk alone fails here.
+    set instances 0
+    foreach macro [dict keys $latency] {
+        incr instances [llength [get_cells -quiet -hierarchical -filter "ref_name == $macro" *]]
+    }
+    set ok [expr {$instances == [llength $srams]}]
+    puts "[expr {$ok ? "PASS" : "FAIL"}] clock SRAMs $::corner: [llength $srams] SRAM clock pins on core_clk,\
+        $instances SRAMs in the design"
+    set passed [expr {$passed && $ok}]
     set ok [expr {[llength $missing] == 0 && [llength $mixed] == 0}]
     puts "[expr {$ok ? "PASS" : "FAIL"}] clock sinks $::corner: [llength $sinks] clock pins,\
         [llength $missing] without an arrival, [llength $mixed] also on another clock,\
