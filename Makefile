@@ -167,21 +167,56 @@ help:
 	@echo "make corr-picture   picture of the placed corr for the documents"
 	@echo "make gayal-views    the top to its sealed, filled GDS and timing views"
 	@echo "make handoff        both levels' GDS, LEF, Liberty, netlist, SPEF and SDC in $(HANDOFF)"
+	@echo "make check-handoff  reads every hand-off view back with the tools' own readers"
+	@echo "make integration-table  the hand-off's SRAM clock table into doc/integration.rst"
 
 # HAND-OFF
-# The views that chip integration takes of each level, collected in one folder per level.
+# Chip integration takes each level's routed views and sign-off's parasitics of the same layouts.
+# The sub-make holds every level's final stage and GDS (-o), so that the hand-off never rebuilds a
+# layout that sign-off judged. It writes only the timing views that are missing or older than their
+# database, the SRAM clock table and the bond pad list. A view that cannot be found is listed in
+# the manifest as missing, and check-handoff fails on it.
+RELEASE := 1.0
 HANDOFF := $(BUILD)/handoff
-handoff_views = $(foreach suffix,.gds .lef .v .spef _slow.lib _typ.lib _fast.lib,$(BUILD)/$1/final/$1$(suffix))
+TIMING_CORNERS := slow typ fast
+MODES := func shift
+RC_slow := rcmax
+RC_typ := rcnom
+RC_fast := rcmin
 
-.PHONY: handoff
-handoff: $(foreach level,$(LEVELS),$(call handoff_views,$(level))) doc/padmap.rst
-	@for level in $(LEVELS); do \
-	    mkdir -p $(HANDOFF)/$$level; \
-	    cp $(BUILD)/$$level/final/$$level.{gds,lef,v,spef} $(BUILD)/$$level/final/$${level}_{slow,typ,fast}.lib \
-	        constraints/$${level}_*.sdc $(HANDOFF)/$$level/; \
-	done
-	@cp doc/padmap.rst $(BUILD)/gayal/final/sram_clocks.rpt $(HANDOFF)/gayal/
-	@echo "hand-off views in $(HANDOFF)"
+# $1 level; each entry is FILE=SOURCE, the file named inside the hand-off
+handoff_views = $1/$1.gds=$(BUILD)/$1/final/$1.gds $1/$1.v=$(BUILD)/$1/final/$1.v $1/$1.lef=$(BUILD)/$1/final/$1.lef \
+    $(foreach corner,$(TIMING_CORNERS),$1/$1_$(corner).lib=$(BUILD)/$1/final/$1_$(corner).lib \
+        $1/$1_$(corner)_$(RC_$(corner)).spef=$(SIGNOFF_OUT)/$1/parasitics/$(SIGNOFF_CORNER_$(corner)).spef) \
+    $(foreach mode,$(MODES),$1/$1_$(mode).sdc=constraints/$1_$(mode).sdc) $($1_HANDOFF_EXTRA)
+
+gayal_HANDOFF_EXTRA = gayal/padmap.rst=doc/padmap.rst gayal/bondpads.csv=$(BUILD)/gayal/final/gayal_bondpads.csv \
+    gayal/sram_clocks.rst=$(CHECKS)/sram_clocks.rst gayal/sram_clocks.csv=$(CHECKS)/sram_clocks.csv
+
+handoff_hold = $(foreach level,$(LEVELS),-o $(BUILD)/$(level)/final/inputs.sha256 -o $(BUILD)/$(level)/final/$(level).gds)
+handoff_commit = $(shell git describe --always --dirty --abbrev=12 2>/dev/null || echo unknown)
+
+.PHONY: handoff handoff-collect integration-table
+handoff:
+	$(MAKE) $(handoff_hold) handoff-collect
+
+# The clock check runs again on sign-off's outputs, so that the table matches the parasitics shipped.
+# A missed target does not stop the hand-off: the table carries each target's verdict.
+handoff-collect: $(foreach level,$(LEVELS),$(foreach corner,$(TIMING_CORNERS),$(BUILD)/$(level)/final/$(level)_$(corner).lib)) \
+    $(BUILD)/gayal/final/gayal_bondpads.csv check-padmap
+	@rm -f $(CHECKS)/clock_slow.csv $(CHECKS)/clock_fast.csv
+	-$(MAKE) -k check-clock
+	$(PYTHON) checks/sram_clock_table.py --corner slow=$(CHECKS)/clock_slow.csv fast=$(CHECKS)/clock_fast.csv \
+	    --signoff $(SIGNOFF_OUT)/gayal/report.json --commit $(handoff_commit) \
+	    --rst $(CHECKS)/sram_clocks.rst --csv $(CHECKS)/sram_clocks.csv
+	rm -rf $(HANDOFF)
+	$(PYTHON) flow/lib/handoff.py $(HANDOFF) --release $(RELEASE) --commit $(handoff_commit) --build $(realpath $(BUILD)) \
+	    $(foreach level,$(LEVELS),--signoff $(level)=$(SIGNOFF_OUT)/$(level)/report.json) \
+	    $(foreach level,$(LEVELS),$(call handoff_views,$(level)))
+
+# The integration notes carry the hand-off's SRAM clock table.
+integration-table:
+	$(PYTHON) checks/sram_clock_table.py --splice $(HANDOFF)/gayal/sram_clocks.rst doc/integration.rst
 
 # PICTURES
 # The placed correlator, as shown in the documents.

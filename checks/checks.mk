@@ -17,6 +17,7 @@ CHECK_LEFS_gayal := $(TECH_LEF) $(SC_LEF) $(call sram_lef,$(CHECK_MACROS)) $(gay
 
 # Sign-off's corner names, and the SRAM latency slews of the plan (clock, data) at each corner.
 SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ := typ_1p20V_25C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 SRAM_SLEWS_slow := $(wordlist 1,2,$(SRAM_LATENCY_SLEWS))
 SRAM_SLEWS_fast := $(wordlist 3,4,$(SRAM_LATENCY_SLEWS))
@@ -137,6 +138,24 @@ check-scan-flush-corr: $(BUILD)/corr/final/corr.v
 	$(call simulate,$(CHECKS)/scan_flush_corr.f,scan_flush_tb,1) \
 	    +scan_flops=$$($(PYTHON) checks/scan_flops.py $<:corr) | tee $(CHECKS)/scan_flush_corr.log
 
+# HAND-OFF VIEWS
+# Every view of the hand-off read back with the tools' own readers, against each level's routed DEF
+# and sign-off's reports. The bond pads, pad corners and pad ring fillers have no timing model.
+HANDOFF_BLACK_BOXES := bondpad_70x70 sg13g2_Corner 'sg13g2_Filler*'
+
+# $1 hand-off folder, $2 LEVEL=DEF pairs from the lowest level up, $3 LEVEL=REPORT pairs
+handoff_check = $(KLAYOUT_PYTHON) checks/handoff_views.py --dir $1 --def $2 --signoff $3 --tech-lef $(TECH_LEF) \
+    --libs $(foreach corner,$(TIMING_CORNERS),'$(corner)=$(call flat_libs,$(corner))') \
+    --rc $(foreach corner,$(TIMING_CORNERS),$(corner)=$(RC_$(corner))) --black-box $(HANDOFF_BLACK_BOXES)
+
+.PHONY: check-handoff
+check-handoff:
+	$(check_klayout)
+	@mkdir -p $(CHECKS)
+	$(call handoff_check,$(HANDOFF),$(foreach level,$(LEVELS),$(level)=$(BUILD)/$(level)/final/$(level).def),\
+	    $(foreach level,$(LEVELS),$(level)=$(SIGNOFF_OUT)/$(level)/report.json)) \
+	    --macros $(CHECK_MACROS) --clock-table gayal/sram_clocks.csv | tee $(CHECKS)/handoff.log
+
 # GROUPS
 # CI holds the placed partition to its floorplan and scan targets and the RTL to known outputs
 # after reset. The rest needs routed layouts and sign-off's parasitics, and runs with make signoff.
@@ -150,7 +169,7 @@ check-floorplan-final:
 
 # SELF-TESTS
 # Each check runs once on a bad input and must fail there with every expected FAIL line.
-SELFTESTS := floorplan reset-x hold clock flat ir gds scan-flush
+SELFTESTS := floorplan reset-x hold clock flat ir gds scan-flush handoff
 
 .PHONY: checks-selftest $(addprefix selftest-,$(SELFTESTS))
 checks-selftest: $(addprefix selftest-,$(SELFTESTS))
@@ -205,3 +224,23 @@ selftest-scan-flush:
 	    $(CHECK_CASES)/scan_flush_bad.v checks/scan_flush_tb.sv)
 	$(call expect_failure,scan-flush,$(CHECK_CASES)/scan_flush_bad.expected) \
 	    $(call simulate,$(CHECKS)/scan_flush_bad.f,scan_flush_tb,1) +scan_flops=7
+
+# The bad hand-off is collected at test time from the kept views and a GDS written for it. Its fast
+# SPEF was never written, and one constraint file changes after the manifest.
+HANDOFF_CASE := $(CHECK_CASES)/handoff_bad
+HANDOFF_CASE_VIEWS := handoff_bad.v handoff_bad.lef handoff_bad_func.sdc handoff_bad_shift.sdc \
+    handoff_bad_slow_rcmax.spef handoff_bad_typ_rcnom.spef handoff_bad_fast_rcmin.spef
+
+selftest-handoff:
+	$(check_klayout)
+	@rm -rf $(CHECKS)/handoff_bad && mkdir -p $(CHECKS)/handoff_bad
+	$(KLAYOUT_PYTHON) $(CHECK_CASES)/handoff_bad.py $(CHECKS)/handoff_bad.gds
+	$(PYTHON) flow/lib/handoff.py $(CHECKS)/handoff_bad --release test --commit test --build $(CHECKS) \
+	    --signoff handoff_bad=$(HANDOFF_CASE)/report.json handoff_bad/handoff_bad.gds=$(CHECKS)/handoff_bad.gds \
+	    $(foreach view,$(HANDOFF_CASE_VIEWS),handoff_bad/$(view)=$(HANDOFF_CASE)/$(view)) \
+	    $(foreach corner,$(TIMING_CORNERS),handoff_bad/handoff_bad_$(corner).lib=$(HANDOFF_CASE)/handoff_bad.lib) \
+	    > $(CHECKS)/selftest_handoff_collect.log
+	@echo "# changed after the manifest" >> $(CHECKS)/handoff_bad/handoff_bad/handoff_bad_func.sdc
+	$(call expect_failure,handoff,$(CHECK_CASES)/handoff_bad.expected) \
+	    $(call handoff_check,$(CHECKS)/handoff_bad,handoff_bad=$(HANDOFF_CASE)/handoff_bad.def,\
+	    handoff_bad=$(HANDOFF_CASE)/report.json)

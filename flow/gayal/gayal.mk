@@ -30,6 +30,10 @@ check-padmap:
 	tclsh flow/gayal/padmap_rst.tcl $(BUILD)/gayal/padmap.rst
 	@cmp -s $(BUILD)/gayal/padmap.rst doc/padmap.rst || { echo "doc/padmap.rst differs from flow/gayal/padmap.tcl: run make padmap"; exit 1; }
 
+# The bond pad centres of the routed chip, in pin order, for the package.
+$(BUILD)/gayal/final/gayal_bondpads.csv: $(BUILD)/gayal/final/gayal.def flow/gayal/bondpads.tcl flow/gayal/padmap.tcl
+	tclsh flow/gayal/bondpads.tcl $< $@
+
 # SRAM CLOCK LATENCY
 # Clock slew and data slew at the SRAM pins, slow then fast, in ns, as assumed in the plan.
 SRAM_LATENCY_SLEWS := 0.15 0.06 0.09 0.04

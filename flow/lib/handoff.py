@@ -1,0 +1,80 @@
+#!/usr/bin/env python3
+import argparse
+import datetime
+import hashlib
+import json
+import os
+import shutil
+import sys
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def signoff_summary(path):
+    with open(path) as handle:
+        report = json.load(handle)
+    return {"report": path, "sha256": sha256(path), "version": report.get("version"),
+            "verdict": report.get("verdict"),
+            "layouts": {name: digest for name, digest in report.get("inputs", {}).items() if name.startswith("build/")}}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("out")
+    parser.add_argument("views", nargs="+", metavar="LEVEL/FILE=SOURCE")
+    parser.add_argument("--release", required=True)
+    parser.add_argument("--commit", required=True)
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--signoff", action="append", default=[], metavar="LEVEL=REPORT")
+    args = parser.parse_args()
+
+    manifest = {"release": args.release, "commit": args.commit, "build": args.build,
+                "written": datetime.datetime.now(datetime.timezone.utc).isoformat(timespec="seconds"),
+                "signoff": {}, "views": [], "missing": []}
+    for pair in args.signoff:
+        level, report = pair.split("=", 1)
+        if os.path.isfile(report):
+            manifest["signoff"][level] = signoff_summary(report)
+        else:
+            manifest["signoff"][level] = {"report": report, "verdict": "missing"}
+
+    # A view that was never written is listed with its reason rather than left out, and the view
+    # check fails on it.
+    os.makedirs(args.out, exist_ok=True)
+    for pair in args.views:
+        name, source = pair.split("=", 1)
+        if not os.path.isfile(source):
+            manifest["missing"].append({"file": name, "source": source, "reason": f"{source} was not written"})
+            print(f"missing {name}: {source} was not written")
+            continue
+        target = os.path.join(args.out, name)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copyfile(source, target)
+        manifest["views"].append({"file": name, "bytes": os.path.getsize(target), "sha256": sha256(target),
+                                  "source": source})
+
+    with open(os.path.join(args.out, "manifest.json"), "w") as handle:
+        json.dump(manifest, handle, indent=2)
+        handle.write("\n")
+    with open(os.path.join(args.out, "SHA256SUMS"), "w") as handle:
+        for view in manifest["views"]:
+            handle.write(f"{view['sha256']}  {view['file']}\n")
+
+    width = max(len(view["file"]) for view in manifest["views"]) if manifest["views"] else 10
+    for view in manifest["views"]:
+        print(f"{view['file']:<{width}}  {view['bytes']:>12,d}  {view['sha256'][:16]}")
+    for level, summary in manifest["signoff"].items():
+        print(f"sign-off of {level}: {summary['verdict']}")
+    print(f"hand-off {args.release} of commit {args.commit}: {len(manifest['views'])} views, "
+          f"{len(manifest['missing'])} missing, in {args.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -106,4 +106,5 @@ sign-off. Only its verdict SIGNOFF PASS counts as signed off.
 | `make corr-views` | `corr` from RTL to GDS and its timing views |
 | `make gayal-final` | the top from RTL to GDS, on `corr`'s views |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the own checks |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC for chip integration |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC for chip integration, with a manifest (`doc/integration.rst`) |
+| `make check-handoff` | reads every hand-off view back with the tools' own readers |
