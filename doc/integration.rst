@@ -6,43 +6,199 @@ means placing the die in its 64-pin QFN and connecting the board. These notes
 list what the hand-off contains and what the board and the package must give
 the chip.
 
-Hand-off views
---------------
+Hand-off
+--------
 
-``make handoff`` collects the views of the last routed layout of each level
-into ``build/handoff/``:
+``make signoff`` builds both levels from their sources to GDS and judges
+them. ``make handoff`` then collects release 1.0 into ``build/handoff/``, one
+folder a level, and ``make check-handoff`` reads every file back. The
+hand-off holds each level's final stage and GDS, so it never rebuilds a
+layout, and it takes the parasitics from sign-off's own extraction of the
+same layouts. Only the timing views that are missing or older than their
+database, the SRAM clock table and the bond pad list are written by it.
 
-=====================  =============================================================
-View                   Contents
-=====================  =============================================================
-GDS                    the chip with pads, bond pads, ``corr``, seal ring and fill
-netlist                the routed netlist of each level (Verilog)
-LEF                    the abstract of ``corr`` as the top uses it
-Liberty                ``corr`` at the slow, typical and fast corners, one corner per
-                       file, each written in a session of its own
-SPEF                   extracted parasitics of each level
-SDC                    the constraints by mode, ``func`` and ``shift``
-pad map                ``doc/padmap.rst``
-clock report           core_clk insertion and skew per SRAM at slow and fast
-=====================  =============================================================
+Release 1.0 was built by the run ``<run>`` of commit ``<commit>``.
+
+The layouts are ``corr-final-3`` and ``gayal-final-3``, which passed the
+sign-off runs ``corr-signoff-7`` and ``gayal-signoff-7`` (``runs/signoff.rst``).
+``make check-handoff`` holds the shipped GDS of both levels, the abstract and
+Liberty views of ``corr``, both levels' DEF and the SDC files to the hashes
+that these runs recorded for their inputs.
+
+===================================  =========================================================
+File (level ``L``)                   Contents
+===================================  =========================================================
+``L.gds``                            layout. The chip has its pads, bond pads, ``corr``, seal
+                                     ring and all fill; ``corr`` alone carries its own Metal1
+                                     to Metal5 fill and no seal ring.
+``L.v``                              routed netlist, flat, with the stitched scan chains, fill,
+                                     decap and pad ring cells and no supply pins; the chip's
+                                     netlist places ``corr`` as a cell
+``L.lef``                            abstract. ``corr`` as the top places it, with TopMetal2
+                                     blocked over its SRAM stacks; the chip as its outline,
+                                     with signal pins on Metal5 and supply pins on TopMetal2
+                                     at the bond pads.
+``L_slow.lib``, ``_typ``, ``_fast``  timing model in functional mode, one corner a file, each
+                                     written in a session of its own
+``L_slow_rcmax.spef`` and so on      sign-off's extraction, one RC corner a file (below)
+``L_func.sdc``, ``L_shift.sdc``      constraints by mode
+``gayal/padmap.rst``                 pins, signals and pad cells
+``gayal/bondpads.csv``               bond pad centres in pin order, die coordinates in um
+``gayal/sram_clocks.rst``, ``.csv``  insertion and skew per SRAM (below)
+``manifest.json``, ``SHA256SUMS``    size and sha256 of every file, release, commit, build
+                                     folder and sign-off verdicts; a view that was not found
+                                     is listed as missing with its reason
+===================================  =========================================================
+
+======  ================  ========  ==============  =======================
+Corner  Cells             RC        Liberty         SPEF
+======  ================  ========  ==============  =======================
+slow    1.08 V, 125 C     maximum   ``L_slow.lib``  ``L_slow_rcmax.spef``
+typ     1.20 V, 25 C      nominal   ``L_typ.lib``   ``L_typ_rcnom.spef``
+fast    1.32 V, -40 C     minimum   ``L_fast.lib``  ``L_fast_rcmin.spef``
+======  ================  ========  ==============  =======================
+
+- Sign-off makes its RC corners from one extraction by scaling the
+  capacitance, so the three SPEF files differ only in ``*C_UNIT`` (1.12, 1
+  and 0.88 pF). Resistance is the same in all three.
+- The kit's SRAM models at the fast corner are for -55 C, the cells' for
+  -40 C.
+- The Liberty views are written from the final database with the flow's own
+  extraction, not sign-off's, and with ideal drivers on the inputs. Path
+  exceptions given with ``-through`` or ``-to`` are not in the models, so a
+  model can be tighter than the layout. No model is written for shift mode.
+
+We ran ``make handoff`` and ``make check-handoff`` at commit c7bf72e on a
+copy of the build that holds these layouts and the outputs of those sign-off
+runs. Every item passed:
+
+=====================  ==================================================================
+Item                   Result
+=====================  ==================================================================
+manifest               26 files, each with the size and sha256 that it lists
+sign-off's inputs      every shipped GDS, LEF and Liberty file, DEF and SDC that a run
+                       recorded is the file that it read, with verdict PASS
+LEF and Liberty pins   names and directions equal the netlist's ports (``corr`` 200,
+                       chip 40)
+netlist with SPEF      links at every corner; no net with loads lacks parasitics (72 of
+                       16,688 nets in ``corr`` and 41 of 42,198 in the chip have none,
+                       all without loads)
+SPEF corners           ``corr`` 197.7, 176.5 and 155.3 pF, chip 378.5, 338.0 and 297.4 pF
+                       of net capacitance at rcmax, rcnom and rcmin
+SDC                    both modes read with no unmatched object
+GDS                    one top cell each, spanning the DEF's die (``corr`` 1300.8 by
+                       1001.7 um, chip 2409.12 um square)
+SRAM clock table       11 rows for the 11 SRAMs of the netlists
+=====================  ==================================================================
+
+Not delivered, or not checked by the hand-off:
+
+- A transistor-level netlist, a netlist with supply pins, SDF, timing models
+  of shift mode and board models of the pads. The pads are kit cells, named
+  in the pad map.
+- The hand-off check reads the files and holds them to each other and to
+  sign-off. It repeats no DRC, LVS or timing, and checks only the top cell
+  and extent of each GDS. The bond pad list is read from the DEF and is not
+  compared with the GDS.
+- Capture in test mode (``test_mode`` high, ``scan_en`` low) is not a timed
+  mode, and no test patterns are delivered.
+
+SRAM clock insertion and skew
+-----------------------------
+
+The specification asks for the insertion delay and skew of each SRAM. The
+clock check (``check-clock``) times both levels as one design, and ``make
+handoff`` writes its table into the hand-off, from where ``make
+integration-table`` copies it below. The L of each macro is the ``A_DIN``
+hold time at the plan's slews.
+
+.. SRAM CLOCK TABLE
+
+Arrivals of core_clk count from the CLK pad's input (the ``clk`` port) with nominal delays,
+on sign-off's routed netlists and parasitics of both levels. L is the SRAM's internal clock
+latency, counted is the arrival plus L, and the offset is counted less the mean flop arrival.
+
+Written by ``make handoff`` at commit c7bf72e3c2ac from the clock check on sign-off's netlists
+and parasitics (sign-off 1.6d, verdict PASS, top GDS sha256 6b53204148b8fb96).
+
+==========================================  ======  =======  =====  =======  ======  =======  =====  =======  ======
+SRAM clock pin                                      slow (ns)                        fast (ns)
+--------------------------------------------------  -------------------------------  -------------------------------
+Pin                                         Macro   arrival  L      counted  offset  arrival  L      counted  offset
+==========================================  ======  =======  =====  =======  ======  =======  =====  =======  ======
+``u_attitude.u_ram_a.u_macro/A_CLK``        256x48  1.661    1.076  2.737    -0.020  0.750    0.407  1.158    -0.049
+``u_attitude.u_ram_b.u_macro/A_CLK``        256x48  1.647    1.076  2.723    -0.033  0.766    0.407  1.173    -0.033
+``u_corr/u_history0.u_macro/A_CLK``         256x32  2.031    0.905  2.936    +0.180  0.877    0.344  1.221    +0.015
+``u_corr/u_history1.u_macro/A_CLK``         256x32  1.833    0.905  2.739    -0.018  0.792    0.344  1.136    -0.070
+``u_corr/u_history2.u_macro/A_CLK``         256x32  1.855    0.905  2.760    +0.004  0.800    0.344  1.144    -0.062
+``u_corr/u_history3.u_macro/A_CLK``         256x32  1.789    0.905  2.694    -0.062  0.777    0.344  1.121    -0.085
+``u_corr/u_replica0.u_macro/A_CLK``         256x64  1.776    1.044  2.820    +0.064  0.777    0.397  1.174    -0.032
+``u_corr/u_replica1.u_macro/A_CLK``         256x64  1.638    1.044  2.682    -0.074  0.702    0.397  1.099    -0.107
+``u_corr/u_replica2.u_macro/A_CLK``         256x64  1.682    1.044  2.726    -0.030  0.718    0.397  1.115    -0.091
+``u_corr/u_replica3.u_macro/A_CLK``         256x64  1.573    1.044  2.618    -0.138  0.683    0.397  1.080    -0.126
+``u_sequencer.u_filter_ram.u_macro/A_CLK``  256x32  1.728    0.905  2.633    -0.123  0.780    0.344  1.124    -0.082
+==========================================  ======  =======  =====  =======  ======  =======  =====  =======  ======
+
+=========================================  ==========  ==========
+Reference and targets (ns)                 slow        fast
+=========================================  ==========  ==========
+``clk``, the CLK pad's input               0.000       0.000
+``u_pad_clk/p2c`` (sg13g2_IOPadIn output)  0.125       0.051
+flop arrival, minimum                      2.628       1.145
+flop arrival, mean                         2.756       1.206
+flop arrival, maximum                      2.885       1.289
+insertion (limit 3.500)                    2.885 PASS  1.289 PASS
+skew, SRAMs counted with L (limit 0.600)   0.318 PASS  0.209 PASS
+=========================================  ==========  ==========
+
+.. END OF SRAM CLOCK TABLE
 
 Package and board
 -----------------
 
-- The pin order, pad cells and supplies are in the pad map. CLK is pin 1 at
-  the southwest corner, beside the board's oscillator.
-- Eight core supply pairs (``VDD``, ``VSS``, 1.2 V) and four I/O pairs
-  (``IOVDD``, ``IOVSS``, 3.3 V) must all be bonded: the IR figures in the
-  plan assume every supply pad carries current.
+- The pin order, pad cells and supplies are in the pad map, and the bond pad
+  centres in ``bondpads.csv``. CLK is pin 1 at the southwest corner, beside
+  the board's oscillator.
 - Outputs drive 10 pF. The ADC outputs and the transmit port use 16 mA pads;
   ``irq`` and the scan outputs use 4 mA pads and are timed to two core periods.
-- ``rx_clk`` must run whenever packets are sent, and for at least four cycles
-  after ``rst_n`` rises before the first packet. ``rst_n`` must stay low for
-  at least 100 ns with both clocks running.
-- ``test_mode`` and ``scan_en`` are tied low on a functional board.
+- ``test_mode`` and ``scan_en`` are tied low on a functional board, and
+  ``scan_in`` is tied low too.
 
-Clocks seen from outside
-------------------------
+Supplies
+~~~~~~~~
+
+Every supply pad must be bonded. Sign-off's IR analysis feeds each core rail
+at the links of all eight of its pads to the core ring (``signoff/gayal.toml``),
+so an open pad moves its current to its neighbours and the figures below no
+longer hold. The I/O supplies feed the pad ring only and are not part of the
+analysis.
+
+======  =======  ==============================  ===================================
+Rail    Voltage  Pins                            Static IR drop (chip + ``corr``)
+======  =======  ==============================  ===================================
+VDD     1.2 V    3, 18, 31, 34, 47, 59, 61, 63   0.29% + 0.07% = 0.36%
+VSS     0 V      2, 17, 32, 33, 48, 60, 62, 64   0.26% + 0.07% = 0.33%
+IOVDD   3.3 V    9, 29, 35, 57                   not analysed
+IOVSS   0 V      10, 30, 46, 58                  not analysed
+======  =======  ==============================  ===================================
+
+The drops are those of ``gayal-signoff-7`` and ``corr-signoff-7``, summed by
+the IR check against the specification's 2.5% per rail.
+
+Clocks and reset at the board
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- CLK runs at 140 MHz (7.142 ns). The constraints take a 50% duty cycle and
+  budget 0.2 ns of clock uncertainty for setup and 50 ps for hold, so the
+  oscillator's jitter must fit within these. Every input pin is timed with a
+  1 ns edge.
+- ``rx_clk`` comes from the host at 50 MHz with any phase to CLK. It must run
+  during the chip reset and for at least four cycles after ``rst_n`` rises
+  before the first packet starts.
+- ``rst_n`` is asserted asynchronously and must stay low for at least 100 ns
+  with both clocks running. The core domain sees its release two CLK edges
+  later, the receive domain two ``rx_clk`` edges later.
+- ``pps`` is asynchronous and passes a two-stage synchronizer.
 
 =============  ===========  ==============================================================
 Clock          Frequency    Relation
@@ -54,11 +210,86 @@ Clock          Frequency    Relation
 ``adc_sclk``   5 MHz        a data output (``clk``/28), not a clock of the chip
 =============  ===========  ==============================================================
 
+Timing at the pins
+------------------
+
+The budgets below are those of ``constraints/gayal_func.sdc`` and
+``gayal_shift.sdc``, which sign-off also holds to the port budgets of
+``signoff/gayal.toml``. All are at the pins, with 10 pF on every output.
+
+The ADC outputs are ``adc_sclk``, ``adc_cnv``, ``adc_cs_n`` and ``adc_rst_n``.
+
+Functional mode (``test_mode`` and ``scan_en`` low, CLK at 7.142 ns):
+
+================================  =====================  ===============================================
+Pins                              Reference              Requirement
+================================  =====================  ===============================================
+``rx_data[7:0]``, ``rx_valid``    ``rx_clk`` rising      valid from 3 ns before to 2 ns after the edge
+``tx_data[7:0]``, ``tx_valid``    ``tx_clk`` rising      change only within 2.5 ns either side of the
+                                                         edge
+``tx_clk``                        CLK rising             leaves within 12 ns
+ADC outputs                       CLK rising             valid within 12 ns
+``adc_data[3:0]``                 CLK edge that          valid within 42 ns, sampled seven core cycles
+                                  launched ``adc_sclk``  (50 ns) after that edge
+``irq``, ``scan_out[2:0]``        CLK rising             within 14.284 ns, no hold relation
+``pps``, ``rst_n``                none                   synchronized, wire delay within one period
+================================  =====================  ===============================================
+
+Shift mode (``test_mode`` and ``scan_en`` high, CLK at 40 ns):
+
+================================  =====================  ===============================================
+Pins                              Reference              Requirement
+================================  =====================  ===============================================
+``scan_in[2:0]``                  CLK rising             change after the edge and settle within 20 ns
+``scan_out[2:0]``, ``irq``        CLK rising             valid by the next rising edge
+``tx_clk``                        CLK rising             CLK divided by 2, leaves within 44.858 ns
+``adc_data[3:0]``                 CLK rising             within 20 ns; the capture flops take scan data
+``rx_data[7:0]``, ``rx_valid``    none                   wire delay within 20 ns, not sampled
+``pps``                           none                   wire delay within 20 ns
+``rst_n``                         none                   wire delay within 20 ns; clears the flops
+                                                         directly
+``tx_data[7:0]``, ``tx_valid``    none                   within 40 ns; nothing samples them
+ADC outputs                       none                   within 40 ns; nothing samples them
+================================  =====================  ===============================================
+
+``gayal-signoff-7`` met every budget in both modes at the three corners. The
+closest at the pins were the ``irq`` output at slow in functional mode
+(+1.095 ns setup) and ``tx_data[7]`` (+1.493 ns hold).
+
 Scan
 ----
 
 Three chains run from ``scan_in[k]`` through the ``corr`` segment ``k`` and
-the top segment ``k`` to ``scan_out[k]``, shifted at 25 MHz with
-``test_mode`` and ``scan_en`` high. In ``test_mode`` the reset synchronizers
-pass ``rst_n`` straight through, ``rx_clk`` is replaced by ``clk``, and the
-soft resets are blocked.
+then the top segment ``k`` to ``scan_out[k]``. Within each segment the flops
+are cut into equal slices from west to east, one a chain, and each slice is
+run in stripes of four rows from south to north, in alternate directions. A step between a receive
+register and a core register has a delay cell in front of its scan data pin.
+
+=====  ===============  ====  =====  =====  ================
+Chain  In (pin)         corr  top    Total  Out (pin)
+=====  ===============  ====  =====  =====  ================
+0      ``scan_in[0]``   707   2,307  3,014  ``scan_out[0]``
+       (6)                                  (13)
+1      ``scan_in[1]``   707   2,307  3,014  ``scan_out[1]``
+       (7)                                  (14)
+2      ``scan_in[2]``   708   2,308  3,016  ``scan_out[2]``
+       (8)                                  (15)
+=====  ===============  ====  =====  =====  ================
+
+The lengths are those of the scan flush of the routed netlists
+(``check-scan-flush`` and ``check-scan-flush-corr`` on ``gayal-final-3`` and
+``corr-final-3``), which also passed a 0011 pattern through every chain.
+
+To enter test mode and shift:
+
+1. Stop CLK and ``rx_clk``, then raise ``test_mode``. The receive clock mux
+   may switch only while both clocks are stopped. In test mode ``rx_clk`` is
+   replaced by CLK, the reset synchronizers pass ``rst_n`` straight to every
+   flop and the soft resets are blocked.
+2. Hold ``rst_n`` high, since a low level now clears every flop with a reset
+   at once.
+3. Raise ``scan_en``. Every scan flop takes its scan input and the unit
+   clock gates are held open. Run CLK at 25 MHz or slower, drive ``scan_in``
+   by mid-period and read ``scan_out`` before the next rising edge.
+4. Lower ``scan_en`` for capture, with ``test_mode`` still high.
+5. To leave, stop CLK, lower ``test_mode`` and reset the chip with ``rst_n``.
