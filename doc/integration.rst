@@ -41,6 +41,22 @@ Package and board
   at least 100 ns with both clocks running.
 - ``test_mode`` and ``scan_en`` are tied low on a functional board.
 
+Bond pads
+~~~~~~~~~
+
+Every pad cell carries a 70 um square bond pad (``bondpad_70x70``) outboard of
+it, 5 um in from each side of the 80 um cell and abutting the cell's outer
+edge over the kit's pad pin. This is the offset that the kit's own flow
+configuration uses. The bond pads stand at the pads' pitch of 108 um, their
+outer edge 70 um from the die edge, and their passivation opening is 65.7 um
+square. The kit's DRC reports 854 markers of its recommended metal exit rule
+(Pad.fR, 7 um) inside the pad cells, 3 to 7 um in from their outer edge,
+because the kit's pad pin reaches only 3 um into the cell before its supply
+bus. A lone pad cell with its bond pad placed as the kit intends gives the
+same markers for each cell type, and no bond pad offset removes them without
+opening the pad or breaking other rules (``runs/pad_drc.rst``). Sign-off does
+not count them.
+
 Clocks seen from outside
 ------------------------
 
