@@ -64,9 +64,13 @@ What is open or not done:
   checkout (the layouts came from its make targets in the build tree, and
   each sign-off run read a copy of the tree and databases), and sign-off's
   release bars (`signoff run --release`).
-- Not judged: current density inside the kit's pad cells, the receive
-  registers' skew on rx_clk, and the 854 DRC markers inside the kit's cells
-  where a bond pad meets its I/O cell, which sign-off leaves out of its count.
+- Not judged: current density inside the kit's pad cells and the receive
+  registers' skew on rx_clk.
+- The 854 DRC markers inside the kit's pad cells where a bond pad meets its
+  I/O cell, which sign-off leaves out of its count, are the kit's recommended
+  metal exit rule (Pad.fR). A lone pad cell with its bond pad placed as the
+  kit intends gives the same markers, so they come with the kit's cells
+  (`runs/pad_drc.rst`).
 - Five mutants survive that no test reaches: at `corr`, two extra SRAM reads
   that change only power; at the top, a bit of `sweep_max` that no sweep
   length sets, the divider's magnitude by one LSB below the fix time
