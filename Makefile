@@ -227,15 +227,22 @@ corr-picture: $(BUILD)/corr/dplace/corr.def
 
 # SIGN-OFF
 # Both levels from their sources to GDS, the sign-off command on corr and then on the top, whose
-# run reads corr's verdict, and the project's own checks on the routed layouts. The steps after
-# the build run in this order even when one fails, and only SIGNOFF PASS counts as passed. Each
-# run records its figures in runs/signoff.csv; SIGNOFF_ARGS=--release applies the release bars.
-SIGNOFF_ARGS ?= --record
+# run reads corr's verdict, and the project's own checks on the routed layouts. The strict antenna
+# runs read only the GDS and take about 25 minutes on one core, so they go beside the sign-off
+# runs. The steps after the build run even when one fails, and only SIGNOFF PASS counts as
+# passed. Each run applies the release bars and records its figures in runs/signoff.csv.
+SIGNOFF_ARGS ?= --record --release
 
-.PHONY: signoff $(addprefix signoff-,$(LEVELS))
+.PHONY: signoff signoff-levels $(addprefix signoff-,$(LEVELS))
 signoff:
 	$(MAKE) corr-views $(BUILD)/gayal/final/gayal.gds
-	$(MAKE) -k -j1 $(addprefix signoff-,$(LEVELS)) checks-routed
+	status=0; \
+	$(MAKE) -k -j2 signoff-levels $(CHECKS)/antenna_corr.lyrdb $(CHECKS)/antenna_gayal.lyrdb || status=1; \
+	$(MAKE) -k -j1 checks-routed || status=1; \
+	exit $$status
+
+signoff-levels:
+	$(MAKE) -k -j1 $(addprefix signoff-,$(LEVELS))
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
 	@mkdir -p $(SIGNOFF_OUT)
