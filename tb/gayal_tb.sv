@@ -229,9 +229,11 @@ module gayal_tb;
         wait_cycles(40);
     endtask
 
+    // The rise is placed on the absolute edge grid, because wait_until may
+    // return in the scheduling step before cycle counts the edge.
     task automatic pulse_pps(input int target);
-        wait_until(target);
-        #(0.3 * period_ns);
+        wait_until(target - 1);
+        #(edge_ns(target) + 0.3 * period_ns - $realtime);
         pps_value = 1'b1;
         wait_cycles(140);
         pps_value = 1'b0;
@@ -479,8 +481,10 @@ module gayal_tb;
         if (got[279:264] !== want[279:264] || fix_byte(got, 2) !== fix_byte(want, 2)) begin
             fields = {fields, " type/code/lane"};
         end
+        // The model latches pps at the earliest cycle the interface allows, so
+        // the chip's time may only be earlier.
         difference = int'(fix_word(got, 3) - (fix_word(want, 3) + 32'(shift)));
-        if (difference > time_tolerance || difference < -time_tolerance) begin
+        if (difference > 0 || difference < -time_tolerance) begin
             fields = {fields, $sformatf(" time(%0d)", difference)};
         end
         if (got[279 - 56 -: 24] !== want[279 - 56 -: 24]) begin
