@@ -74,6 +74,7 @@
       "+test=midsweep +rx_phase_ns=5.2",
       "+test=attitude_timeout +rx_phase_ns=17.9",
       "+test=stamp",
+      "+test=lowscale +rx_phase_ns=6.6",
       "+test=status +rx_phase_ns=9.4",
       "+test=resets +rx_phase_ns=14.1"
     ]

@@ -418,6 +418,53 @@ def fullscale(replicas):
     return finish_case(case, replicas, convert_cycle(4 * (258 + 70)))
 
 
+# SHIFT = 15 narrows the peak to a few hundred, so that its denominator is small and a
+# denominator one LSB too large moves T by more than the time tolerance.
+LOWSCALE_SHIFT = 15
+LOWSCALE_THRESH = 190
+LOWSCALE_BEACON = (-25.0, 35.0, 50.0)
+
+
+def interpolate_wide(left, peak, right):
+    """d from a divider whose denominator magnitude is one LSB too large."""
+    num = left - right
+    den = 2 * (left - 2 * peak + right)
+    if den == 0:
+        return 0
+    sign = (1 if num > 0 else -1 if num < 0 else 0) * (1 if den > 0 else -1)
+    return sign * min(16384, (abs(num) * 32768) // (abs(den) + 1))
+
+
+def lowscale(replicas):
+    case = Case("lowscale", "a ping narrowed with SHIFT = 15, small interpolation denominator")
+    case.vehicle = scenario.Vehicle(position=(1.0, -2.0, 6.0), velocity=(0.4, 0.6, 0.0),
+                                    yaw=1.2, roll=-0.01, pitch=0.02)
+    case.pings = []
+    offset = 0x05000000
+    attitude_stream(case.link, case.vehicle, range(30000, convert_cycle(4 * 330), ATTITUDE_PERIOD))
+    start_run(case.link, 200, 0x8, {3: LOWSCALE_THRESH}, {3: LOWSCALE_BEACON},
+              shift=LOWSCALE_SHIFT)
+    pps = 100000
+    case.link.place(pps - 20000, packets.time_sync(host_time(pps, offset)), "time sync")
+    case.pps = [pps]
+    add_ping(case, 3, LOWSCALE_BEACON, 258, 3000.0, 2.5, offset, transmit_at=150000,
+             arrival_offset=2100)
+    case.scene = scenario.Scene(case.vehicle, case.pings, noise=250.0, seed=111,
+                                first_cnv=FIRST_CNV)
+    case = finish_case(case, replicas, convert_cycle(4 * (258 + 70)))
+
+    # A denominator one LSB too large must move T by two cycles or more, which the
+    # bench's window of -1 to 0 rejects whichever pps latency the design has.
+    if len(case.model.fixes) != 1:
+        raise chip.ScenarioError(f"lowscale: {len(case.model.fixes)} fixes")
+    peak = case.model.fixes[0]["peak"]
+    wide = interpolate_wide(peak["left"], peak["magnitude"], peak["right"])
+    moved = ((wide * datapath.SAMPLE_CYCLES) >> 15) - ((peak["d"] * datapath.SAMPLE_CYCLES) >> 15)
+    if abs(moved) <= TIME_TOLERANCE:
+        raise chip.ScenarioError(f"lowscale: d {peak['d']} against {wide} moves T by {moved}")
+    return case
+
+
 def midsweep(replicas):
     case = Case("midsweep", "replica packets inside sweeps are dropped and counted")
     case.vehicle = workload_vehicle()
@@ -596,7 +643,7 @@ def stamp(replicas):
 
 HIDDEN_ATTITUDE = "attitude sent by the bench"
 FULLSCALE_THRESH = 120000
-SCENARIOS = [workload, idle, fullscale, midsweep, timesync, wrap, attitude_wait,
+SCENARIOS = [workload, idle, fullscale, lowscale, midsweep, timesync, wrap, attitude_wait,
              attitude_timeout, stamp]
 
 

@@ -67,11 +67,10 @@ What is open or not done:
 - Not judged: current density inside the kit's pad cells, the receive
   registers' skew on rx_clk, and the 854 DRC markers inside the kit's cells
   where a bond pad meets its I/O cell, which sign-off leaves out of its count.
-- Five mutants survive that no test reaches: at `corr`, two extra SRAM reads
-  that change only power; at the top, a bit of `sweep_max` that no sweep
-  length sets, the divider's magnitude by one LSB below the fix time
-  tolerance, and a counter clear moved between two states where the count is
-  already 0. The clock gate's enable polarity during operation survived in
+- Four mutants survive that no port can show (`tb/README.rst`): at `corr`,
+  two extra SRAM reads that change only power; at the top, a bit of
+  `sweep_max` that no sweep length sets, and a counter clear moved between
+  two states where the count is already 0. The clock gate's enable polarity during operation survived in
   earlier runs and was not drawn in the last.
 
 ## Layout of the repository
