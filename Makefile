@@ -230,8 +230,9 @@ corr-picture: $(BUILD)/corr/dplace/corr.def
 # run reads corr's verdict, and the project's own checks on the routed layouts. The strict antenna
 # runs read only the GDS and take about 25 minutes on one core, so they go beside the sign-off
 # runs. The steps after the build run even when one fails, and only SIGNOFF PASS counts as
-# passed. Each run applies the release bars and records its figures in runs/signoff.csv.
-SIGNOFF_ARGS ?= --record --release
+# passed. Each run records its figures in runs/signoff.csv. The release bars compare with that
+# record, so they run after it on the same build: make signoff-corr signoff-gayal SIGNOFF_ARGS=--release.
+SIGNOFF_ARGS ?= --record
 
 .PHONY: signoff signoff-levels $(addprefix signoff-,$(LEVELS))
 signoff:
