@@ -4,7 +4,8 @@ Design review
 The plan was read against the requirements before the RTL was written, with
 concrete cases worked through the data flow, the floorplan, the timing budgets
 and the clock and power plans. A second reading of the plan added the cases
-SR-1 to SR-4. Each row gives the failing case, its severity, the fix now in the
+SR-1 to SR-4, and a reading of the first signed-off layouts and their records
+added CL-1 to CL-5. Each row gives the failing case, its severity, the fix now in the
 plan and the specification, and the test or run that covers it. The last
 column says where the covering test or run stands, from the runs named in
 ``runs/``.
@@ -190,3 +191,52 @@ column says where the covering test or run stands, from the runs named in
        loaded bit needs a complete in-order load.
      - Bench runs ``midsweep`` and ``status``.
      - passes (``midsweep`` and ``status`` runs)
+   * - CL-1
+     - The top's core side was derived from the synthesized area at every
+       run, so any later netlist (an ECO, a new synthesis) would move the
+       die, the pad ring and every placement.
+     - medium
+     - The core (1723.68 um) and die (2409.12 um) are numbers in the top's
+       settings, derived once in the plan; the floorplan stage only reports
+       the start utilization.
+     - Floorplan check: die and core against the settings, start utilization
+       within one point of 53%; self-test ``outline`` fails on a 20% case.
+     - passes (52.6% on release-1; the floorplan DEF is unchanged)
+   * - CL-2
+     - The README called the design signed off before one ``make signoff``
+       from a clean checkout had given SIGNOFF PASS.
+     - low
+     - The README states the verdict of the clean-checkout run and the
+       commit it built.
+     - The clean-checkout run release-1 and its release bars.
+     - see ``runs/release.rst``
+   * - CL-3
+     - Sign-off cannot see antennas on nets that cross the edge of ``corr``'s
+       abstract, and the kit's deck credits a diode that only a higher metal
+       joins.
+     - medium
+     - A strict copy of the kit's antenna deck, written at run time, runs on
+       both levels' GDS inside ``make signoff``; a marker fails unless listed
+       in ``signoff/pending`` with its ratio.
+     - Own check ``check-antenna``; self-test ``antenna`` (a gate whose diode
+       only Metal3 joins, which the kit's deck passes).
+     - passes (0 markers at both levels on release-1)
+   * - CL-4
+     - 854 DRC markers inside the kit's pad cells, where each bond pad meets
+       its I/O cell, were left uncounted without a cause.
+     - low
+     - None needed: the bond pads sit at the kit's offset (5, -70) um, and a
+       lone pad cell placed so gives the same Pad.fR markers per cell type.
+     - Test layouts of ``tests/cases/pads/bond_pad.py`` through the kit's
+       deck (``runs/pad_drc.rst``).
+     - explained; the markers come with the kit's cells
+   * - CL-5
+     - Five mutants survived sign-off's draw, among them the divider's
+       denominator one LSB off, hidden by a fix time tolerance of four
+       cycles.
+     - medium
+     - Fix time held to the derived window of one cycle; new run
+       ``lowscale`` whose arrival moves four cycles with that LSB. The four
+       other survivors change no port (reasons in ``tb/README.rst``).
+     - Sign-off's mutant check at both levels.
+     - passes (divider mutant caught; four survivors listed)

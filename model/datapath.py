@@ -147,14 +147,14 @@ def lane_magnitudes(result_i, result_q, shift):
     return narrow_i, narrow_q, magnitude
 
 
-def interpolate(left, peak, right):
-    """Sub-sample offset d in units of 2^-15 samples."""
+def interpolate(left, peak, right, den_error=0):
+    """Sub-sample offset d in units of 2^-15 samples; den_error adds to the divider's |den|."""
     num = left - right
     den = 2 * (left - 2 * peak + right)
     if den == 0:
         return 0
     sign = (1 if num > 0 else -1 if num < 0 else 0) * (1 if den > 0 else -1)
-    d = sign * ((abs(num) * 32768) // abs(den))
+    d = sign * ((abs(num) * 32768) // (abs(den) + den_error))
     return max(-16384, min(16384, d))
 
 

@@ -425,16 +425,6 @@ LOWSCALE_THRESH = 190
 LOWSCALE_BEACON = (-25.0, 35.0, 50.0)
 
 
-def interpolate_wide(left, peak, right):
-    """d from a divider whose denominator magnitude is one LSB too large."""
-    num = left - right
-    den = 2 * (left - 2 * peak + right)
-    if den == 0:
-        return 0
-    sign = (1 if num > 0 else -1 if num < 0 else 0) * (1 if den > 0 else -1)
-    return sign * min(16384, (abs(num) * 32768) // (abs(den) + 1))
-
-
 def lowscale(replicas):
     case = Case("lowscale", "a ping narrowed with SHIFT = 15, small interpolation denominator")
     case.vehicle = scenario.Vehicle(position=(1.0, -2.0, 6.0), velocity=(0.4, 0.6, 0.0),
@@ -458,7 +448,7 @@ def lowscale(replicas):
     if len(case.model.fixes) != 1:
         raise chip.ScenarioError(f"lowscale: {len(case.model.fixes)} fixes")
     peak = case.model.fixes[0]["peak"]
-    wide = interpolate_wide(peak["left"], peak["magnitude"], peak["right"])
+    wide = datapath.interpolate(peak["left"], peak["magnitude"], peak["right"], den_error=1)
     moved = ((wide * datapath.SAMPLE_CYCLES) >> 15) - ((peak["d"] * datapath.SAMPLE_CYCLES) >> 15)
     if abs(moved) <= TIME_TOLERANCE:
         raise chip.ScenarioError(f"lowscale: d {peak['d']} against {wide} moves T by {moved}")
