@@ -23,7 +23,7 @@ gayal,hold_slack_ns,0.076941
 gayal,max_delays_ns,81.426
 gayal,multicycles,12
 gayal,period_ns,7.142
-gayal,power_mw,86.3011
+gayal,power_mw,86.3029
 gayal,setup_slack_ns,0.530199
 gayal,synth_cells,35366
 gayal,timed_endpoints,41644
