@@ -19,6 +19,8 @@ gayal-final-1    gayal  final   -2.06     -390.14   +0.10      0         0    2,
 gayal-final-2    gayal  final   +0.21     0.00      -0.18      0         0    2,269,649   ``gayal_final.rst``
 corr-final-3     corr   final   +0.82     0.00      +0.10      0         0    838,384     ``closure.rst``
 gayal-final-3    gayal  final   +0.14     0.00      +0.10      0         0    2,268,578   ``closure.rst``
+release-1        corr   final   +0.82     0.00      +0.10      0         0    838,384     ``release.rst``
+release-1        gayal  final   +0.14     0.00      +0.10      0         0    2,268,578   ``release.rst``
 ===============  =====  ======  ========  ========  =========  ========  ===  ==========  ===================
 
 The hold figures of the placed top are those of the transmit outputs before the tree, which the

@@ -1,9 +1,11 @@
 Sign-off runs
 =============
 
-Whole and partial runs of the sign-off command on the routed layouts. Each
-run read a copy of the work tree and of the levels' final databases taken when
-it started, so that flow runs beside it could not change its inputs. Excerpts
+Whole and partial runs of the sign-off command on the routed layouts. Up to
+gayal-signoff-7 each run read a copy of the work tree and of the levels' final
+databases taken when it started, so that flow runs beside it could not change
+its inputs. From corr-signoff-8 on, the runs are those of ``make signoff`` in a
+clean checkout (``runs/release.rst``). Excerpts
 of the logs are in ``runs/signoff/``.
 
 =================  ======  ==================================  ===========================================
@@ -36,6 +38,11 @@ gayal-signoff-6    gayal   gayal-final-3, fill on the 5 nm      stopped in mutan
                            grid (commit f0631e3)                DRC clean but for a stale pending row
 gayal-signoff-7    gayal   the same, pending file of commit     SIGNOFF PASS, 30 checks, --record
                            ecaad8e, --record
+corr-signoff-8     corr    release-1, clean checkout of         SIGNOFF PASS, 28 checks, --record
+                           commit 2ad10ee, by make signoff
+gayal-signoff-8    gayal   the same                             SIGNOFF PASS, 30 checks, --record
+corr-release-1     corr    the same build, --release            SIGNOFF PASS, 29 checks
+gayal-release-1    gayal   the same build, --release            SIGNOFF PASS, 31 checks
 =================  ======  ==================================  ===========================================
 
 gayal-signoff-1

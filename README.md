@@ -12,57 +12,68 @@ SRAMs) under the top (`gayal`, with three more SRAMs).
 
 <img src="doc/figures/gayal_routed.png" width="360" alt="Routed top level">
 
-Routed top level (run `gayal-final-3`); the floorplan and placement are in `doc/figures/`.
+Routed top level (run `gayal-final-3`, whose layout release-1 rebuilt line for line); the
+floorplan and placement are in `doc/figures/`.
 
-**Status: SIGNOFF PASS on the final layouts of both levels; the clean-checkout
-run is open.** `corr` and the top (`gayal`) each give SIGNOFF PASS on their
-routed layouts, in both modes at the slow, typical and fast corners. The
-project counts as signed off only when one `make signoff` from a clean
-checkout gives SIGNOFF PASS at both levels with every own check passing, and
-that run has not been made yet. The figures below come from the layouts
-`corr-final-3` and `gayal-final-3`, whose GDS is that of commit f0631e3, judged by the
-sign-off runs `corr-signoff-7` and `gayal-signoff-7` (`runs/signoff.rst`) and by the own checks
-on the same layouts (`runs/checks_routed.rst`). RTL freeze was declared at commit
-8b518e2, with the outline that 53% utilization gives: die 2409.12 um square
-(die_area_um2 5,803,860) and a core side of 1723.68 um. The one RTL change since, the reset synchronizer's bypass built from a library mux, came
+**Release 1.0: signed off.** One `make signoff` from a clean checkout of
+commit 2ad10ee (tag `v1.0`, run `release-1`) gave SIGNOFF PASS at `corr` and
+at the top (`gayal`), in both modes at the slow, typical and fast corners,
+with every own check passing, and sign-off's release bars passed at both
+levels on the same build (`runs/release.rst`). The figures below come from
+that run. To reproduce them from a clean checkout of that commit:
+
+    make signoff
+    make signoff-corr signoff-gayal SIGNOFF_ARGS=--release
+    make handoff check-handoff
+
+RTL freeze was declared at commit 8b518e2, with the outline that 53%
+utilization gives: die 2409.12 um square (die_area_um2 5,803,860) and a core
+side of 1723.68 um, now fixed numbers in the top's settings. The one RTL
+change since, the reset synchronizer's bypass built from a library mux, came
 from the crossing check's report (`runs/closure.rst`). LANES is 6.
 
 ## Targets and results
 
+Runs: `corr-signoff-8` and `gayal-signoff-8` are the sign-off runs of
+release-1, and "own check" rows are the project's checks in the same run.
+
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk | 140 MHz (7.142 ns) | met at both levels, both modes, every corner | corr-signoff-7, gayal-signoff-7 |
-| setup slack, slow 1.08 V 125 C, 5% OCV, 0.2 ns | >= 0 | corr +0.741 ns, top +0.530 ns | corr-signoff-7, gayal-signoff-7 |
-| hold slack, all corners | >= 0 | corr +0.092 ns, top +0.077 ns | corr-signoff-7, gayal-signoff-7 |
-| flat timing across both levels, slow and fast, both modes | >= 0 | setup +0.530 ns, hold +0.077 ns (own check) | checks on gayal-final-3, `runs/checks_routed.rst` |
-| core_clk insertion, CLK pad to flops and SRAMs | <= 3.5 ns | 2.885 ns slow, 1.289 ns fast (own check) | checks on gayal-final-3 |
-| skew, counting SRAM latency L | <= 0.6 ns | 0.318 ns slow, 0.209 ns fast (own check) | checks on gayal-final-3 |
-| hold buffers | < 10% of cell area | 0.3% (own check) | checks on gayal-final-3 |
-| utilization at start, square core | 53% | 52.6%, core 1723.68 um square, die 2409.12 um | gayal-place-2 |
-| signal layers | Metal1 to Metal5 | met at both levels; signal ports on Metal5 at the bond pads | gayal-signoff-7 |
-| static IR drop per rail | <= 2.5% (1.5% top, 1.0% corr) | top 0.29% / 0.26%, corr 0.07% / 0.07%, summed 0.36% / 0.33% (VDD / VSS) | corr-signoff-7, gayal-signoff-7, own check |
-| seal ring and fill | present, density rules | seal ring on every side (97% of each edge on 8 layers); the project's metal fill on Metal1 to Metal5, the kit's Activ, GatPoly and top-metal fill; every density rule passes, global Metal4 and Metal5 at 57.5% against 60% | gayal-signoff-7 |
+| core_clk | 140 MHz (7.142 ns) | met at both levels, both modes, every corner | corr-signoff-8, gayal-signoff-8 |
+| setup slack, slow 1.08 V 125 C, 5% OCV, 0.2 ns | >= 0 | corr +0.741 ns, top +0.530 ns | corr-signoff-8, gayal-signoff-8 |
+| hold slack, all corners | >= 0 | corr +0.092 ns, top +0.077 ns | corr-signoff-8, gayal-signoff-8 |
+| flat timing across both levels, slow and fast, both modes | >= 0 | setup +0.530 ns, hold +0.077 ns (own check) | release-1 |
+| core_clk insertion, CLK pad to flops and SRAMs | <= 3.5 ns | 2.885 ns slow, 1.289 ns fast (own check) | release-1 |
+| skew, counting SRAM latency L | <= 0.6 ns | 0.318 ns slow, 0.209 ns fast (own check); each SRAM in `doc/integration.rst` | release-1 |
+| hold buffers | < 10% of cell area | 0.3% (own check) | release-1 |
+| utilization at start, square core | 53% | 52.6% of the fixed 1723.68 um core, die 2409.12 um (own check) | release-1 |
+| signal layers | Metal1 to Metal5 | met at both levels; signal ports on Metal5 at the bond pads | gayal-signoff-8 |
+| static IR drop per rail | <= 2.5% (1.5% top, 1.0% corr) | top 0.29% / 0.26%, corr 0.07% / 0.07%, summed 0.36% / 0.33% (VDD / VSS) | corr-signoff-8, gayal-signoff-8, own check |
+| current density | DC limits of the LEF | at most 22% of a limit (Metal1 rails) (own check) | release-1 |
+| antennas across `corr`'s edge | kit's ratios | 0 markers at both levels, strict deck (own check) | release-1 |
+| seal ring and fill | present, density rules | seal ring on every side (97% of each edge on 8 layers); the project's metal fill on Metal1 to Metal5, the kit's Activ, GatPoly and top-metal fill; every density rule passes | gayal-signoff-8, own check |
+| scan | three balanced chains | 3,014, 3,014 and 3,016 flops, flushed on the routed netlists (own check) | release-1 |
 | sweep_cycles (throughput) | <= 4,480 | 4,113 | workload run in both sign-off runs |
-| cells (estimate) | about 32,000 | 12,436 (corr) + 35,366 (top) after synthesis | corr-signoff-7, gayal-signoff-7 |
-| power at the workload | none | corr 36.9 mW, top 86.3 mW (with corr) | corr-signoff-7, gayal-signoff-7 |
+| cells (estimate) | about 32,000 | 12,436 (corr) + 35,366 (top) after synthesis | corr-signoff-8, gayal-signoff-8 |
+| power at the workload | none | corr 36.9 mW, top 86.3 mW (with corr) | corr-signoff-8, gayal-signoff-8 |
 
 What is closed: the specification, model and RTL of every unit; the
 testbenches (all runs pass on RTL and on both levels' netlists from random
 starts); mutants and coverage at both levels, in CI; the whole sign-off of
-both levels in both modes at the slow, typical and fast corners; the
-project's own checks on the routed layouts (flat timing across both levels,
-clock insertion and skew with each SRAM's latency, hold buffers, IR drop and
+both levels in both modes at the slow, typical and fast corners, from a clean
+checkout and with the release bars; the project's own checks on the routed
+layouts (the four-state reset run, flat timing across both levels, clock
+insertion and skew with each SRAM's latency, hold buffers, IR drop and
 current density, scan flush of the three chains, seal ring and fill,
-antennas by a strict copy of the kit's antenna deck, and the floorplans).
+antennas by a strict copy of the kit's antenna deck, and the floorplans); the
+hand-off views, read back by their own check.
 
 What is open or not done:
 
 - Global Metal4 and Metal5 density is 57.5%, 2.5 points under the kit's 60%
   bound, since the pad ring and bond pads carry 40% of those layers.
-- Not run on these layouts: `make signoff` as one command from a clean
-  checkout (the layouts came from its make targets in the build tree, and
-  each sign-off run read a copy of the tree and databases), and sign-off's
-  release bars (`signoff run --release`).
+- The strict antenna deck never applies the kit's limits for nets with a
+  diode (Ant.e, Ant.f); sign-off covers those inside each level only.
 - Not judged: current density inside the kit's pad cells and the receive
   registers' skew on rx_clk.
 - The 854 DRC markers inside the kit's pad cells where a bond pad meets its
@@ -73,8 +84,24 @@ What is open or not done:
 - Four mutants survive that no port can show (`tb/README.rst`): at `corr`,
   two extra SRAM reads that change only power; at the top, a bit of
   `sweep_max` that no sweep length sets, and a counter clear moved between
-  two states where the count is already 0. The clock gate's enable polarity during operation survived in
-  earlier runs and was not drawn in the last.
+  two states where the count is already 0. The clock gate's enable polarity
+  during operation survived in earlier runs and was not drawn in the last.
+- Not delivered: a transistor-level netlist, SDF, timing models of shift
+  mode and test patterns (`doc/integration.rst`).
+
+## Release 1.0
+
+Tag `v1.0` marks commit 2ad10ee, the commit that release-1 built. The
+release holds the RTL, testbenches, constraints, flow and checks of that
+commit, and `make handoff` collects from its build, for each level, the GDS
+(the chip's with seal ring and every fill), the routed netlist, the LEF
+abstract, Liberty at the slow, typical and fast corners, sign-off's SPEF at
+maximum, nominal and minimum RC, the SDC of both modes, and for the chip the
+pad map, bond pad centres and the per-SRAM clock table, with a manifest
+(`doc/integration.rst`). Its figures are those of the table above: setup
++0.530 ns and hold +0.077 ns over both levels, insertion 2.885 ns and skew
+0.318 ns at slow, IR drop 0.36% summed, 86.3 mW at the workload, die
+2409.12 um square.
 
 ## Layout of the repository
 
