@@ -17,13 +17,16 @@ layout, and it takes the parasitics from sign-off's own extraction of the
 same layouts. Only the timing views that are missing or older than their
 database, the SRAM clock table and the bond pad list are written by it.
 
-Release 1.0 was built by the run ``<run>`` of commit ``<commit>``.
-
-The layouts are ``corr-final-3`` and ``gayal-final-3``, which passed the
-sign-off runs ``corr-signoff-7`` and ``gayal-signoff-7`` (``runs/signoff.rst``).
+Release 1.0 was built by the run ``release-1`` of commit 2ad10ee (tag ``v1.0``):
+one ``make signoff`` in a clean checkout, whose sign-off runs ``corr-signoff-8``
+and ``gayal-signoff-8`` and release runs ``corr-release-1`` and
+``gayal-release-1`` all gave SIGNOFF PASS (``runs/release.rst``). Its layouts
+are those of ``corr-final-3`` and ``gayal-final-3``, rebuilt line for line.
 ``make check-handoff`` holds the shipped GDS of both levels, the abstract and
 Liberty views of ``corr``, both levels' DEF and the SDC files to the hashes
-that these runs recorded for their inputs.
+that these runs recorded for their inputs. The manifest names the commit
+``2ad10ee9cde4-dirty``, since the recording runs rewrite ``runs/signoff.csv``
+in the checkout, the one file that differs.
 
 ===================================  =========================================================
 File (level ``L``)                   Contents
@@ -68,9 +71,8 @@ fast    1.32 V, -40 C     minimum   ``L_fast.lib``  ``L_fast_rcmin.spef``
   exceptions given with ``-through`` or ``-to`` are not in the models, so a
   model can be tighter than the layout. No model is written for shift mode.
 
-We ran ``make handoff`` and ``make check-handoff`` at commit c7bf72e on a
-copy of the build that holds these layouts and the outputs of those sign-off
-runs. Every item passed:
+We ran ``make handoff`` and ``make check-handoff`` on the build of release-1,
+after its release runs, in 61 s. Every item passed:
 
 =====================  ==================================================================
 Item                   Result
@@ -118,8 +120,8 @@ Arrivals of core_clk count from the CLK pad's input (the ``clk`` port) with nomi
 on sign-off's routed netlists and parasitics of both levels. L is the SRAM's internal clock
 latency, counted is the arrival plus L, and the offset is counted less the mean flop arrival.
 
-Written by ``make handoff`` at commit c7bf72e3c2ac from the clock check on sign-off's netlists
-and parasitics (sign-off 1.6d, verdict PASS, top GDS sha256 6b53204148b8fb96).
+Written by ``make handoff`` at commit 2ad10ee9cde4-dirty from the clock check on sign-off's
+netlists and parasitics (sign-off 1.6d, verdict PASS, top GDS sha256 2e5b5750fc66a796).
 
 ==========================================  ======  =======  =====  =======  ======  =======  =====  =======  ======
 SRAM clock pin                                      slow (ns)                        fast (ns)
@@ -198,7 +200,7 @@ IOVDD   3.3 V    9, 29, 35, 57                   not analysed
 IOVSS   0 V      10, 30, 46, 58                  not analysed
 ======  =======  ==============================  ===================================
 
-The drops are those of ``gayal-signoff-7`` and ``corr-signoff-7``, summed by
+The drops are those of ``gayal-signoff-8`` and ``corr-signoff-8``, summed by
 the IR check against the specification's 2.5% per rail.
 
 Clocks and reset at the board

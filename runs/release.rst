@@ -4,8 +4,8 @@ Release 1.0: clean-checkout sign-off
 Settings: a fresh clone of commit 2ad10ee with ``build/`` a new, empty link to a scratch disk,
 ``make signoff NUM_CORES=8`` as one command, then ``make signoff-corr signoff-gayal
 SIGNOFF_ARGS=--release`` on the same build. Run names are those of ``runs/README.rst``: release-1
-is the build and its recording sign-off runs (corr-signoff-8, gayal-signoff-8), release-bars-1 the
-two runs with the release bars. Excerpts of the console output are in ``runs/signoff/release1_*``.
+is the build and its recording sign-off runs (corr-signoff-8, gayal-signoff-8), and corr-release-1 and
+gayal-release-1 are the two runs with the release bars. Excerpts of the console output are in ``runs/signoff/release1_*``.
 
 Results
 -------
