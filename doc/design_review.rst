@@ -209,7 +209,8 @@ column says where the covering test or run stands, from the runs named in
      - The README states the verdict of the clean-checkout run and the
        commit it built.
      - The clean-checkout run release-1 and its release bars.
-     - see ``runs/release.rst``
+     - passes (release-1 at commit 2ad10ee: SIGNOFF PASS at both levels, every own check
+       passes, release bars pass; ``runs/release.rst``)
    * - CL-3
      - Sign-off cannot see antennas on nets that cross the edge of ``corr``'s
        abstract, and the kit's deck credits a diode that only a higher metal
