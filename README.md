@@ -134,6 +134,7 @@ sign-off. Only its verdict SIGNOFF PASS counts as signed off.
 | `make test` | the test command of CI: model self-tests, generated files up to date, both levels' function checks with mutants and coverage, extra top-level runs, `corr` through global placement with its checks and equivalence, the own checks, early sign-off of both levels |
 | `make corr-views` | `corr` from RTL to GDS and its timing views |
 | `make gayal-final` | the top from RTL to GDS, on `corr`'s views |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the own checks |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff run --record` on each, the strict antenna check beside them, and the own checks |
+| `make signoff-corr signoff-gayal SIGNOFF_ARGS=--release` | the release bars on the same build, after `make signoff` |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC for chip integration, with a manifest (`doc/integration.rst`) |
 | `make check-handoff` | reads every hand-off view back with the tools' own readers |
