@@ -36,6 +36,7 @@ LEVELS := corr
 include tools/tools.mk
 include flow/corr/corr.mk
 -include flow/gayal/gayal.mk
+include flow/gayal/eco1.mk
 include checks/checks.mk
 include tb/bench.mk
 
