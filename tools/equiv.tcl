@@ -3,7 +3,7 @@ set work [file normalize $::env(EQUIV_DIR)]
 set netlist [file normalize $::env(EQUIV_NETLIST)]
 set stages [file normalize $::env(EQUIV_STAGES)]
 set rtl [lmap name $::env(EQUIV_RTL) {file normalize $name}]
-set libs $::env(SLOW_LIB_FILES)
+set libs [lmap lib $::env(SLOW_LIB_FILES) {file normalize $lib}]
 set removed $::env(EQUIV_REMOVE_PORTS)
 set held $::env(EQUIV_HOLD_LOW)
 
