@@ -52,7 +52,7 @@ diff --git a/rtl/regs.v b/rtl/regs.v
 diff --git a/rtl/regs_counter.v b/rtl/regs_counter.v
 --- a/rtl/regs_counter.v
 +++ b/rtl/regs_counter.v
-@@ -2,11 +2,14 @@
+@@ -2,15 +2,20 @@
  module regs_counter (
      input  wire        clk,
      input  wire        rst_n,
@@ -61,13 +61,18 @@ diff --git a/rtl/regs_counter.v b/rtl/regs_counter.v
      output reg  [15:0] count
  );
  
--    wire [16:0] sum = {1'b0, count} + {15'd0, increment};
-+    // The cycle's increment is counted on top of a clear, so no event is lost.
-+    wire [15:0] base = clear ? 16'd0 : count;
-+    wire [16:0] sum = {1'b0, base} + {15'd0, increment};
+     wire [16:0] sum = {1'b0, count} + {15'd0, increment};
  
++    // The cycle's increment is counted on top of a clear, so no event is lost. The clear selects
++    // last, because it comes from the receive parser across the core.
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
+             count <= 16'd0;
++        end else if (clear) begin
++            count <= {14'd0, increment};
+         end else if (sum[16]) begin
+             count <= 16'hFFFF;
+         end else begin
 diff --git a/rtl/regs_sweep_monitor.v b/rtl/regs_sweep_monitor.v
 --- a/rtl/regs_sweep_monitor.v
 +++ b/rtl/regs_sweep_monitor.v
