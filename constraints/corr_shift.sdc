@@ -38,5 +38,7 @@ set_output_delay {*}$outside -min 0.0 [all_outputs]
 # In test mode rst_n reaches every flop's reset straight from the port, so its path is bounded to
 # one shift period, the tester's own delay included.
 set_max_delay -ignore_clock_latency 40.0 -from [get_ports rst_n]
-# A reset has no hold relation to the clock.
+# The test procedure (integration notes, Scan) holds rst_n high from before CLK starts in test mode
+# until it stops again, so rst_n never changes while the flops are clocked in shift and the removal
+# checks at their reset pins have no event to time.
 set_false_path -hold -from [get_ports rst_n]

@@ -74,7 +74,10 @@ set_input_delay -clock core_clk -min 0.0 [get_ports {adc_data[*]}]
 # synchronizer, so only their wire delay is bounded, to half the shift period.
 set_input_delay -clock core_clk 0.0 [get_ports {pps rst_n}]
 set_max_delay -ignore_clock_latency 20.0 -from [get_ports {pps rst_n}]
-# A reset or synchronized input has no hold relation to the clock.
+# The test procedure (integration notes, Scan) holds rst_n high from before CLK starts in test mode
+# until it stops again, so rst_n never changes while the flops are clocked in shift and the removal
+# checks at their reset pins have no event to time. pps reaches only the D pin of its synchronizer's
+# first flop, which takes its scan input in shift, so nothing samples it.
 set_false_path -hold -from [get_ports {pps rst_n}]
 
 # MISC
