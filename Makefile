@@ -177,43 +177,64 @@ help:
 # layout that sign-off judged. It writes only the timing views that are missing or older than their
 # database, the SRAM clock table and the bond pad list. A view that cannot be found is listed in
 # the manifest as missing, and check-handoff fails on it.
-RELEASE := 1.0
-HANDOFF := $(BUILD)/handoff
+# Another release takes its own level set and folder, for example
+# make handoff HANDOFF_LEVELS="corr gayal_eco1" RELEASE=1.1 HANDOFF=build/handoff_1.1
+RELEASE ?= 1.0
+HANDOFF_LEVELS ?= $(LEVELS)
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_WORK = $(HANDOFF).work
 TIMING_CORNERS := slow typ fast
 MODES := func shift
 RC_slow := rcmax
 RC_typ := rcnom
 RC_fast := rcmin
 
-# $1 level; each entry is FILE=SOURCE, the file named inside the hand-off
-handoff_views = $1/$1.gds=$(BUILD)/$1/final/$1.gds $1/$1.v=$(BUILD)/$1/final/$1.v $1/$1.lef=$(BUILD)/$1/final/$1.lef \
-    $(foreach corner,$(TIMING_CORNERS),$1/$1_$(corner).lib=$(BUILD)/$1/final/$1_$(corner).lib \
-        $1/$1_$(corner)_$(RC_$(corner)).spef=$(SIGNOFF_OUT)/$1/parasitics/$(SIGNOFF_CORNER_$(corner)).spef) \
-    $(foreach mode,$(MODES),$1/$1_$(mode).sdc=constraints/$1_$(mode).sdc) $($1_HANDOFF_EXTRA)
+# Files inside a level are named after its design, which an ECO level shares with the level it
+# changes. The hand-off names each folder after the design too.
+gayal_eco1_DESIGN := gayal
+design_of = $(or $($1_DESIGN),$1)
 
-gayal_HANDOFF_EXTRA = gayal/padmap.rst=doc/padmap.rst gayal/bondpads.csv=$(BUILD)/gayal/final/gayal_bondpads.csv \
-    gayal/sram_clocks.rst=$(CHECKS)/sram_clocks.rst gayal/sram_clocks.csv=$(CHECKS)/sram_clocks.csv
+# $1 level, $2 its design; each entry is FILE=SOURCE, the file named inside the hand-off
+handoff_views = $2/$2.gds=$(BUILD)/$1/final/$2.gds $2/$2.v=$(BUILD)/$1/final/$2.v $2/$2.lef=$(BUILD)/$1/final/$2.lef \
+    $(foreach corner,$(TIMING_CORNERS),$2/$2_$(corner).lib=$(BUILD)/$1/final/$2_$(corner).lib \
+        $2/$2_$(corner)_$(RC_$(corner)).spef=$(SIGNOFF_OUT)/$1/parasitics/$(SIGNOFF_CORNER_$(corner)).spef) \
+    $(foreach mode,$(MODES),$2/$2_$(mode).sdc=constraints/$2_$(mode).sdc) $(call $2_HANDOFF_EXTRA,$1)
 
-handoff_hold = $(foreach level,$(LEVELS),-o $(BUILD)/$(level)/final/inputs.sha256 -o $(BUILD)/$(level)/final/$(level).gds)
-handoff_commit = $(shell git describe --always --dirty --abbrev=12 2>/dev/null || echo unknown)
+gayal_HANDOFF_EXTRA = gayal/padmap.rst=doc/padmap.rst gayal/bondpads.csv=$(BUILD)/$1/final/gayal_bondpads.csv \
+    gayal/sram_clocks.rst=$(HANDOFF_WORK)/sram_clocks.rst gayal/sram_clocks.csv=$(HANDOFF_WORK)/sram_clocks.csv
+
+# Timing views are made here only for a level that the stage rules build under its own name. An
+# ECO level's views come from its own rules, run before the hand-off.
+HANDOFF_TOP = $(lastword $(HANDOFF_LEVELS))
+handoff_built = $(foreach level,$(HANDOFF_LEVELS),$(if $(filter $(level),$(LEVELS)),$(if $(filter $(level),$(call design_of,$(level))),$(level))))
+handoff_inputs = $(foreach level,$(handoff_built),$(foreach corner,$(TIMING_CORNERS),$(BUILD)/$(level)/final/$(level)_$(corner).lib)) \
+    $(BUILD)/$(HANDOFF_TOP)/final/gayal_bondpads.csv
+handoff_hold = $(foreach level,$(HANDOFF_LEVELS),-o $(BUILD)/$(level)/final/inputs.sha256 \
+    -o $(BUILD)/$(level)/final/$(call design_of,$(level)).gds)
+
+# An ECO level keeps the top's pads, so its bond pads come from its own DEF in the same way.
+$(BUILD)/%/final/gayal_bondpads.csv: $(BUILD)/%/final/gayal.def flow/gayal/bondpads.tcl flow/gayal/padmap.tcl
+	tclsh flow/gayal/bondpads.tcl $< $@
 
 .PHONY: handoff handoff-collect integration-table
 handoff:
 	$(MAKE) $(handoff_hold) handoff-collect
 
-# The clock check runs again on sign-off's outputs, so that the table matches the parasitics shipped.
-# A missed target does not stop the hand-off: the table carries each target's verdict.
-handoff-collect: $(foreach level,$(LEVELS),$(foreach corner,$(TIMING_CORNERS),$(BUILD)/$(level)/final/$(level)_$(corner).lib)) \
-    $(BUILD)/gayal/final/gayal_bondpads.csv check-padmap
-	@rm -f $(CHECKS)/clock_slow.csv $(CHECKS)/clock_fast.csv
-	-$(MAKE) -k check-clock
-	$(PYTHON) checks/sram_clock_table.py --corner slow=$(CHECKS)/clock_slow.csv fast=$(CHECKS)/clock_fast.csv \
-	    --signoff $(SIGNOFF_OUT)/gayal/report.json --commit $(handoff_commit) \
-	    --rst $(CHECKS)/sram_clocks.rst --csv $(CHECKS)/sram_clocks.csv
+# The clock check runs again on the top's sign-off outputs, so that the table matches the parasitics
+# shipped. A missed target does not stop the hand-off: the table carries each target's verdict. The
+# table names the commit, and the manifest lists any file that differs from it.
+handoff-collect: $(handoff_inputs) check-padmap
+	@rm -rf $(HANDOFF_WORK) && mkdir -p $(HANDOFF_WORK)
+	-$(MAKE) -k check-clock CHECKS=$(HANDOFF_WORK) FLAT_TOP=$(HANDOFF_TOP)
+	commit=$$(git rev-parse HEAD); \
+	if [ -n "$$(git status --porcelain --untracked-files=all)" ]; then commit="$$commit (with the changes listed in the manifest)"; fi; \
+	$(PYTHON) checks/sram_clock_table.py --corner slow=$(HANDOFF_WORK)/clock_slow.csv fast=$(HANDOFF_WORK)/clock_fast.csv \
+	    --signoff $(SIGNOFF_OUT)/$(HANDOFF_TOP)/report.json --commit "$$commit" \
+	    --rst $(HANDOFF_WORK)/sram_clocks.rst --csv $(HANDOFF_WORK)/sram_clocks.csv
 	rm -rf $(HANDOFF)
-	$(PYTHON) flow/lib/handoff.py $(HANDOFF) --release $(RELEASE) --commit $(handoff_commit) --build $(realpath $(BUILD)) \
-	    $(foreach level,$(LEVELS),--signoff $(level)=$(SIGNOFF_OUT)/$(level)/report.json) \
-	    $(foreach level,$(LEVELS),$(call handoff_views,$(level)))
+	$(PYTHON) flow/lib/handoff.py $(HANDOFF) --release $(RELEASE) --source . --build $(realpath $(BUILD)) \
+	    $(foreach level,$(HANDOFF_LEVELS),--signoff $(call design_of,$(level))=$(SIGNOFF_OUT)/$(level)/report.json) \
+	    $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level),$(call design_of,$(level))))
 
 # The integration notes carry the hand-off's SRAM clock table.
 integration-table:

@@ -77,11 +77,14 @@ check-hold-buffers: $(BUILD)/corr/final/corr.def $(BUILD)/gayal/final/gayal.def
 
 # FLAT TIMING AND CLOCK TARGETS
 # Both levels as one design from sign-off's routed netlists and parasitics, one corner a session.
+# FLAT_TOP names the top's sign-off run, which an ECO of the top replaces.
+FLAT_TOP ?= gayal
+
 # $1 corner
 flat_libs = $(SC_LIB_$1) $(call sram_lib,$(CHECK_MACROS),$1) $(filter-out $(CORR_VIEWS)/%,$(gayal_LIBS_$1))
 flat_env = CHECK_CORNER=$1 CHECK_LIBS="$(call flat_libs,$1)" CHECK_TOP=gayal \
-    CHECK_NETLISTS="$(SIGNOFF_OUT)/corr/layout/final.v $(SIGNOFF_OUT)/gayal/layout/final.v" \
-    CHECK_SPEF="gayal=$(SIGNOFF_OUT)/gayal/parasitics/$(SIGNOFF_CORNER_$1).spef u_corr=$(SIGNOFF_OUT)/corr/parasitics/$(SIGNOFF_CORNER_$1).spef"
+    CHECK_NETLISTS="$(SIGNOFF_OUT)/corr/layout/final.v $(SIGNOFF_OUT)/$(FLAT_TOP)/layout/final.v" \
+    CHECK_SPEF="gayal=$(SIGNOFF_OUT)/$(FLAT_TOP)/parasitics/$(SIGNOFF_CORNER_$1).spef u_corr=$(SIGNOFF_OUT)/corr/parasitics/$(SIGNOFF_CORNER_$1).spef"
 
 .PHONY: check-clock
 check-clock: check-clock-slow check-clock-fast
@@ -192,10 +195,10 @@ handoff_check = $(KLAYOUT_PYTHON) checks/handoff_views.py --dir $1 --def $2 --si
 .PHONY: check-handoff
 check-handoff:
 	$(check_klayout)
-	@mkdir -p $(CHECKS)
-	$(call handoff_check,$(HANDOFF),$(foreach level,$(LEVELS),$(level)=$(BUILD)/$(level)/final/$(level).def),\
-	    $(foreach level,$(LEVELS),$(level)=$(SIGNOFF_OUT)/$(level)/report.json)) \
-	    --macros $(CHECK_MACROS) --clock-table gayal/sram_clocks.csv | tee $(CHECKS)/handoff.log
+	@mkdir -p $(HANDOFF_WORK)
+	$(call handoff_check,$(HANDOFF),$(foreach level,$(HANDOFF_LEVELS),$(call design_of,$(level))=$(BUILD)/$(level)/final/$(call design_of,$(level)).def),\
+	    $(foreach level,$(HANDOFF_LEVELS),$(call design_of,$(level))=$(SIGNOFF_OUT)/$(level)/report.json)) \
+	    --source . --macros $(CHECK_MACROS) --clock-table gayal/sram_clocks.csv | tee $(HANDOFF_WORK)/handoff.log
 
 # GROUPS
 # CI holds the placed partition to its floorplan and scan targets and the RTL to known outputs
@@ -210,7 +213,7 @@ check-floorplan-final:
 
 # SELF-TESTS
 # Each check runs once on a bad input and must fail there with every expected FAIL line.
-SELFTESTS := floorplan outline reset-x hold clock flat ir gds antenna scan-flush handoff
+SELFTESTS := floorplan outline reset-x hold clock flat ir gds antenna scan-flush handoff handoff-source
 
 .PHONY: checks-selftest $(addprefix selftest-,$(SELFTESTS))
 checks-selftest: $(addprefix selftest-,$(SELFTESTS))
@@ -282,22 +285,50 @@ selftest-scan-flush:
 	$(call expect_failure,scan-flush,$(CHECK_CASES)/scan_flush_bad.expected) \
 	    $(call simulate,$(CHECKS)/scan_flush_bad.f,scan_flush_tb,1) +scan_flops=7
 
-# The bad hand-off is collected at test time from the kept views and a GDS written for it. Its fast
-# SPEF was never written, and one constraint file changes after the manifest.
+# The bad hand-off is collected at test time from the kept views and a GDS written for it, out of a
+# clean repository of one commit. Its fast SPEF was never written, and one constraint file changes
+# after the manifest.
 HANDOFF_CASE := $(CHECK_CASES)/handoff_bad
 HANDOFF_CASE_VIEWS := handoff_bad.v handoff_bad.lef handoff_bad_func.sdc handoff_bad_shift.sdc \
     handoff_bad_slow_rcmax.spef handoff_bad_typ_rcnom.spef handoff_bad_fast_rcmin.spef
 
+# $1 hand-off folder, $2 the repository it is collected from, $3 the GDS written for it
+define collect_handoff_case
+@rm -rf $1 && mkdir -p $1
+$(KLAYOUT_PYTHON) $(CHECK_CASES)/handoff_bad.py $3
+$(PYTHON) flow/lib/handoff.py $1 --release test --source $2 --build $(CHECKS) \
+    --signoff handoff_bad=$(HANDOFF_CASE)/report.json handoff_bad/handoff_bad.gds=$3 \
+    $(foreach view,$(HANDOFF_CASE_VIEWS),handoff_bad/$(view)=$(HANDOFF_CASE)/$(view)) \
+    $(foreach corner,$(TIMING_CORNERS),handoff_bad/handoff_bad_$(corner).lib=$(HANDOFF_CASE)/handoff_bad.lib) \
+    > $1.log
+endef
+
+# $1 hand-off folder, $2 the repository its manifest names
+handoff_case_check = $(call handoff_check,$1,handoff_bad=$(HANDOFF_CASE)/handoff_bad.def,\
+    handoff_bad=$(HANDOFF_CASE)/report.json) --source $2
+
 selftest-handoff:
 	$(check_klayout)
-	@rm -rf $(CHECKS)/handoff_bad && mkdir -p $(CHECKS)/handoff_bad
-	$(KLAYOUT_PYTHON) $(CHECK_CASES)/handoff_bad.py $(CHECKS)/handoff_bad.gds
-	$(PYTHON) flow/lib/handoff.py $(CHECKS)/handoff_bad --release test --commit test --build $(CHECKS) \
-	    --signoff handoff_bad=$(HANDOFF_CASE)/report.json handoff_bad/handoff_bad.gds=$(CHECKS)/handoff_bad.gds \
-	    $(foreach view,$(HANDOFF_CASE_VIEWS),handoff_bad/$(view)=$(HANDOFF_CASE)/$(view)) \
-	    $(foreach corner,$(TIMING_CORNERS),handoff_bad/handoff_bad_$(corner).lib=$(HANDOFF_CASE)/handoff_bad.lib) \
-	    > $(CHECKS)/selftest_handoff_collect.log
+	sh $(CHECK_CASES)/handoff_source.sh $(CHECKS)/handoff_bad_source
+	$(call collect_handoff_case,$(CHECKS)/handoff_bad,$(CHECKS)/handoff_bad_source,$(CHECKS)/handoff_bad.gds)
 	@echo "# changed after the manifest" >> $(CHECKS)/handoff_bad/handoff_bad/handoff_bad_func.sdc
 	$(call expect_failure,handoff,$(CHECK_CASES)/handoff_bad.expected) \
-	    $(call handoff_check,$(CHECKS)/handoff_bad,handoff_bad=$(HANDOFF_CASE)/handoff_bad.def,\
-	    handoff_bad=$(HANDOFF_CASE)/report.json)
+	    $(call handoff_case_check,$(CHECKS)/handoff_bad,$(CHECKS)/handoff_bad_source)
+
+# The source case is collected from a work tree that differs from its commit in one file, which the
+# manifest lists. That file then changes again and an untracked file appears. The manifest is then
+# given the short commit name with -dirty, which names no source at all.
+selftest-handoff-source:
+	$(check_klayout)
+	sh $(CHECK_CASES)/handoff_source.sh $(CHECKS)/handoff_source
+	@echo second > $(CHECKS)/handoff_source/notes.txt
+	$(call collect_handoff_case,$(CHECKS)/handoff_source_out,$(CHECKS)/handoff_source,$(CHECKS)/handoff_source.gds)
+	@grep -q 'notes.txt (modified' $(CHECKS)/handoff_source_out.log \
+	    || { echo "FAIL self-test handoff-source: the manifest does not list notes.txt"; exit 1; }
+	@echo third > $(CHECKS)/handoff_source/notes.txt
+	@echo extra > $(CHECKS)/handoff_source/extra.txt
+	$(call expect_failure,handoff-source,$(CHECK_CASES)/handoff_source.expected) \
+	    $(call handoff_case_check,$(CHECKS)/handoff_source_out,$(CHECKS)/handoff_source)
+	sed -i -E 's/"commit": "([0-9a-f]{12})[0-9a-f]{28}"/"commit": "\1-dirty"/' $(CHECKS)/handoff_source_out/manifest.json
+	$(call expect_failure,handoff-source-name,$(CHECK_CASES)/handoff_source_name.expected) \
+	    $(call handoff_case_check,$(CHECKS)/handoff_source_out,$(CHECKS)/handoff_source)

@@ -155,6 +155,52 @@ def check_manifest(verdict, root, levels):
     return manifest
 
 
+def git(source, *arguments):
+    result = subprocess.run(["git", "-C", source, *arguments], capture_output=True, text=True)
+    if result.returncode != 0:
+        raise RuntimeError(result.stderr.strip() or f"git {arguments[0]} ended with exit {result.returncode}")
+    return result.stdout
+
+
+def check_source(verdict, manifest, source):
+    commit = str(manifest.get("commit"))
+    if not re.fullmatch(r"[0-9a-f]{40}", commit):
+        verdict.item(False, "source", f"commit {commit} is no full commit id, so the hand-off's source is unknown")
+        return
+    try:
+        top = git(source, "rev-parse", "--show-toplevel").strip()
+        git(top, "cat-file", "-e", f"{commit}^{{commit}}")
+        # The comparison is made against the manifest's commit, not HEAD, so that a tree on which the
+        # differing files have since been committed still checks.
+        changed = {}
+        fields = git(top, "diff", "--no-renames", "--name-status", "-z", commit).split("\0")
+        for status, name in zip(fields[0::2], fields[1::2]):
+            changed[name] = status
+        for name in git(top, "ls-files", "-z", "--others", "--exclude-standard").split("\0"):
+            if name:
+                changed[name] = "?"
+    except (OSError, RuntimeError) as error:
+        verdict.item(False, "source", f"commit {commit[:12]} cannot be compared with {source}: {error}")
+        return
+    listed = {entry.get("file"): entry.get("sha256") for entry in manifest.get("differs", [])}
+    failed = verdict.failed
+    if (manifest.get("tree") == "clean") != (not listed):
+        verdict.item(False, "source", f"tree '{manifest.get('tree')}' with {len(listed)} files listed as differing")
+    for name in sorted(set(changed) | set(listed)):
+        path = os.path.join(top, name)
+        actual = sha256(path) if os.path.isfile(path) else None
+        if name not in listed:
+            verdict.item(False, f"source {name}", f"differs from commit {commit[:12]} and is not listed")
+        elif name not in changed:
+            verdict.item(False, f"source {name}", f"listed as differing, but equals commit {commit[:12]}")
+        elif actual != listed[name]:
+            verdict.item(False, f"source {name}", f"sha256 {(actual or 'none, deleted')[:16]}, "
+                         f"listed as {(listed[name] or 'none, deleted')[:16]}")
+    if verdict.failed == failed:
+        verdict.item(True, "source", f"commit {commit}" + (f" with {len(listed)} differing files, each with its sha256"
+                                                           if listed else ", the checkout clean"))
+
+
 def check_presence(verdict, root, level, expected, manifest):
     reasons = {entry["file"]: entry["reason"] for entry in manifest.get("missing", [])}
     present = True
@@ -344,6 +390,7 @@ def main():
     parser.add_argument("--black-box", nargs="*", default=[], help="cells with no timing model (patterns)")
     parser.add_argument("--macros", nargs="*", default=[], help="SRAM macros counted for the clock table")
     parser.add_argument("--clock-table", help="the SRAM clock table (CSV) inside the hand-off")
+    parser.add_argument("--source", default=".", help="the checkout whose commit the manifest names")
     args = parser.parse_args()
 
     root = args.dir
@@ -356,6 +403,7 @@ def main():
     verdict = Verdict()
 
     manifest = check_manifest(verdict, root, levels)
+    check_source(verdict, manifest, args.source)
     instances = {}
     for position, level in enumerate(levels):
         folder = os.path.join(root, level)
