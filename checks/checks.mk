@@ -200,6 +200,75 @@ check-handoff:
 	    $(foreach level,$(HANDOFF_LEVELS),$(call design_of,$(level))=$(SIGNOFF_OUT)/$(level)/report.json)) \
 	    --source . --macros $(CHECK_MACROS) --clock-table gayal/sram_clocks.csv | tee $(HANDOFF_WORK)/handoff.log
 
+# MUTANT SURVIVORS
+# Sign-off's last draw left mutants that no port can show. Each is kept as a patch that renames the
+# module, applied to a copy of the RTL, and judged here outside CI: the divider's count cleared in
+# the idle state by a k-induction proof against the RTL, and corr's two extra SRAM reads by a
+# comparison at every output under random traffic. Each method first fails on a mutant that the
+# ports do show.
+MUTANTS := $(BUILD)/mutants
+MUTANT_CASES := tests/cases/mutants
+MUTANT_SEEDS := 1 2 3 4
+MUTANT_CYCLES := 400000
+DETECTOR_MUTANTS := detector_count_idle
+CORR_MUTANTS := corr_history_read corr_replica_read
+
+# $1 mutant. Any verdict but PASS, a time-out included, fails.
+define prove_detector
+@rm -rf $(MUTANTS)/$1 && mkdir -p $(MUTANTS)/$1
+@cp rtl/detector_interp.v checks/mutant_detector_miter.sv checks/mutant_detector.sby $(MUTANTS)/$1/
+patch -s -d $(MUTANTS)/$1 -o detector_interp_mutant.v $(CURDIR)/rtl/detector_interp.v $(CURDIR)/$(MUTANT_CASES)/$1.patch
+status=0; (cd $(MUTANTS)/$1 && sby -f mutant_detector.sby > sby.log 2>&1) || status=$$?; \
+    echo "proof of $1: exit $$status" >> $(MUTANTS)/$1/sby.log
+@grep -h "summary: \|DONE" $(MUTANTS)/$1/sby.log | sed 's/^SBY [0-9:]* //'
+endef
+
+define recipe_line
+
+
+endef
+
+# $1 mutant, $2 seed, $3 cycles
+define compare_corr
+@mkdir -p $(MUTANTS)/$1
+patch -s -d $(MUTANTS)/$1 -o corr_mutant.v $(CURDIR)/rtl/corr.v $(CURDIR)/$(MUTANT_CASES)/$1.patch
+$(call file_list,$(MUTANTS)/$1/compare.f,$(KIT_VERILOG) $(corr_VERILOG_FILES) $(MUTANTS)/$1/corr_mutant.v checks/mutant_corr_tb.sv)
+status=0; $(call simulate,$(MUTANTS)/$1/compare.f,mutant_corr_tb,$2) +seed=$2 +cycles=$3 \
+    > $(MUTANTS)/$1/seed$2.log 2>&1 || status=$$?; echo "comparison of $1, seed $2: exit $$status" >> $(MUTANTS)/$1/seed$2.log
+@grep -h "FIGURE\|MISMATCH\|PASS\|ERROR\|exit" $(MUTANTS)/$1/seed$2.log | head -n 14
+endef
+
+.PHONY: mutant-proofs selftest-mutant-proofs $(addprefix mutant-proof-,$(DETECTOR_MUTANTS)) \
+    $(addprefix mutant-compare-,$(CORR_MUTANTS))
+mutant-proofs: selftest-mutant-proofs $(addprefix mutant-proof-,$(DETECTOR_MUTANTS)) $(addprefix mutant-compare-,$(CORR_MUTANTS))
+
+$(addprefix mutant-proof-,$(DETECTOR_MUTANTS)): mutant-proof-%:
+	$(call prove_detector,$*)
+	@grep -q "DONE (PASS, rc=0)" $(MUTANTS)/$*/sby.log && grep -q "exit 0$$" $(MUTANTS)/$*/sby.log \
+	    || { echo "FAIL mutant-proof $*: not proved"; exit 1; }
+	@echo "PASS mutant-proof $*: proved by k-induction"
+
+$(addprefix mutant-compare-,$(CORR_MUTANTS)): mutant-compare-%:
+	$(check_simulator)
+	$(foreach seed,$(MUTANT_SEEDS),$(call compare_corr,$*,$(seed),$(MUTANT_CYCLES))$(recipe_line))
+	@for seed in $(MUTANT_SEEDS); do \
+	    grep -qx "COMPARE PASS" $(MUTANTS)/$*/seed$$seed.log && grep -q "exit 0$$" $(MUTANTS)/$*/seed$$seed.log \
+	        || { echo "FAIL mutant-compare $*: seed $$seed"; exit 1; }; \
+	done
+	@echo "PASS mutant-compare $*: equal outputs in every cycle of seeds $(MUTANT_SEEDS)"
+
+# The count cleared to 1 divides one step short, and the history bank 2 never read leaves its lanes
+# on a stale word. Both must fail, the proof with a counterexample and the comparison with mismatches.
+selftest-mutant-proofs:
+	$(check_simulator)
+	$(call prove_detector,detector_count_one)
+	@grep -q "DONE (FAIL, rc=2)" $(MUTANTS)/detector_count_one/sby.log \
+	    || { echo "FAIL self-test mutant-proof: no counterexample for detector_count_one"; exit 1; }
+	$(call compare_corr,corr_history_stale,1,100000)
+	@grep -q "^MISMATCH" $(MUTANTS)/corr_history_stale/seed1.log && ! grep -q "exit 0$$" $(MUTANTS)/corr_history_stale/seed1.log \
+	    || { echo "FAIL self-test mutant-compare: corr_history_stale was not told apart"; exit 1; }
+	@echo "PASS self-test mutant-proofs: a counterexample for detector_count_one, mismatches for corr_history_stale"
+
 # GROUPS
 # CI holds the placed partition to its floorplan and scan targets and the RTL to known outputs
 # after reset. The rest needs routed layouts and sign-off's parasitics, and runs with make signoff.
