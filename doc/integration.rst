@@ -17,6 +17,14 @@ layout, and it takes the parasitics from sign-off's own extraction of the
 same layouts. Only the timing views that are missing or older than their
 database, the SRAM clock table and the bond pad list are written by it.
 
+The manifest names the full commit of the checkout and lists every file that
+differs from it, untracked files included, with its sha256. ``make
+check-handoff`` fails when the checkout differs from that commit in a file that
+the manifest does not list with the same digest. Another release takes its own level
+set and folder, as in ``make handoff HANDOFF_LEVELS="corr gayal_eco1"
+RELEASE=1.1 HANDOFF=build/handoff_1.1``, and each level's folder and files are
+named after its design.
+
 Release 1.0 was built by the run ``release-1`` of commit 2ad10ee (tag ``v1.0``):
 one ``make signoff`` in a clean checkout, whose sign-off runs ``corr-signoff-8``
 and ``gayal-signoff-8`` and release runs ``corr-release-1`` and
@@ -48,9 +56,10 @@ File (level ``L``)                   Contents
 ``gayal/padmap.rst``                 pins, signals and pad cells
 ``gayal/bondpads.csv``               bond pad centres in pin order, die coordinates in um
 ``gayal/sram_clocks.rst``, ``.csv``  insertion and skew per SRAM (below)
-``manifest.json``, ``SHA256SUMS``    size and sha256 of every file, release, commit, build
-                                     folder and sign-off verdicts; a view that was not found
-                                     is listed as missing with its reason
+``manifest.json``, ``SHA256SUMS``    size and sha256 of every file, release, commit and the
+                                     files that differ from it, build folder and sign-off
+                                     verdicts; a view that was not found is listed as missing
+                                     with its reason
 ===================================  =========================================================
 
 ======  ================  ========  ==============  =======================
