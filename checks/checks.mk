@@ -77,11 +77,14 @@ check-hold-buffers: $(BUILD)/corr/final/corr.def $(BUILD)/gayal/final/gayal.def
 
 # FLAT TIMING AND CLOCK TARGETS
 # Both levels as one design from sign-off's routed netlists and parasitics, one corner a session.
+# FLAT_TOP names the top's sign-off run, which an ECO of the top replaces.
+FLAT_TOP ?= gayal
+
 # $1 corner
 flat_libs = $(SC_LIB_$1) $(call sram_lib,$(CHECK_MACROS),$1) $(filter-out $(CORR_VIEWS)/%,$(gayal_LIBS_$1))
 flat_env = CHECK_CORNER=$1 CHECK_LIBS="$(call flat_libs,$1)" CHECK_TOP=gayal \
-    CHECK_NETLISTS="$(SIGNOFF_OUT)/corr/layout/final.v $(SIGNOFF_OUT)/gayal/layout/final.v" \
-    CHECK_SPEF="gayal=$(SIGNOFF_OUT)/gayal/parasitics/$(SIGNOFF_CORNER_$1).spef u_corr=$(SIGNOFF_OUT)/corr/parasitics/$(SIGNOFF_CORNER_$1).spef"
+    CHECK_NETLISTS="$(SIGNOFF_OUT)/corr/layout/final.v $(SIGNOFF_OUT)/$(FLAT_TOP)/layout/final.v" \
+    CHECK_SPEF="gayal=$(SIGNOFF_OUT)/$(FLAT_TOP)/parasitics/$(SIGNOFF_CORNER_$1).spef u_corr=$(SIGNOFF_OUT)/corr/parasitics/$(SIGNOFF_CORNER_$1).spef"
 
 .PHONY: check-clock
 check-clock: check-clock-slow check-clock-fast
@@ -192,10 +195,79 @@ handoff_check = $(KLAYOUT_PYTHON) checks/handoff_views.py --dir $1 --def $2 --si
 .PHONY: check-handoff
 check-handoff:
 	$(check_klayout)
-	@mkdir -p $(CHECKS)
-	$(call handoff_check,$(HANDOFF),$(foreach level,$(LEVELS),$(level)=$(BUILD)/$(level)/final/$(level).def),\
-	    $(foreach level,$(LEVELS),$(level)=$(SIGNOFF_OUT)/$(level)/report.json)) \
-	    --macros $(CHECK_MACROS) --clock-table gayal/sram_clocks.csv | tee $(CHECKS)/handoff.log
+	@mkdir -p $(HANDOFF_WORK)
+	$(call handoff_check,$(HANDOFF),$(foreach level,$(HANDOFF_LEVELS),$(call design_of,$(level))=$(BUILD)/$(level)/final/$(call design_of,$(level)).def),\
+	    $(foreach level,$(HANDOFF_LEVELS),$(call design_of,$(level))=$(SIGNOFF_OUT)/$(level)/report.json)) \
+	    --source . --macros $(CHECK_MACROS) --clock-table gayal/sram_clocks.csv | tee $(HANDOFF_WORK)/handoff.log
+
+# MUTANT SURVIVORS
+# Sign-off's last draw left mutants that no port can show. Each is kept as a patch that renames the
+# module, applied to a copy of the RTL, and judged here outside CI: the divider's count cleared in
+# the idle state by a k-induction proof against the RTL, and corr's two extra SRAM reads by a
+# comparison at every output under random traffic. Each method first fails on a mutant that the
+# ports do show.
+MUTANTS := $(BUILD)/mutants
+MUTANT_CASES := tests/cases/mutants
+MUTANT_SEEDS := 1 2 3 4
+MUTANT_CYCLES := 400000
+DETECTOR_MUTANTS := detector_count_idle
+CORR_MUTANTS := corr_history_read corr_replica_read
+
+# $1 mutant. Any verdict but PASS, a time-out included, fails.
+define prove_detector
+@rm -rf $(MUTANTS)/$1 && mkdir -p $(MUTANTS)/$1
+@cp rtl/detector_interp.v checks/mutant_detector_miter.sv checks/mutant_detector.sby $(MUTANTS)/$1/
+patch -s -d $(MUTANTS)/$1 -o detector_interp_mutant.v $(CURDIR)/rtl/detector_interp.v $(CURDIR)/$(MUTANT_CASES)/$1.patch
+status=0; (cd $(MUTANTS)/$1 && sby -f mutant_detector.sby > sby.log 2>&1) || status=$$?; \
+    echo "proof of $1: exit $$status" >> $(MUTANTS)/$1/sby.log
+@grep -h "summary: \|DONE" $(MUTANTS)/$1/sby.log | sed 's/^SBY [0-9:]* //'
+endef
+
+define recipe_line
+
+
+endef
+
+# $1 mutant, $2 seed, $3 cycles
+define compare_corr
+@mkdir -p $(MUTANTS)/$1
+patch -s -d $(MUTANTS)/$1 -o corr_mutant.v $(CURDIR)/rtl/corr.v $(CURDIR)/$(MUTANT_CASES)/$1.patch
+$(call file_list,$(MUTANTS)/$1/compare.f,$(KIT_VERILOG) $(corr_VERILOG_FILES) $(MUTANTS)/$1/corr_mutant.v checks/mutant_corr_tb.sv)
+status=0; $(call simulate,$(MUTANTS)/$1/compare.f,mutant_corr_tb,$2) +seed=$2 +cycles=$3 \
+    > $(MUTANTS)/$1/seed$2.log 2>&1 || status=$$?; echo "comparison of $1, seed $2: exit $$status" >> $(MUTANTS)/$1/seed$2.log
+@grep -h "FIGURE\|MISMATCH\|PASS\|ERROR\|exit" $(MUTANTS)/$1/seed$2.log | head -n 14
+endef
+
+.PHONY: mutant-proofs selftest-mutant-proofs $(addprefix mutant-proof-,$(DETECTOR_MUTANTS)) \
+    $(addprefix mutant-compare-,$(CORR_MUTANTS))
+mutant-proofs: selftest-mutant-proofs $(addprefix mutant-proof-,$(DETECTOR_MUTANTS)) $(addprefix mutant-compare-,$(CORR_MUTANTS))
+
+$(addprefix mutant-proof-,$(DETECTOR_MUTANTS)): mutant-proof-%:
+	$(call prove_detector,$*)
+	@grep -q "DONE (PASS, rc=0)" $(MUTANTS)/$*/sby.log && grep -q "exit 0$$" $(MUTANTS)/$*/sby.log \
+	    || { echo "FAIL mutant-proof $*: not proved"; exit 1; }
+	@echo "PASS mutant-proof $*: proved by k-induction"
+
+$(addprefix mutant-compare-,$(CORR_MUTANTS)): mutant-compare-%:
+	$(check_simulator)
+	$(foreach seed,$(MUTANT_SEEDS),$(call compare_corr,$*,$(seed),$(MUTANT_CYCLES))$(recipe_line))
+	@for seed in $(MUTANT_SEEDS); do \
+	    grep -qx "COMPARE PASS" $(MUTANTS)/$*/seed$$seed.log && grep -q "exit 0$$" $(MUTANTS)/$*/seed$$seed.log \
+	        || { echo "FAIL mutant-compare $*: seed $$seed"; exit 1; }; \
+	done
+	@echo "PASS mutant-compare $*: equal outputs in every cycle of seeds $(MUTANT_SEEDS)"
+
+# The count cleared to 1 divides one step short, and the history bank 2 never read leaves its lanes
+# on a stale word. Both must fail, the proof with a counterexample and the comparison with mismatches.
+selftest-mutant-proofs:
+	$(check_simulator)
+	$(call prove_detector,detector_count_one)
+	@grep -q "DONE (FAIL, rc=2)" $(MUTANTS)/detector_count_one/sby.log \
+	    || { echo "FAIL self-test mutant-proof: no counterexample for detector_count_one"; exit 1; }
+	$(call compare_corr,corr_history_stale,1,100000)
+	@grep -q "^MISMATCH" $(MUTANTS)/corr_history_stale/seed1.log && ! grep -q "exit 0$$" $(MUTANTS)/corr_history_stale/seed1.log \
+	    || { echo "FAIL self-test mutant-compare: corr_history_stale was not told apart"; exit 1; }
+	@echo "PASS self-test mutant-proofs: a counterexample for detector_count_one, mismatches for corr_history_stale"
 
 # GROUPS
 # CI holds the placed partition to its floorplan and scan targets and the RTL to known outputs
@@ -210,7 +282,7 @@ check-floorplan-final:
 
 # SELF-TESTS
 # Each check runs once on a bad input and must fail there with every expected FAIL line.
-SELFTESTS := floorplan outline reset-x hold clock flat ir gds antenna scan-flush handoff
+SELFTESTS := floorplan outline reset-x hold clock flat ir gds antenna scan-flush handoff handoff-source
 
 .PHONY: checks-selftest $(addprefix selftest-,$(SELFTESTS))
 checks-selftest: $(addprefix selftest-,$(SELFTESTS))
@@ -282,22 +354,50 @@ selftest-scan-flush:
 	$(call expect_failure,scan-flush,$(CHECK_CASES)/scan_flush_bad.expected) \
 	    $(call simulate,$(CHECKS)/scan_flush_bad.f,scan_flush_tb,1) +scan_flops=7
 
-# The bad hand-off is collected at test time from the kept views and a GDS written for it. Its fast
-# SPEF was never written, and one constraint file changes after the manifest.
+# The bad hand-off is collected at test time from the kept views and a GDS written for it, out of a
+# clean repository of one commit. Its fast SPEF was never written, and one constraint file changes
+# after the manifest.
 HANDOFF_CASE := $(CHECK_CASES)/handoff_bad
 HANDOFF_CASE_VIEWS := handoff_bad.v handoff_bad.lef handoff_bad_func.sdc handoff_bad_shift.sdc \
     handoff_bad_slow_rcmax.spef handoff_bad_typ_rcnom.spef handoff_bad_fast_rcmin.spef
 
+# $1 hand-off folder, $2 the repository it is collected from, $3 the GDS written for it
+define collect_handoff_case
+@rm -rf $1 && mkdir -p $1
+$(KLAYOUT_PYTHON) $(CHECK_CASES)/handoff_bad.py $3
+$(PYTHON) flow/lib/handoff.py $1 --release test --source $2 --build $(CHECKS) \
+    --signoff handoff_bad=$(HANDOFF_CASE)/report.json handoff_bad/handoff_bad.gds=$3 \
+    $(foreach view,$(HANDOFF_CASE_VIEWS),handoff_bad/$(view)=$(HANDOFF_CASE)/$(view)) \
+    $(foreach corner,$(TIMING_CORNERS),handoff_bad/handoff_bad_$(corner).lib=$(HANDOFF_CASE)/handoff_bad.lib) \
+    > $1.log
+endef
+
+# $1 hand-off folder, $2 the repository its manifest names
+handoff_case_check = $(call handoff_check,$1,handoff_bad=$(HANDOFF_CASE)/handoff_bad.def,\
+    handoff_bad=$(HANDOFF_CASE)/report.json) --source $2
+
 selftest-handoff:
 	$(check_klayout)
-	@rm -rf $(CHECKS)/handoff_bad && mkdir -p $(CHECKS)/handoff_bad
-	$(KLAYOUT_PYTHON) $(CHECK_CASES)/handoff_bad.py $(CHECKS)/handoff_bad.gds
-	$(PYTHON) flow/lib/handoff.py $(CHECKS)/handoff_bad --release test --commit test --build $(CHECKS) \
-	    --signoff handoff_bad=$(HANDOFF_CASE)/report.json handoff_bad/handoff_bad.gds=$(CHECKS)/handoff_bad.gds \
-	    $(foreach view,$(HANDOFF_CASE_VIEWS),handoff_bad/$(view)=$(HANDOFF_CASE)/$(view)) \
-	    $(foreach corner,$(TIMING_CORNERS),handoff_bad/handoff_bad_$(corner).lib=$(HANDOFF_CASE)/handoff_bad.lib) \
-	    > $(CHECKS)/selftest_handoff_collect.log
+	sh $(CHECK_CASES)/handoff_source.sh $(CHECKS)/handoff_bad_source
+	$(call collect_handoff_case,$(CHECKS)/handoff_bad,$(CHECKS)/handoff_bad_source,$(CHECKS)/handoff_bad.gds)
 	@echo "# changed after the manifest" >> $(CHECKS)/handoff_bad/handoff_bad/handoff_bad_func.sdc
 	$(call expect_failure,handoff,$(CHECK_CASES)/handoff_bad.expected) \
-	    $(call handoff_check,$(CHECKS)/handoff_bad,handoff_bad=$(HANDOFF_CASE)/handoff_bad.def,\
-	    handoff_bad=$(HANDOFF_CASE)/report.json)
+	    $(call handoff_case_check,$(CHECKS)/handoff_bad,$(CHECKS)/handoff_bad_source)
+
+# The source case is collected from a work tree that differs from its commit in one file, which the
+# manifest lists. That file then changes again and an untracked file appears. The manifest is then
+# given the short commit name with -dirty, which names no source at all.
+selftest-handoff-source:
+	$(check_klayout)
+	sh $(CHECK_CASES)/handoff_source.sh $(CHECKS)/handoff_source
+	@echo second > $(CHECKS)/handoff_source/notes.txt
+	$(call collect_handoff_case,$(CHECKS)/handoff_source_out,$(CHECKS)/handoff_source,$(CHECKS)/handoff_source.gds)
+	@grep -q 'notes.txt (modified' $(CHECKS)/handoff_source_out.log \
+	    || { echo "FAIL self-test handoff-source: the manifest does not list notes.txt"; exit 1; }
+	@echo third > $(CHECKS)/handoff_source/notes.txt
+	@echo extra > $(CHECKS)/handoff_source/extra.txt
+	$(call expect_failure,handoff-source,$(CHECK_CASES)/handoff_source.expected) \
+	    $(call handoff_case_check,$(CHECKS)/handoff_source_out,$(CHECKS)/handoff_source)
+	sed -i -E 's/"commit": "([0-9a-f]{12})[0-9a-f]{28}"/"commit": "\1-dirty"/' $(CHECKS)/handoff_source_out/manifest.json
+	$(call expect_failure,handoff-source-name,$(CHECK_CASES)/handoff_source_name.expected) \
+	    $(call handoff_case_check,$(CHECKS)/handoff_source_out,$(CHECKS)/handoff_source)
