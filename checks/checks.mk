@@ -11,6 +11,10 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 # The placed database that CI holds to the floorplan and scan targets; final after routing.
 CHECK_STAGE ?= gplace
 
+# The top's build folder and RTL, which an ECO of the top replaces.
+TOP_DIR ?= $(BUILD)/gayal
+TOP_RTL ?= $(wildcard rtl/*.v)
+
 CHECK_MACROS := $(sort $(corr_MACROS) $(gayal_MACROS))
 CHECK_LEFS_corr := $(TECH_LEF) $(SC_LEF) $(call sram_lef,$(corr_MACROS))
 CHECK_LEFS_gayal := $(TECH_LEF) $(SC_LEF) $(call sram_lef,$(CHECK_MACROS)) $(gayal_LEFS)
@@ -42,11 +46,11 @@ check-floorplan-corr: $(BUILD)/corr/$(CHECK_STAGE)/corr.def
 	$(PYTHON) checks/floorplan.py --level corr --def $< --lef $(CHECK_LEFS_corr) \
 	    --settings flow/corr/setup.tcl --chain $(corr_CHAINS) | tee $(CHECKS)/floorplan_corr.log
 
-check-floorplan-gayal: $(BUILD)/gayal/$(CHECK_STAGE)/gayal.def $(BUILD)/gayal/synth/gayal.v $(BUILD)/corr/synth/corr.v
+check-floorplan-gayal: $(TOP_DIR)/$(CHECK_STAGE)/gayal.def $(TOP_DIR)/synth/gayal.v $(BUILD)/corr/synth/corr.v
 	@mkdir -p $(CHECKS)
 	$(PYTHON) checks/floorplan.py --level gayal --def $< --lef $(CHECK_LEFS_gayal) \
 	    --settings flow/gayal/setup.tcl flow/gayal/padmap.tcl \
-	    --netlist $(BUILD)/gayal/synth/gayal.v:gayal $(BUILD)/corr/synth/corr.v:corr \
+	    --netlist $(TOP_DIR)/synth/gayal.v:gayal $(BUILD)/corr/synth/corr.v:corr \
 	    --chain $(gayal_CHAINS) --entry $(gayal_ENTRIES) | tee $(CHECKS)/floorplan_gayal.log
 
 # RESET UNKNOWNS
@@ -65,14 +69,14 @@ endef
 .PHONY: check-reset-x
 check-reset-x:
 	$(check_simulator)
-	$(call file_list,$(CHECKS)/reset_x.f,$(KIT_VERILOG) $(wildcard rtl/*.v) checks/reset_x_tb.sv)
+	$(call file_list,$(CHECKS)/reset_x.f,$(KIT_VERILOG) $(TOP_RTL) checks/reset_x_tb.sv)
 	$(call simulate,$(CHECKS)/reset_x.f,reset_x_tb,1) | tee $(CHECKS)/reset_x.log
 
 # HOLD BUFFERS
 .PHONY: check-hold-buffers
-check-hold-buffers: $(BUILD)/corr/final/corr.def $(BUILD)/gayal/final/gayal.def
+check-hold-buffers: $(BUILD)/corr/final/corr.def $(TOP_DIR)/final/gayal.def
 	@mkdir -p $(CHECKS)
-	$(PYTHON) checks/hold_buffers.py --def corr=$(BUILD)/corr/final/corr.def gayal=$(BUILD)/gayal/final/gayal.def \
+	$(PYTHON) checks/hold_buffers.py --def corr=$(BUILD)/corr/final/corr.def gayal=$(TOP_DIR)/final/gayal.def \
 	    --lef $(CHECK_LEFS_gayal) | tee $(CHECKS)/hold_buffers.log
 
 # FLAT TIMING AND CLOCK TARGETS
@@ -111,12 +115,12 @@ $(addprefix check-flat-,$(FLAT_RUNS)): check-flat-%:
 check-ir:
 	@mkdir -p $(CHECKS)
 	$(PYTHON) checks/ir_drop.py --limit 2.5 --lef $(CHECK_LEFS_gayal) \
-	    --report gayal=$(SIGNOFF_OUT)/gayal/report.json corr=$(SIGNOFF_OUT)/corr/report.json \
-	    --grid gayal=$(SIGNOFF_OUT)/gayal/layout/final.def:$(SIGNOFF_OUT)/gayal/ir \
+	    --report gayal=$(SIGNOFF_OUT)/$(FLAT_TOP)/report.json corr=$(SIGNOFF_OUT)/corr/report.json \
+	    --grid gayal=$(SIGNOFF_OUT)/$(FLAT_TOP)/layout/final.def:$(SIGNOFF_OUT)/$(FLAT_TOP)/ir \
 	        corr=$(SIGNOFF_OUT)/corr/layout/final.def:$(SIGNOFF_OUT)/corr/ir | tee $(CHECKS)/ir.log
 
 # SEAL RING AND FILL
-CHIP_GDS ?= $(BUILD)/gayal/final/gayal.gds
+CHIP_GDS ?= $(TOP_DIR)/final/gayal.gds
 
 .PHONY: check-gds
 check-gds: $(CHIP_GDS)
@@ -169,11 +173,11 @@ check-antenna-corr check-antenna-gayal: check-antenna-%: $(CHECKS)/antenna_%.lyr
 # Shift through every chain of the routed netlists, from the scan inputs to the scan outputs.
 # The top's netlist holds the bond pads, which the kit models nowhere.
 .PHONY: check-scan-flush check-scan-flush-corr
-check-scan-flush: $(BUILD)/corr/final/corr.v $(BUILD)/gayal/final/gayal.v
+check-scan-flush: $(BUILD)/corr/final/corr.v $(TOP_DIR)/final/gayal.v
 	$(check_simulator)
 	$(call file_list,$(CHECKS)/scan_flush.f,$(KIT_VERILOG) checks/bondpad_70x70.v $^ checks/scan_flush_tb.sv)
 	$(call simulate,$(CHECKS)/scan_flush.f,scan_flush_tb,1) \
-	    +scan_flops=$$($(PYTHON) checks/scan_flops.py $(BUILD)/gayal/final/gayal.v:gayal $(BUILD)/corr/final/corr.v:corr) \
+	    +scan_flops=$$($(PYTHON) checks/scan_flops.py $(TOP_DIR)/final/gayal.v:gayal $(BUILD)/corr/final/corr.v:corr) \
 	    | tee $(CHECKS)/scan_flush.log
 
 check-scan-flush-corr: $(BUILD)/corr/final/corr.v

@@ -91,3 +91,14 @@ eco1-frozen-list: $(ECO1)/eco1_patch/gayal.odb
 
 check-eco1-frozen: $(ECO1)/eco1_patch/gayal.odb
 	$(PYTHON) flow/lib/eco_frozen.py --check $(ECO1)/eco1_patch/removed.txt signoff/gayal_eco1.toml
+
+# OWN CHECKS
+# Every check of the routed top runs again on the ECO layout, with its own output folder. corr is
+# unchanged, so its strict antenna run is not repeated.
+ECO1_CHECK_SETTINGS := TOP_DIR=$(ECO1) TOP_RTL="$(addprefix $(ECO1_SRC)/,$(wildcard rtl/*.v))" FLAT_TOP=gayal_eco1 \
+    CHECKS=$(BUILD)/checks/gayal_eco1
+
+.PHONY: checks-routed-eco1
+checks-routed-eco1: $(ECO1_SRC)/patched
+	$(MAKE) -k check-reset-x check-hold-buffers check-clock check-flat-timing check-ir check-gds check-antenna-gayal \
+	    check-scan-flush check-floorplan-final check-eco1-frozen $(ECO1_CHECK_SETTINGS)
