@@ -56,6 +56,11 @@ endef
 # $1 file list, $2 top module, $3 seed
 simulate = poppy sim -nospecify --threads 2 -f $1 --top $2 --seed $3
 
+# A routed netlist starts from a random register state, as sign-off's gate runs do. The scan flops
+# that no reset reaches would otherwise hold unknowns that the bench sees on scan_out.
+# $1 file list, $2 top module, $3 seed
+simulate_netlist = $(call simulate,$1,$2,$3) -initreg random:$3
+
 # $1 level. A level's $1_FINISH list names the steps after streaming, in this order: sealring (the
 # kit's seal ring around the die), metalfill (the project's Metal1 to Metal5 fill, with
 # $1_METALFILL_ARGS) and fill (the kit's fill, which works only inside a seal ring; $1_FINISH_SKIP
