@@ -76,7 +76,9 @@
       "+test=stamp",
       "+test=lowscale +rx_phase_ns=6.6",
       "+test=status +rx_phase_ns=9.4",
-      "+test=resets +rx_phase_ns=14.1"
+      "+test=resets +rx_phase_ns=14.1",
+      "+test=clear_counts +rx_phase_ns=3.8",
+      "+test=clear_resets +rx_phase_ns=12.9"
     ]
   },
   "spec": "doc/spec.rst",
