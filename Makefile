@@ -37,6 +37,7 @@ include tools/tools.mk
 include flow/corr/corr.mk
 -include flow/gayal/gayal.mk
 include flow/gayal/eco1.mk
+include eco/bench.mk
 include checks/checks.mk
 include tb/bench.mk
 
