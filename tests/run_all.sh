@@ -36,6 +36,11 @@ step corr-function signoff run signoff/corr.toml --only lock,design,bench,mutant
 step gayal-function signoff run signoff/gayal.toml --only lock,design,bench,mutants,coverage
 step gayal-extra-runs make -j 4 bench-extra
 
+# RELEASE 1.1
+# eco1-unit also writes the patched copy of the sources that the ECO's sign-off bench reads.
+step eco1-unit make -j 2 eco1-unit
+step gayal-eco1-function signoff run signoff/gayal_eco1.toml --only design,bench
+
 # MAIN PARTITION THROUGH GLOBAL PLACEMENT, CHECKS AND EQUIVALENCE
 step corr-placed make ci-corr
 step own-checks make checks-ci
