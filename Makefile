@@ -249,26 +249,41 @@ corr-picture: $(BUILD)/corr/dplace/corr.def
 	$(call draw_layout,$<,doc/figures/corr_placed.png,800,corr,false)
 
 # SIGN-OFF
-# Both levels from their sources to GDS, the sign-off command on corr and then on the top, whose
-# run reads corr's verdict, and the project's own checks on the routed layouts. The strict antenna
-# runs read only the GDS and take about 25 minutes on one core, so they go beside the sign-off
-# runs. The steps after the build run even when one fails, and only SIGNOFF PASS counts as
-# passed. Each run records its figures in runs/signoff.csv. The release bars compare with that
-# record, so they run after it on the same build: make signoff-corr signoff-gayal SIGNOFF_ARGS=--release.
+# Release 1.0's two levels from their sources to GDS, then release 1.1's ECO on the top's routed
+# database, the sign-off command on corr, the top and the ECO, in that order because the top's runs
+# read corr's verdict, and the project's own checks on both routed tops. The ECO's GDS and the
+# strict antenna runs read only layouts, so they go beside the sign-off runs; two kit fill runs at
+# once would need about 40 GB, so the two tops' GDS are made one after the other. The steps after
+# the build run even when one fails, and only SIGNOFF PASS counts as passed. Each run records its
+# figures in runs/signoff.csv. The release bars compare with that record, so they run after it on
+# the same build: make signoff-corr signoff-gayal signoff-gayal_eco1 SIGNOFF_ARGS=--release.
 SIGNOFF_ARGS ?= --record
+SIGNOFF_LEVELS := $(LEVELS) gayal_eco1
 
-.PHONY: signoff signoff-levels $(addprefix signoff-,$(LEVELS))
+# The ECO's bench has ten runs, which stay inside sign-off's 40 s for all runs only with at most
+# four at a time.
+gayal_eco1_SIGNOFF_JOBS := -j 4
+
+.PHONY: signoff signoff-release-1 signoff-side-1 signoff-side-2 $(addprefix signoff-,$(SIGNOFF_LEVELS))
 signoff:
 	$(MAKE) corr-views $(BUILD)/gayal/final/gayal.gds
 	status=0; \
-	$(MAKE) -k -j2 signoff-levels $(CHECKS)/antenna_corr.lyrdb $(CHECKS)/antenna_gayal.lyrdb || status=1; \
-	$(MAKE) -k -j1 checks-routed || status=1; \
+	$(MAKE) -k -j2 signoff-release-1 signoff-side-1 || status=1; \
+	$(MAKE) -k -j2 signoff-gayal_eco1 signoff-side-2 || status=1; \
+	$(MAKE) -k -j1 checks-routed checks-routed-eco1 || status=1; \
 	exit $$status
 
-signoff-levels:
-	$(MAKE) -k -j1 $(addprefix signoff-,$(LEVELS))
+signoff-release-1:
+	$(MAKE) -k -j1 signoff-corr signoff-gayal
 
-$(addprefix signoff-,$(LEVELS)): signoff-%:
+signoff-side-1:
+	$(MAKE) -k -j1 eco1-views $(CHECKS)/antenna_corr.lyrdb
+
+signoff-side-2:
+	$(MAKE) -k -j1 $(CHECKS)/antenna_gayal.lyrdb
+	$(MAKE) -k -j1 $(BUILD)/checks/gayal_eco1/antenna_gayal.lyrdb $(ECO1_CHECK_SETTINGS)
+
+$(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/$*.toml $(SIGNOFF_ARGS) | tee $(SIGNOFF_OUT)/$*.log
+	signoff run signoff/$*.toml $($*_SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee $(SIGNOFF_OUT)/$*.log
 	@tail -n 1 $(SIGNOFF_OUT)/$*.log | grep -q '^SIGNOFF PASS' || { echo "$*: not signed off"; exit 1; }

@@ -5,7 +5,10 @@ The plan was read against the requirements before the RTL was written, with
 concrete cases worked through the data flow, the floorplan, the timing budgets
 and the clock and power plans. A second reading of the plan added the cases
 SR-1 to SR-4, and a reading of the first signed-off layouts and their records
-added CL-1 to CL-5. Each row gives the failing case, its severity, the fix now in the
+added CL-1 to CL-5. The statistics clear of release 1.1 was reviewed
+before its patch was final, with its cases worked through the interface and
+the RTL in two small simulations (SC-1 to SC-7), and a reading of release 1.0
+as delivered added RR-1 to RR-4. Each row gives the failing case, its severity, the fix now in the
 plan and the specification, and the test or run that covers it. The last
 column says where the covering test or run stands, from the runs named in
 ``runs/``.
@@ -241,3 +244,104 @@ column says where the covering test or run stands, from the runs named in
        other survivors change no port (reasons in ``tb/README.rst``).
      - Sign-off's mutant check at both levels.
      - passes (divider mutant caught; four survivors listed)
+   * - SC-1
+     - A ``CTRL`` word with ``stats_clear`` and ``dp_reset`` lands in the
+       cycle whose closing edge launches a fix's checksum byte. The fix
+       reaches the host whole, but the datapath reset clears ``fix_sent``
+       before the counter sees it, so the count stays 0. Release 1.0 does the
+       same with ``dp_reset`` alone, and a peak timeout on that edge is lost
+       too.
+     - high
+     - Outcome stated under Resets in the interface note: such a fix, and a
+       peak timeout on that edge, are not counted. No RTL change, since a
+       register outside the datapath reset would be new.
+     - Unit bench ``stats_clear_tb`` (``make eco1-unit``), which holds
+       ``fix_sent`` low for a checksum byte launched on that edge.
+     - passes
+   * - SC-2
+     - The clear is a separate write, so events between the start of the
+       status packet that software read and the clear cycle appear in no
+       packet: a fix sent 3 cycles after the take is lost to the count.
+     - high
+     - Stated in the interface note with the software procedure (keep the
+       last reading and take differences, clear only to restart). A
+       read-and-clear in one step needs a register to hold the request,
+       and the ECO adds none to the frozen layout.
+     - Unit bench rows "status packet queued at the clear" and "event in
+       the cycle after the clear".
+     - documented; not mended in hardware
+   * - SC-3
+     - A status request queued at a ``stats_clear`` with ``dp_reset``, or
+       made during a datapath reset, is dropped by that reset and never
+       answered, while the outcome table said a queued packet starts later.
+     - medium
+     - Outcome stated under Resets and in the table rows.
+     - Unit bench, whose model drops such requests and fails on a packet
+       that answers none.
+     - passes
+   * - SC-4
+     - The first patch touched ``rtl/`` only, so no bench exercised a row of
+       the outcome table.
+     - medium
+     - ``eco/stats_clear_tb.patch``: top-level runs ``clear_counts`` and
+       ``clear_resets`` in the sign-off bench, and the cycle-exact unit
+       bench.
+     - ``make eco1-unit``, ``make eco1-bench``, sign-off bench of
+       ``gayal_eco1``; ``make eco1-release1-fails`` shows them fail on
+       release 1.0.
+     - passes
+   * - SC-5
+     - The interface note said nothing of a packet acts before its end, but
+       an unknown type is counted at its type byte and a packet cut short at
+       the next start flag (release 1.0 behaviour).
+     - medium
+     - Interface note corrected.
+     - ``clear_resets`` sends bad packets just before and after the clear.
+     - passes
+   * - SC-6
+     - The definition of ``sweep_max`` still read "since the chip or
+       datapath reset".
+     - low
+     - Now names the statistics clear and a sweep in flight at it.
+     - Unit bench rows for a sweep ending in the clear cycle and in flight.
+     - passes
+   * - SC-7
+     - Status flag 0, "clear done", reads like the new statistics clear.
+     - low
+     - Renamed "correlator clear done".
+     - none needed (wording)
+     - done
+   * - RR-1
+     - A fresh clone of the repository lists no tag, so ``v1.0`` cannot be
+       found from it.
+     - medium
+     - The README names each release by its full commit hash; both tags are
+       set again.
+     - ``git ls-remote --tags`` on the landed repository.
+     - see README, Releases
+   * - RR-2
+     - The release 1.0 hand-off manifest names ``2ad10ee9cde4-dirty``,
+       because the recording runs rewrite ``runs/signoff.csv``.
+     - medium
+     - The manifest gives the full commit and every file that differs from
+       it with its digest; ``check-handoff`` fails on a dirty name or an
+       unlisted or changed file.
+     - Self-tests ``handoff-source`` and ``handoff-source-name``.
+     - passes
+   * - RR-3
+     - Two mutant-survivor arguments rested on a k-induction proof and a
+       400,000-cycle comparison that the project did not hold.
+     - medium
+     - Both are committed and rerun by ``make mutant-proofs`` (outside CI),
+       each first seen to fail on a mutant that the ports show.
+     - ``make mutant-proofs``
+     - passes (proof at depth 5; 0 mismatches over four seeds)
+   * - RR-4
+     - In shift mode a third of the timed endpoints are excepted (removal of
+       every flop's reset), with the reason that a reset has no hold relation
+       to the clock, which is not true of that path.
+     - medium
+     - Both shift SDCs give the real reason: the test procedure holds
+       ``rst_n`` high through shift.
+     - Sign-off ``exceptions`` at every level.
+     - passes
