@@ -39,7 +39,7 @@ step gayal-extra-runs make -j 4 bench-extra
 # RELEASE 1.1
 # eco1-unit also writes the patched copy of the sources that the ECO's sign-off bench reads.
 step eco1-unit make -j 2 eco1-unit
-step gayal-eco1-function signoff run signoff/gayal_eco1.toml --only design,bench -j 4
+step gayal-eco1-function signoff run signoff/gayal_eco1.toml --only lock,design,bench,mutants,coverage -j 4
 
 # MAIN PARTITION THROUGH GLOBAL PLACEMENT, CHECKS AND EQUIVALENCE
 step corr-placed make ci-corr
@@ -48,6 +48,7 @@ step own-checks make checks-ci
 # EARLY SIGN-OFF OF BOTH LEVELS
 step corr-early make corr-early
 step gayal-early make gayal-early
+step gayal-eco1-early make eco1-early
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
