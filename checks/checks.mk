@@ -286,7 +286,7 @@ check-floorplan-final:
 
 # SELF-TESTS
 # Each check runs once on a bad input and must fail there with every expected FAIL line.
-SELFTESTS := floorplan outline reset-x hold clock flat ir gds antenna scan-flush handoff handoff-source
+SELFTESTS := floorplan outline reset-x hold clock flat ir gds antenna scan-flush handoff handoff-source eco-frozen
 
 .PHONY: checks-selftest $(addprefix selftest-,$(SELFTESTS))
 checks-selftest: $(addprefix selftest-,$(SELFTESTS))

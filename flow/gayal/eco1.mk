@@ -108,3 +108,9 @@ checks-routed-eco1: $(ECO1_SRC)/patched
 .PHONY: eco1-early
 eco1-early: $(ECO1)/synth/gayal.v corr-views
 	signoff run signoff/gayal_eco1.toml --early $<
+
+# A removed cell that the list misses must fail the check.
+.PHONY: selftest-eco-frozen
+selftest-eco-frozen:
+	$(call expect_failure,eco-frozen,$(CHECK_CASES)/eco_frozen_bad.expected) \
+	    $(PYTHON) flow/lib/eco_frozen.py --check $(CHECK_CASES)/eco_frozen_bad.txt $(CHECK_CASES)/eco_frozen_bad.toml

@@ -19,7 +19,7 @@ def main():
     with open(args.removed) as removed:
         names = sorted(line.strip() for line in removed if line.strip() and not line.startswith("FILLER"))
     if not names:
-        sys.exit("eco_frozen: the ECO removed no cell, which a functional ECO cannot do")
+        sys.exit("FAIL eco-frozen: the ECO removed no cell, which a functional ECO cannot do")
 
     lines = [BEGIN, "except = ["]
     for start in range(0, len(names), 8):
@@ -31,14 +31,14 @@ def main():
         text = config.read()
     pattern = re.compile(re.escape(BEGIN) + r".*?" + re.escape(END), re.S)
     if not pattern.search(text):
-        sys.exit(f"eco_frozen: {args.config} has no generated except block")
+        sys.exit(f"FAIL eco-frozen: {args.config} has no generated except block")
     updated = pattern.sub(lambda match: block, text)
 
     if args.check:
         if updated != text:
-            sys.exit(f"eco_frozen: the except list of {args.config} differs from the {len(names)} cells "
+            sys.exit(f"FAIL eco-frozen: the except list of {args.config} differs from the {len(names)} cells "
                      f"that the ECO removed: run make eco1-frozen-list")
-        print(f"eco_frozen: {len(names)} removed cells listed")
+        print(f"PASS eco-frozen: {len(names)} removed cells listed")
         return
     with open(args.config, "w") as config:
         config.write(updated)
