@@ -15,9 +15,10 @@ eco1_run_args = $$($(PYTHON) -c "import json; print(next(a for a in json.load(op
 eco1_bench_files = $(addprefix $(ECO1_SRC)/tb/,gayal_tb_pkg.sv adc_model.sv host_driver.sv tx_monitor.sv gayal_tb.sv)
 eco1_need = @for file in $1; do test -s $$file || { echo "FAIL eco1: $$file is missing"; exit 1; }; done
 
-# $1 log; the run passes only when its last line is BENCH PASS
+# $1 log; the run passes only when the last line that the bench printed is BENCH PASS. The
+# simulator's own closing warnings ("NAME: warning: ...") come after it and are left out.
 define eco1_judge
-@tail -n 1 $1 | grep -qx "BENCH PASS" || { grep "^FAIL\|^ERROR" $1 | head -n 20; echo "$(notdir $1) did not end with BENCH PASS"; exit 1; }
+@grep -v '^[a-z]*: warning: ' $1 | tail -n 1 | grep -qx "BENCH PASS" && ! grep -q "^BENCH FAIL\|^FAIL\|^ERROR" $1 || { grep "^FAIL\|^ERROR" $1 | head -n 20; echo "$(notdir $1) did not end with BENCH PASS"; exit 1; }
 @echo "$(notdir $(basename $1)): BENCH PASS"
 endef
 
