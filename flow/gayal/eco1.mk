@@ -101,7 +101,7 @@ ECO1_CHECK_SETTINGS := TOP_DIR=$(ECO1) TOP_RTL="$(addprefix $(ECO1_SRC)/,$(wildc
 .PHONY: checks-routed-eco1
 checks-routed-eco1: $(ECO1_SRC)/patched
 	$(MAKE) -k check-reset-x check-hold-buffers check-clock check-flat-timing check-ir check-gds check-antenna-gayal \
-	    check-scan-flush check-floorplan-final check-eco1-frozen $(ECO1_CHECK_SETTINGS)
+	    check-scan-flush check-floorplan-final check-eco1-frozen eco1-release1-fails $(ECO1_CHECK_SETTINGS)
 
 # EARLY SIGN-OFF
 # As for release 1.0's top, CI reads the synthesized netlist of the patched RTL.
