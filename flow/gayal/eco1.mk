@@ -114,3 +114,13 @@ eco1-early: $(ECO1)/synth/gayal.v corr-views
 selftest-eco-frozen:
 	$(call expect_failure,eco-frozen,$(CHECK_CASES)/eco_frozen_bad.expected) \
 	    $(PYTHON) flow/lib/eco_frozen.py --check $(CHECK_CASES)/eco_frozen_bad.txt $(CHECK_CASES)/eco_frozen_bad.toml
+
+# PICTURE
+# The copied gates of the ECO over the routed top, for its record.
+.PHONY: eco1-picture
+eco1-picture: $(ECO1)/final/gayal.def
+	@mkdir -p doc/figures
+	@echo "picture doc/figures/gayal_eco1_cells.png"
+	@$(call level_env,gayal) PICTURE_DEF=$< PICTURE_PNG=doc/figures/gayal_eco1_cells.png PICTURE_WIDTH=900 PICTURE_EXTRA= \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash flow/gayal/eco1_picture.tcl > $(ECO1)/final/picture.log 2>&1 \
+	    || { tail -20 $(ECO1)/final/picture.log; exit 1; }
