@@ -122,11 +122,3 @@ eco1-picture: $(ECO1)/final/gayal.def
 	@mkdir -p doc/figures
 	$(call draw_layout,$<,doc/figures/gayal_eco1_cells.png,900,gayal,false,eco1_*)
 
-# The copied gates of the ECO over the routed top, for its record.
-.PHONY: eco1-picture
-eco1-picture: $(ECO1)/final/gayal.def
-	@mkdir -p doc/figures
-	@echo "picture doc/figures/gayal_eco1_cells.png"
-	@$(call level_env,gayal) PICTURE_DEF=$< PICTURE_PNG=doc/figures/gayal_eco1_cells.png PICTURE_WIDTH=900 PICTURE_EXTRA= \
-	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash flow/gayal/eco1_picture.tcl > $(ECO1)/final/picture.log 2>&1 \
-	    || { tail -20 $(ECO1)/final/picture.log; exit 1; }
