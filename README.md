@@ -15,47 +15,70 @@ SRAMs) under the top (`gayal`, with three more SRAMs).
 Routed top level (run `gayal-final-3`, whose layout release-1 rebuilt line for line); the
 floorplan and placement are in `doc/figures/`.
 
+**Release 1.1: @REL11_STATUS@** Release 1.1 adds a statistics clear
+(`CTRL.stats_clear`, `doc/interface.rst`) as a functional ECO on release 1.0's
+routed top. One `make signoff` from a clean checkout of commit
+79f41cdee9e4e6da6392fbc69bddb6bac4114b8d (run `release-2`) rebuilt both levels
+of release 1.0, made the ECO on the top, and gave @REL11_VERDICTS@, with every
+own check passing on both tops (`runs/eco1.rst`). The figures below come from
+that run.
+
 **Release 1.0: signed off.** One `make signoff` from a clean checkout of
-commit 2ad10ee (tag `v1.0`, run `release-1`) gave SIGNOFF PASS at `corr` and
-at the top (`gayal`), in both modes at the slow, typical and fast corners,
-with every own check passing, and sign-off's release bars passed at both
-levels on the same build (`runs/release.rst`). The figures below come from
-that run. To reproduce them from a clean checkout of that commit:
+commit 2ad10ee9cde4bda08a29303a41ffeaddb6568eac (run `release-1`) gave SIGNOFF
+PASS at `corr` and at the top (`gayal`), and the release bars passed at both
+levels on the same build (`runs/release.rst`). Release-2 rebuilt both levels
+with the same figures.
+
+| Release | Commit | Tag | Run | Levels |
+|---|---|---|---|---|
+| 1.1 | 79f41cdee9e4e6da6392fbc69bddb6bac4114b8d | `v1.1` | release-2 | `corr`, `gayal_eco1` (release 1.0's top with ECO 1) |
+| 1.0 | 2ad10ee9cde4bda08a29303a41ffeaddb6568eac | `v1.0` | release-1 | `corr`, `gayal` |
+
+To build and sign off release 1.1 (and release 1.0's levels with it) from a
+clean checkout of its commit, with `build/` empty:
 
     make signoff
-    make signoff-corr signoff-gayal SIGNOFF_ARGS=--release
-    make handoff check-handoff
+    make signoff-corr signoff-gayal signoff-gayal_eco1 SIGNOFF_ARGS=--release
+    make handoff check-handoff                      # release 1.0's levels
+    make handoff check-handoff HANDOFF_LEVELS="corr gayal_eco1" RELEASE=1.1 HANDOFF=build/handoff_1.1
+
+Release 1.0's own commit builds only `corr` and `gayal`: `make signoff`, then
+`make signoff-corr signoff-gayal SIGNOFF_ARGS=--release`.
 
 RTL freeze was declared at commit 8b518e2, with the outline that 53%
 utilization gives: die 2409.12 um square (die_area_um2 5,803,860) and a core
-side of 1723.68 um, now fixed numbers in the top's settings. The one RTL
-change since, the reset synchronizer's bypass built from a library mux, came
-from the crossing check's report (`runs/closure.rst`). LANES is 6.
+side of 1723.68 um, now fixed numbers in the top's settings. The ECO keeps
+that outline, the pins, the clock tree and the place of every cell of
+release 1.0. LANES is 6.
 
 ## Targets and results
 
-Runs: `corr-signoff-8` and `gayal-signoff-8` are the sign-off runs of
-release-1, and "own check" rows are the project's checks in the same run.
+Runs: in release-2, `corr-signoff-9`, `gayal-signoff-9` and `gayal_eco1-signoff-2` are the
+sign-off runs of `corr`, release 1.0's top and release 1.1's top; "own check" rows are the
+project's checks in the same run. Release 1.0's figures are those of release-1, which release-2
+repeated.
 
-| Target (specification) | Limit | Measured | Run |
+| Target (specification) | Limit | Release 1.1 (`gayal_eco1`) | Release 1.0 (`gayal`) |
 |---|---|---|---|
-| core_clk | 140 MHz (7.142 ns) | met at both levels, both modes, every corner | corr-signoff-8, gayal-signoff-8 |
-| setup slack, slow 1.08 V 125 C, 5% OCV, 0.2 ns | >= 0 | corr +0.741 ns, top +0.530 ns | corr-signoff-8, gayal-signoff-8 |
-| hold slack, all corners | >= 0 | corr +0.092 ns, top +0.077 ns | corr-signoff-8, gayal-signoff-8 |
-| flat timing across both levels, slow and fast, both modes | >= 0 | setup +0.530 ns, hold +0.077 ns (own check) | release-1 |
-| core_clk insertion, CLK pad to flops and SRAMs | <= 3.5 ns | 2.885 ns slow, 1.289 ns fast (own check) | release-1 |
-| skew, counting SRAM latency L | <= 0.6 ns | 0.318 ns slow, 0.209 ns fast (own check); each SRAM in `doc/integration.rst` | release-1 |
-| hold buffers | < 10% of cell area | 0.3% (own check) | release-1 |
-| utilization at start, square core | 53% | 52.6% of the fixed 1723.68 um core, die 2409.12 um (own check) | release-1 |
-| signal layers | Metal1 to Metal5 | met at both levels; signal ports on Metal5 at the bond pads | gayal-signoff-8 |
-| static IR drop per rail | <= 2.5% (1.5% top, 1.0% corr) | top 0.29% / 0.26%, corr 0.07% / 0.07%, summed 0.36% / 0.33% (VDD / VSS) | corr-signoff-8, gayal-signoff-8, own check |
-| current density | DC limits of the LEF | at most 22% of a limit (Metal1 rails) (own check) | release-1 |
-| antennas across `corr`'s edge | kit's ratios | 0 markers at both levels, strict deck (own check) | release-1 |
-| seal ring and fill | present, density rules | seal ring on every side (97% of each edge on 8 layers); the project's metal fill on Metal1 to Metal5, the kit's Activ, GatPoly and top-metal fill; every density rule passes | gayal-signoff-8, own check |
-| scan | three balanced chains | 3,014, 3,014 and 3,016 flops, flushed on the routed netlists (own check) | release-1 |
-| sweep_cycles (throughput) | <= 4,480 | 4,113 | workload run in both sign-off runs |
-| cells (estimate) | about 32,000 | 12,436 (corr) + 35,366 (top) after synthesis | corr-signoff-8, gayal-signoff-8 |
-| power at the workload | none | corr 36.9 mW, top 86.3 mW (with corr) | corr-signoff-8, gayal-signoff-8 |
+| core_clk | 140 MHz (7.142 ns) | met, both modes, every corner | met, both modes, every corner |
+| setup slack, slow 1.08 V 125 C, 5% OCV, 0.2 ns | >= 0 | @ECO_SETUP@ | +0.530 ns (corr +0.741 ns) |
+| hold slack, all corners | >= 0 | @ECO_HOLD@ | +0.077 ns (corr +0.092 ns) |
+| flat timing across both levels, slow and fast, both modes (own check) | >= 0 | @ECO_FLAT@ | setup +0.530 ns, hold +0.077 ns |
+| core_clk insertion, CLK pad to flops and SRAMs (own check) | <= 3.5 ns | @ECO_INS@ | 2.885 ns slow, 1.289 ns fast |
+| skew, counting SRAM latency L (own check) | <= 0.6 ns | @ECO_SKEW@ | 0.318 ns slow, 0.209 ns fast |
+| hold buffers (own check) | < 10% of cell area | @ECO_HOLDBUF@ | 0.3% |
+| utilization at start, square core (own check) | 53% | @ECO_UTIL@ | 52.6% of the fixed 1723.68 um core, die 2409.12 um |
+| signal layers | Metal1 to Metal5 | met | met |
+| static IR drop per rail (top 1.5%, corr 1.0%, summed 2.5%) | <= 2.5% | @ECO_IR@ | top 0.29% / 0.26%, summed 0.36% / 0.33% (VDD / VSS) |
+| current density (own check) | DC limits of the LEF | @ECO_EM@ | at most 22% of a limit |
+| antennas across `corr`'s edge (own check, strict deck) | kit's ratios | @ECO_ANT@ | 0 markers at both levels |
+| seal ring and fill (own check) | present, density rules | @ECO_GDS@ | 97% of each edge on 8 layers, fill on every layer |
+| scan (own check) | three balanced chains | @ECO_SCAN@ | 3,014, 3,014 and 3,016 flops |
+| sweep_cycles (throughput) | <= 4,480 | 4,113 | 4,113 |
+| cells (estimate) | about 32,000 | 12,436 (corr) + @ECO_SYNTH@ (top) after synthesis | 12,436 + 35,366 |
+| power at the workload | none | @ECO_POWER@ | 86.3 mW with corr (corr 36.9 mW) |
+| ECO: cells of release 1.0 moved | 0 | @ECO_MOVED@ | |
+| ECO: cells added, removed, resized; nets rerouted | recorded | @ECO_FROZEN@ | |
 
 What is closed: the specification, model and RTL of every unit; the
 testbenches (all runs pass on RTL and on both levels' netlists from random
@@ -66,7 +89,12 @@ layouts (the four-state reset run, flat timing across both levels, clock
 insertion and skew with each SRAM's latency, hold buffers, IR drop and
 current density, scan flush of the three chains, seal ring and fill,
 antennas by a strict copy of the kit's antenna deck, and the floorplans); the
-hand-off views, read back by their own check.
+hand-off views, read back by their own check. For release 1.1: the
+statistics clear's specification, its design review (rows SC-1 to SC-7 of
+`doc/design_review.rst`), the RTL and test patches in `eco/`, the ECO as
+scripted stages on release 1.0's routed top, its `[frozen]` table against that
+layout, the same sign-off and own checks on the ECO layout, and the new
+tests, which fail on release 1.0's netlist and pass on the ECO's.
 
 What is open or not done:
 
@@ -88,10 +116,18 @@ What is open or not done:
   during operation survived in earlier runs and was not drawn in the last.
 - Not delivered: a transistor-level netlist, SDF, timing models of shift
   mode and test patterns (`doc/integration.rst`).
+- The statistics clear is not tied to a status read, so events between a
+  status packet's start and the clear are counted in neither (SC-2): a
+  read-and-clear in one step would need a new register in the frozen layout.
+- A fix whose checksum byte leaves on the edge that starts a datapath reset
+  reaches the host but is not counted, in both releases (SC-1).
+- At the top, the rtl check leaves 617 (release 1.0) and 616 (release 1.1)
+  of 21,525 compare points to sign-off's random runs, unproved.
 
 ## Release 1.0
 
-Tag `v1.0` marks commit 2ad10ee, the commit that release-1 built. The
+Tag `v1.0` marks commit 2ad10ee9cde4bda08a29303a41ffeaddb6568eac, the commit
+that release-1 built. The
 release holds the RTL, testbenches, constraints, flow and checks of that
 commit, and `make handoff` collects from its build, for each level, the GDS
 (the chip's with seal ring and every fill), the routed netlist, the LEF
@@ -102,6 +138,25 @@ pad map, bond pad centres and the per-SRAM clock table, with a manifest
 +0.530 ns and hold +0.077 ns over both levels, insertion 2.885 ns and skew
 0.318 ns at slow, IR drop 0.36% summed, 86.3 mW at the workload, die
 2409.12 um square.
+
+## Release 1.1
+
+Release 1.1 is release 1.0 with ECO 1, the statistics clear: `CTRL` bit 10
+zeroes `rpl_drops`, `rx_errors`, `peak_timeouts`, the fix count and
+`sweep_max`, and keeps every other register and all datapath state. The
+outcome wherever the clear meets another request is in `doc/interface.rst`.
+`rtl/`, `tb/`, the constraints and the layout scripts of release 1.0 stay as
+they were, so `make` still rebuilds release 1.0's databases; the RTL and test
+change is in `eco/`, applied to a copy under `build/`. The ECO synthesizes the
+patched RTL, copies the 80 changed registers' cones into release 1.0's routed
+top, removes the 266 cells that become dead, places the new cells with every
+other cell locked, reroutes only the touched nets and writes the GDS with seal
+ring and fill (`runs/eco1.rst`, `doc/figures/gayal_eco1_cells.png`). `corr`
+and its views are release 1.0's. Its hand-off is built by
+`make handoff check-handoff HANDOFF_LEVELS="corr gayal_eco1" RELEASE=1.1
+HANDOFF=build/handoff_1.1` (`doc/integration.rst`). Its figures are those of
+the table above, from release-2 at commit
+79f41cdee9e4e6da6392fbc69bddb6bac4114b8d.
 
 ## Layout of the repository
 
@@ -114,6 +169,7 @@ pad map, bond pad centres and the per-SRAM clock table, with a manifest
 | `tb/` | testbenches: the chip, `corr`, and unit benches |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | layout scripts: shared library in `flow/lib/`, one folder per level |
+| `eco/` | release 1.1: the RTL and test patches of ECO 1, its bench rules and notes |
 | `tools/` | everything that names a particular tool: make include, synthesis and equivalence scripts, versions |
 | `checks/` | the project's own checks of targets that sign-off does not measure |
 | `signoff/` | sign-off configurations and locked limits of both levels, open items in `signoff/pending` |
@@ -131,10 +187,12 @@ sign-off. Only its verdict SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command of CI: model self-tests, generated files up to date, both levels' function checks with mutants and coverage, extra top-level runs, `corr` through global placement with its checks and equivalence, the own checks, early sign-off of both levels |
+| `make test` | the test command of CI: model self-tests, generated files up to date, the function checks of `corr`, `gayal` and `gayal_eco1` with mutants and coverage, extra top-level runs, the ECO's unit bench, `corr` through global placement with its checks and equivalence, the own checks, early sign-off of every level |
 | `make corr-views` | `corr` from RTL to GDS and its timing views |
 | `make gayal-final` | the top from RTL to GDS, on `corr`'s views |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff run --record` on each, the strict antenna check beside them, and the own checks |
-| `make signoff-corr signoff-gayal SIGNOFF_ARGS=--release` | the release bars on the same build, after `make signoff` |
+| `make signoff` | both levels and the ECO from a clean checkout to GDS, then `signoff run --record` on `corr`, `gayal` and `gayal_eco1`, the strict antenna check beside them, and the own checks on both tops |
+| `make signoff-corr signoff-gayal signoff-gayal_eco1 SIGNOFF_ARGS=--release` | the release bars on the same build, after `make signoff` |
+| `make eco1-views` | release 1.1: the ECO on release 1.0's routed top, to GDS and timing views |
+| `make eco1-unit eco1-bench` | release 1.1's unit bench and new top-level runs on the patched RTL |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC for chip integration, with a manifest (`doc/integration.rst`) |
 | `make check-handoff` | reads every hand-off view back with the tools' own readers |
