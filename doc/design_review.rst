@@ -317,8 +317,9 @@ column says where the covering test or run stands, from the runs named in
      - medium
      - The README names each release by its full commit hash; both tags are
        set again.
-     - ``git ls-remote --tags`` on the landed repository.
-     - see README, Releases
+     - ``git tag -l`` in the repository (``v1.0`` on 2ad10ee, ``v1.1`` on
+       79f41cd); whether tags travel with a landing was not checked.
+     - done
    * - RR-2
      - The release 1.0 hand-off manifest names ``2ad10ee9cde4-dirty``,
        because the recording runs rewrite ``runs/signoff.csv``.

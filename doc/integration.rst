@@ -32,9 +32,26 @@ and ``gayal-signoff-8`` and release runs ``corr-release-1`` and
 are those of ``corr-final-3`` and ``gayal-final-3``, rebuilt line for line.
 ``make check-handoff`` holds the shipped GDS of both levels, the abstract and
 Liberty views of ``corr``, both levels' DEF and the SDC files to the hashes
-that these runs recorded for their inputs. The manifest names the commit
+that these runs recorded for their inputs. That manifest names the commit
 ``2ad10ee9cde4-dirty``, since the recording runs rewrite ``runs/signoff.csv``
-in the checkout, the one file that differs.
+in the checkout. The manifest now gives the full commit and that file with its
+digest instead.
+
+Release 1.1 is release 1.0 with ECO 1, the statistics clear (interface note,
+Statistics clear), made on release 1.0's routed top (``runs/eco1.rst``). Its
+top is the level ``gayal_eco1``, whose files keep the design's name
+(``gayal/gayal.gds`` and so on), and ``corr`` is release 1.0's. It was built
+by the run ``release-2`` of commit 79f41cdee9e4e6da6392fbc69bddb6bac4114b8d
+(tag ``v1.1``), one ``make signoff`` in a clean checkout that also rebuilt
+release 1.0's levels. Its hand-off was built on that build by ``make handoff
+check-handoff HANDOFF_LEVELS="corr gayal_eco1" RELEASE=1.1
+HANDOFF=build/handoff_1.1`` in 92 s: 26 views, 399 MB, and all 59 items of the
+check passed. Its manifest names the full commit and the one file that differs
+in the checkout, ``runs/signoff.csv`` with its sha256, which the recording run
+had written. For the chip's integration the two
+releases differ only inside the core: ports, pins, pad map, bond pads, outline
+and clock tree are release 1.0's, and the per-SRAM clock table is written
+again from release 1.1's own parasitics.
 
 ===================================  =========================================================
 File (level ``L``)                   Contents

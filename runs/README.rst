@@ -21,11 +21,17 @@ corr-final-3     corr   final   +0.82     0.00      +0.10      0         0    83
 gayal-final-3    gayal  final   +0.14     0.00      +0.10      0         0    2,268,578   ``closure.rst``
 release-1        corr   final   +0.82     0.00      +0.10      0         0    838,384     ``release.rst``
 release-1        gayal  final   +0.14     0.00      +0.10      0         0    2,268,578   ``release.rst``
+eco1-dev         eco1   final   +0.14     0.00      +0.10      0         0    2,269,847   ``eco1.rst``
+release-2        corr   final   +0.82     0.00      +0.10      0         0    838,384     ``eco1.rst``
+release-2        gayal  final   +0.14     0.00      +0.10      0         0    2,268,578   ``eco1.rst``
+release-2        eco1   final   +0.14     0.00      +0.10      0         0    2,269,847   ``eco1.rst``
 ===============  =====  ======  ========  ========  =========  ========  ===  ==========  ===================
 
 The hold figures of the placed top are those of the transmit outputs before the tree, which the
 constraints model with the slow corner's pad delay (see ``gayal_place.rst``). Overflow counts
 global-routing edges over their real capacity, not over the adjusted one.
+The level ``eco1`` is ``gayal_eco1``, release 1.0's top with ECO 1; its stages add no global
+route of their own beyond the incremental one of the touched nets.
 The flow's hold figure of gayal-final-2 is on scan enable paths that only the flow times (it leaves
 scan_en free in functional mode). Sign-off's hold slack on that layout is +0.053 ns in every mode
 and corner.

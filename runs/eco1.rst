@@ -66,11 +66,102 @@ cells added / removed                                     387 / 266
 cells resized / moved                                     0 / 0
 nets rerouted                                             883
 fill cells removed / added                                403 / 535
-setup slack, slow (sign-off)        @REL_SETUP@           @ECO_SETUP@
-hold slack, all corners             @REL_HOLD@            @ECO_HOLD@
-power at the workload (with corr)   @REL_POWER@           @ECO_POWER@
-static IR drop VDD / VSS            @REL_IR@              @ECO_IR@
-DRC, LVS                            clean                 @ECO_DRC@
+setup slack, slow (sign-off)        +0.530 ns           +0.316 ns
+hold slack, all corners             +0.077 ns            +0.077 ns
+power at the workload (with corr)   86.30 mW           86.32 mW
+static IR drop VDD / VSS            0.29% / 0.26%              0.29% / 0.26%
+DRC, LVS                            clean                 clean
 ==================================  ====================  ====================
 
-@RESULTS@
+The worst setup path of release 1.1 is a new one: ``u_host_rx.u_parser.rx_errors[0]`` to
+``u_regs.u_rx_errors.count[0]``, 5.77 ns of data across the core, with +0.316 ns to spare
+(release 1.0's worst path, +0.530 ns, is unchanged and second). Hold is release 1.0's figure.
+The flow's own final report reads +0.14 ns setup and +0.10 ns hold at both tops.
+
+Release-2
+---------
+
+Settings: a fresh clone of commit 79f41cdee9e4e6da6392fbc69bddb6bac4114b8d with ``build/`` a new,
+empty link to a scratch disk, and ``make signoff`` as one command (NUM_CORES 8). It ended with
+no failed step after 9,034 s, beside a CI run and the release bars of ``corr`` and ``gayal``
+on the same machine::
+
+    SIGNOFF PASS corr: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS gayal: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS gayal_eco1: 31 passed; not applicable: rebuilt, faults, record
+
+Release 1.0's layouts came out equal to release-1's (both final DEF files line for line), and
+their sign-off figures equal the record. The ECO's DEF equals that of eco1-dev. The release
+bars, run after it on the same build with ``--release`` (``gayal_eco1`` with ``-j 4`` as in
+the Makefile, each into its own output folder)::
+
+    SIGNOFF PASS corr: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS gayal: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS gayal_eco1: 32 passed; not applicable: rebuilt, faults
+
+``[frozen]`` against release 1.0's final DEF passed all seven items (ports, pins, pin order,
+outline, clock tree, placement, with the 266 removed cells as its only exceptions), and the
+goals were met: no cell of release 1.0 moved, and 387 cells added, 266 removed, 0 resized and
+883 nets rerouted were recorded. equiv proved the ECO netlist equal to the patched RTL's
+synthesis, and rtl compared it with the patched Verilog (616 of 21,525 points on random runs).
+
+Own checks on the ECO layout (``runs/signoff/release2_eco1_checks.txt``), each PASS:
+
+=========================================  ======================================================
+Own check                                  Result
+=========================================  ======================================================
+reset unknowns, four states (patched RTL)  no control output unknown after reset
+hold buffers                               0.3% of the cell area
+clock insertion and skew (slow, fast)      2.885 and 1.289 ns; 0.318 and 0.209 ns, 11 SRAMs with L
+flat timing, both modes                    setup +0.316 ns (func slow), hold +0.077 ns (shift fast)
+IR drop summed, current density            0.36% VDD, 0.33% VSS; at most 22% of a DC limit
+seal ring and fill                         97% of each edge on 8 layers; fill on every layer
+strict antennas                            0 markers in 31 categories
+scan flush                                 chains of 3,014, 3,014 and 3,016 flops, as before
+floorplans                                 both pass; start utilization 52.8% of the fixed core
+frozen list                                266 removed cells, all listed
+new tests on release 1.0                   the unit bench and both new runs fail as expected
+                                           (18, 3 and 5 expected FAIL labels)
+=========================================  ======================================================
+
+The new tests pass on the ECO's netlists in sign-off's gate-level runs (files.synth and the
+final netlist, three random starts and all ones, 20 of 20 items), and they fail on release 1.0's
+routed netlist (own check above). Mutants drawn from the patched RTL left the same two survivors
+as release 1.0: ``sweep_max[6]`` stuck at 0, which no sweep length of this configuration sets
+(lengths are 17 + 1,024 per loaded code), and the divider count constant of
+``detector_interp``; neither is in the new logic. The unit bench, whose sweeps have free
+lengths, caught the ``sweep_max[6]`` mutant in a run by hand (10 FAIL lines, seed 1), but it is
+no sign-off bench.
+
+Wall time
+---------
+
+============================================  ================  ============================================
+Step (release-2)                              Time              Note
+============================================  ================  ============================================
+release 1.0's top, RTL to routed database     52 s              synthesis and every layout stage
+ECO, patched sources to routed database       18 s              synthesis 8 s, patch and placement 6 s,
+                                                                routing 2 s, final stage 2 s
+GDS finish of release 1.0's top               24 min            seal ring, metal fill, kit fill
+GDS finish of the ECO                         34 min            the same steps, beside two sign-off runs
+sign-off, corr / gayal / gayal_eco1           9 / 40 / 59 min   with the CI run and antenna runs beside
+``make signoff`` in all                       151 min
+release bars, corr / gayal / gayal_eco1      5 / 22 / 42 min   each in its own output folder
+hand-off of release 1.1                       92 s              ``make handoff check-handoff``, 59 items PASS
+============================================  ================  ============================================
+
+What failed, by class
+---------------------
+
+- Method: structural detection of changed registers (1), the equivalence tool as a comparison of
+  two netlists (2 refusals), a memory blow-up of the first cone digest (1).
+- Script: a destroyed net left in the sweep's work list (1), a recipe calling a picture script
+  that had been folded away (1), a bench verdict reading the simulator's warning line (1).
+- Timing: the first placements of the cones (-7.31 and -0.39 ns at global route), mended by the
+  averaging passes and the clear selected last.
+- Repair: global resizing of frozen cells, which broke legalization (1).
+- Build: one make call with another thread count, which restamped ``corr``'s stages (stopped and
+  rebuilt, the same layout).
+- Sign-off: the development run's stale ``corr`` verdict (drc, lvs, levels) and its missing record
+  row; none of these in release-2.
+

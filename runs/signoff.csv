@@ -28,3 +28,18 @@ gayal,setup_slack_ns,0.530199
 gayal,synth_cells,35366
 gayal,timed_endpoints,41644
 gayal,wire_length_um,2.21519e+06
+gayal_eco1,bench_sweep_cycles,4113
+gayal_eco1,cell_area_um2,775647
+gayal_eco1,core_area_um2,2.97107e+06
+gayal_eco1,die_area_um2,5.80386e+06
+gayal_eco1,excepted_endpoints,13604
+gayal_eco1,exceptions,24
+gayal_eco1,hold_slack_ns,0.076688
+gayal_eco1,max_delays_ns,81.426
+gayal_eco1,multicycles,12
+gayal_eco1,period_ns,7.142
+gayal_eco1,power_mw,86.3154
+gayal_eco1,setup_slack_ns,0.316109
+gayal_eco1,synth_cells,35645
+gayal_eco1,timed_endpoints,41644
+gayal_eco1,wire_length_um,2.2431e+06

@@ -45,6 +45,23 @@ corr-release-1     corr    the same build, --release            SIGNOFF PASS, 29
 gayal-release-1    gayal   the same build, --release            SIGNOFF PASS, 31 checks
 =================  ======  ==================================  ===========================================
 
+Release 1.1 adds the level ``gayal_eco1``, release 1.0's top with ECO 1 (``runs/eco1.rst``).
+
+=====================  ==========  ====================================  ==========================================
+Run                    Level       Layout                                Verdict
+=====================  ==========  ====================================  ==========================================
+gayal_eco1-signoff-1   gayal_eco1  eco1-dev, the working build            FAIL on drc, lvs and levels (its corr
+                                                                         verdict older than its corr GDS) and on
+                                                                         record (no row yet); the other 28 pass
+corr-signoff-9         corr        release-2, clean checkout of commit    SIGNOFF PASS, 28 checks, --record
+                                   79f41cd, by make signoff
+gayal-signoff-9        gayal       the same                              SIGNOFF PASS, 30 checks, --record
+gayal_eco1-signoff-2   gayal_eco1  the same                              SIGNOFF PASS, 31 checks, --record
+corr-release-2         corr        the same build, --release             SIGNOFF PASS, 29 checks
+gayal-release-2        gayal       the same build, --release             SIGNOFF PASS, 31 checks
+gayal_eco1-release-2   gayal_eco1  the same build, --release             SIGNOFF PASS, 32 checks
+=====================  ==========  ====================================  ==========================================
+
 gayal-signoff-1
 ---------------
 

@@ -15,13 +15,15 @@ SRAMs) under the top (`gayal`, with three more SRAMs).
 Routed top level (run `gayal-final-3`, whose layout release-1 rebuilt line for line); the
 floorplan and placement are in `doc/figures/`.
 
-**Release 1.1: @REL11_STATUS@** Release 1.1 adds a statistics clear
+**Release 1.1: signed off.** Release 1.1 adds a statistics clear
 (`CTRL.stats_clear`, `doc/interface.rst`) as a functional ECO on release 1.0's
 routed top. One `make signoff` from a clean checkout of commit
 79f41cdee9e4e6da6392fbc69bddb6bac4114b8d (run `release-2`) rebuilt both levels
-of release 1.0, made the ECO on the top, and gave @REL11_VERDICTS@, with every
-own check passing on both tops (`runs/eco1.rst`). The figures below come from
-that run.
+of release 1.0, made the ECO on the top, and gave SIGNOFF PASS at `corr`, at
+release 1.0's top (`gayal`) and at release 1.1's top (`gayal_eco1`), with every
+own check passing on both tops (`runs/eco1.rst`). On the same build the
+release bars gave SIGNOFF PASS at `corr` and `gayal`; at `gayal_eco1` they gave SIGNOFF PASS too (32 checks, the record and the frozen goals among them). The figures
+below come from that run.
 
 **Release 1.0: signed off.** One `make signoff` from a clean checkout of
 commit 2ad10ee9cde4bda08a29303a41ffeaddb6568eac (run `release-1`) gave SIGNOFF
@@ -61,24 +63,24 @@ repeated.
 | Target (specification) | Limit | Release 1.1 (`gayal_eco1`) | Release 1.0 (`gayal`) |
 |---|---|---|---|
 | core_clk | 140 MHz (7.142 ns) | met, both modes, every corner | met, both modes, every corner |
-| setup slack, slow 1.08 V 125 C, 5% OCV, 0.2 ns | >= 0 | @ECO_SETUP@ | +0.530 ns (corr +0.741 ns) |
-| hold slack, all corners | >= 0 | @ECO_HOLD@ | +0.077 ns (corr +0.092 ns) |
-| flat timing across both levels, slow and fast, both modes (own check) | >= 0 | @ECO_FLAT@ | setup +0.530 ns, hold +0.077 ns |
-| core_clk insertion, CLK pad to flops and SRAMs (own check) | <= 3.5 ns | @ECO_INS@ | 2.885 ns slow, 1.289 ns fast |
-| skew, counting SRAM latency L (own check) | <= 0.6 ns | @ECO_SKEW@ | 0.318 ns slow, 0.209 ns fast |
-| hold buffers (own check) | < 10% of cell area | @ECO_HOLDBUF@ | 0.3% |
-| utilization at start, square core (own check) | 53% | @ECO_UTIL@ | 52.6% of the fixed 1723.68 um core, die 2409.12 um |
+| setup slack, slow 1.08 V 125 C, 5% OCV, 0.2 ns | >= 0 | +0.316 ns (an ECO path, parser to `rx_errors`) | +0.530 ns (corr +0.741 ns) |
+| hold slack, all corners | >= 0 | +0.077 ns | +0.077 ns (corr +0.092 ns) |
+| flat timing across both levels, slow and fast, both modes (own check) | >= 0 | setup +0.316 ns, hold +0.077 ns | setup +0.530 ns, hold +0.077 ns |
+| core_clk insertion, CLK pad to flops and SRAMs (own check) | <= 3.5 ns | 2.885 ns slow, 1.289 ns fast | 2.885 ns slow, 1.289 ns fast |
+| skew, counting SRAM latency L (own check) | <= 0.6 ns | 0.318 ns slow, 0.209 ns fast | 0.318 ns slow, 0.209 ns fast |
+| hold buffers (own check) | < 10% of cell area | 0.3% | 0.3% |
+| utilization at start, square core (own check) | 53% | 52.8% (patched RTL), same core and die | 52.6% of the fixed 1723.68 um core, die 2409.12 um |
 | signal layers | Metal1 to Metal5 | met | met |
-| static IR drop per rail (top 1.5%, corr 1.0%, summed 2.5%) | <= 2.5% | @ECO_IR@ | top 0.29% / 0.26%, summed 0.36% / 0.33% (VDD / VSS) |
-| current density (own check) | DC limits of the LEF | @ECO_EM@ | at most 22% of a limit |
-| antennas across `corr`'s edge (own check, strict deck) | kit's ratios | @ECO_ANT@ | 0 markers at both levels |
-| seal ring and fill (own check) | present, density rules | @ECO_GDS@ | 97% of each edge on 8 layers, fill on every layer |
-| scan (own check) | three balanced chains | @ECO_SCAN@ | 3,014, 3,014 and 3,016 flops |
+| static IR drop per rail (top 1.5%, corr 1.0%, summed 2.5%) | <= 2.5% | top 0.29% / 0.26%, summed 0.36% / 0.33% | top 0.29% / 0.26%, summed 0.36% / 0.33% (VDD / VSS) |
+| current density (own check) | DC limits of the LEF | at most 22% of a limit | at most 22% of a limit |
+| antennas across `corr`'s edge (own check, strict deck) | kit's ratios | 0 markers (corr unchanged) | 0 markers at both levels |
+| seal ring and fill (own check) | present, density rules | 97% of each edge on 8 layers, fill on every layer | 97% of each edge on 8 layers, fill on every layer |
+| scan (own check) | three balanced chains | 3,014, 3,014 and 3,016 flops (unchanged) | 3,014, 3,014 and 3,016 flops |
 | sweep_cycles (throughput) | <= 4,480 | 4,113 | 4,113 |
-| cells (estimate) | about 32,000 | 12,436 (corr) + @ECO_SYNTH@ (top) after synthesis | 12,436 + 35,366 |
-| power at the workload | none | @ECO_POWER@ | 86.3 mW with corr (corr 36.9 mW) |
-| ECO: cells of release 1.0 moved | 0 | @ECO_MOVED@ | |
-| ECO: cells added, removed, resized; nets rerouted | recorded | @ECO_FROZEN@ | |
+| cells (estimate) | about 32,000 | 12,436 (corr) + 35,645 (top) after synthesis | 12,436 + 35,366 |
+| power at the workload | none | 86.3 mW with corr | 86.3 mW with corr (corr 36.9 mW) |
+| ECO: cells of release 1.0 moved | 0 | 0 (`[frozen]` placement passes, 266 removed cells listed) | |
+| ECO: cells added, removed, resized; nets rerouted | recorded | 387 added, 266 removed, 0 resized; 883 nets rerouted | |
 
 What is closed: the specification, model and RTL of every unit; the
 testbenches (all runs pass on RTL and on both levels' netlists from random
