@@ -165,3 +165,11 @@ What failed, by class
 - Sign-off: the development run's stale ``corr`` verdict (drc, lvs, levels) and its missing record
   row; none of these in release-2.
 
+
+CI
+--
+
+``.ci/run`` from a fresh clone of 79f41cd with an empty HOME passed all 14 steps in 1,904 s,
+beside release-2 (the ECO's function check with mutants took 1,011 s of it, at four cores). The
+commits after 79f41cd change documents, the picture script and its make rule only; CI was not
+run again on them.
