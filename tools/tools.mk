@@ -5,7 +5,7 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr -version 2>&1 
 define run_synthesis
 @echo "synthesis of $1$(if $2, into $2)"
 @mkdir -p $(or $2,$(BUILD)/$1/synth)
-@$(call level_env,$1) SYNTH_TOP=$1 SYNTH_OUT=$(or $2,$(BUILD)/$1/synth) SYNTH_FILES="$(or $3,$($1_VERILOG_FILES))" \
+@$(call level_env,$1) SYNTH_TOP=$(call design_of,$1) SYNTH_OUT=$(or $2,$(BUILD)/$1/synth) SYNTH_FILES="$(or $3,$($1_VERILOG_FILES))" \
     SYNTH_KEEP="$($1_SYNTH_KEEP)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
     gatesyn tools/synth.tcl > $(or $2,$(BUILD)/$1/synth)/synth.log 2>&1 || { tail -20 $(or $2,$(BUILD)/$1/synth)/synth.log; exit 1; }
 @grep -h "FLOW-040" $(or $2,$(BUILD)/$1/synth)/synth.log
@@ -48,7 +48,7 @@ endef
 # $1 level; a rule that sets ECO_DIR streams the level's layout from that folder instead
 define stream_layout
 @echo "GDS of $1"
-@klayout -zz -r flow/lib/stream.py -rd def_file=$(or $(ECO_DIR),$(BUILD)/$1)/final/$1.def -rd out=$(or $(ECO_DIR),$(BUILD)/$1)/final/$1.gds \
+@klayout -zz -r flow/lib/stream.py -rd def_file=$(or $(ECO_DIR),$(BUILD)/$1)/final/$(call design_of,$1).def -rd out=$(or $(ECO_DIR),$(BUILD)/$1)/final/$(call design_of,$1).gds \
     -rd map=$(PLATFORM_DIR)/sg13g2.map -rd lefs="$(abspath $(TECH_LEF) $(SC_LEF) $(call sram_lef,$($1_MACROS)) $($1_LEFS))" \
     -rd cells="$(abspath $(SC_GDS) $(call sram_gds,$($1_MACROS)) $($1_GDS))" > $(or $(ECO_DIR),$(BUILD)/$1)/final/stream.log 2>&1 \
     || { tail -20 $(or $(ECO_DIR),$(BUILD)/$1)/final/stream.log; exit 1; }
@@ -71,16 +71,16 @@ KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 kit_klayout = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/$1
 define finish_layout
 $(if $($1_FINISH),@echo "finish of $1: $($1_FINISH)"
-@mv $(or $(ECO_DIR),$(BUILD)/$1)/final/$1.gds $(or $(ECO_DIR),$(BUILD)/$1)/final/$1_streamed.gds
-$(if $(filter sealring,$($1_FINISH)),@read die_x die_y < <(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $(or $(ECO_DIR),$(BUILD)/$1)/final/$1.def); \
-    $(call kit_klayout,sealring.py) -rd width=$$die_x -rd height=$$die_y -rd input=$(or $(ECO_DIR),$(BUILD)/$1)/final/$1_streamed.gds \
-    -rd output=$(or $(ECO_DIR),$(BUILD)/$1)/final/$1_sealed.gds > $(or $(ECO_DIR),$(BUILD)/$1)/final/sealring.log 2>&1 \
-    || { tail -20 $(or $(ECO_DIR),$(BUILD)/$1)/final/sealring.log; exit 1; },@cp $(or $(ECO_DIR),$(BUILD)/$1)/final/$1_streamed.gds $(or $(ECO_DIR),$(BUILD)/$1)/final/$1_sealed.gds)
-$(if $(filter metalfill,$($1_FINISH)),@klayout -zz -r flow/lib/metal_fill.py -rd input=$(or $(ECO_DIR),$(BUILD)/$1)/final/$1_sealed.gds \
-    -rd output=$(or $(ECO_DIR),$(BUILD)/$1)/final/$1_metal.gds -rd report=$(or $(ECO_DIR),$(BUILD)/$1)/final/metal_fill.rpt $($1_METALFILL_ARGS) \
-    > $(or $(ECO_DIR),$(BUILD)/$1)/final/metal_fill.log 2>&1 && test -s $(or $(ECO_DIR),$(BUILD)/$1)/final/$1_metal.gds \
-    || { tail -20 $(or $(ECO_DIR),$(BUILD)/$1)/final/metal_fill.log; echo "metal fill of $1 failed"; exit 1; },@cp $(or $(ECO_DIR),$(BUILD)/$1)/final/$1_sealed.gds $(or $(ECO_DIR),$(BUILD)/$1)/final/$1_metal.gds)
-$(if $(filter fill,$($1_FINISH)),@$(call kit_klayout,filler.py) $(foreach area,$($1_FINISH_SKIP),-rd $(area)) -rd output_file=$(or $(ECO_DIR),$(BUILD)/$1)/final/$1.gds \
-    $(or $(ECO_DIR),$(BUILD)/$1)/final/$1_metal.gds > $(or $(ECO_DIR),$(BUILD)/$1)/final/fill.log 2>&1 || { tail -20 $(or $(ECO_DIR),$(BUILD)/$1)/final/fill.log; exit 1; },@cp $(or $(ECO_DIR),$(BUILD)/$1)/final/$1_metal.gds $(or $(ECO_DIR),$(BUILD)/$1)/final/$1.gds)
-@rm -f $(or $(ECO_DIR),$(BUILD)/$1)/final/$1_streamed.gds $(or $(ECO_DIR),$(BUILD)/$1)/final/$1_sealed.gds $(or $(ECO_DIR),$(BUILD)/$1)/final/$1_metal.gds)
+@mv $(or $(ECO_DIR),$(BUILD)/$1)/final/$(call design_of,$1).gds $(or $(ECO_DIR),$(BUILD)/$1)/final/$(call design_of,$1)_streamed.gds
+$(if $(filter sealring,$($1_FINISH)),@read die_x die_y < <(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $(or $(ECO_DIR),$(BUILD)/$1)/final/$(call design_of,$1).def); \
+    $(call kit_klayout,sealring.py) -rd width=$$die_x -rd height=$$die_y -rd input=$(or $(ECO_DIR),$(BUILD)/$1)/final/$(call design_of,$1)_streamed.gds \
+    -rd output=$(or $(ECO_DIR),$(BUILD)/$1)/final/$(call design_of,$1)_sealed.gds > $(or $(ECO_DIR),$(BUILD)/$1)/final/sealring.log 2>&1 \
+    || { tail -20 $(or $(ECO_DIR),$(BUILD)/$1)/final/sealring.log; exit 1; },@cp $(or $(ECO_DIR),$(BUILD)/$1)/final/$(call design_of,$1)_streamed.gds $(or $(ECO_DIR),$(BUILD)/$1)/final/$(call design_of,$1)_sealed.gds)
+$(if $(filter metalfill,$($1_FINISH)),@klayout -zz -r flow/lib/metal_fill.py -rd input=$(or $(ECO_DIR),$(BUILD)/$1)/final/$(call design_of,$1)_sealed.gds \
+    -rd output=$(or $(ECO_DIR),$(BUILD)/$1)/final/$(call design_of,$1)_metal.gds -rd report=$(or $(ECO_DIR),$(BUILD)/$1)/final/metal_fill.rpt $($1_METALFILL_ARGS) \
+    > $(or $(ECO_DIR),$(BUILD)/$1)/final/metal_fill.log 2>&1 && test -s $(or $(ECO_DIR),$(BUILD)/$1)/final/$(call design_of,$1)_metal.gds \
+    || { tail -20 $(or $(ECO_DIR),$(BUILD)/$1)/final/metal_fill.log; echo "metal fill of $1 failed"; exit 1; },@cp $(or $(ECO_DIR),$(BUILD)/$1)/final/$(call design_of,$1)_sealed.gds $(or $(ECO_DIR),$(BUILD)/$1)/final/$(call design_of,$1)_metal.gds)
+$(if $(filter fill,$($1_FINISH)),@$(call kit_klayout,filler.py) $(foreach area,$($1_FINISH_SKIP),-rd $(area)) -rd output_file=$(or $(ECO_DIR),$(BUILD)/$1)/final/$(call design_of,$1).gds \
+    $(or $(ECO_DIR),$(BUILD)/$1)/final/$(call design_of,$1)_metal.gds > $(or $(ECO_DIR),$(BUILD)/$1)/final/fill.log 2>&1 || { tail -20 $(or $(ECO_DIR),$(BUILD)/$1)/final/fill.log; exit 1; },@cp $(or $(ECO_DIR),$(BUILD)/$1)/final/$(call design_of,$1)_metal.gds $(or $(ECO_DIR),$(BUILD)/$1)/final/$(call design_of,$1).gds)
+@rm -f $(or $(ECO_DIR),$(BUILD)/$1)/final/$(call design_of,$1)_streamed.gds $(or $(ECO_DIR),$(BUILD)/$1)/final/$(call design_of,$1)_sealed.gds $(or $(ECO_DIR),$(BUILD)/$1)/final/$(call design_of,$1)_metal.gds)
 endef
