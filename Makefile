@@ -30,6 +30,11 @@ DONT_USE_CELLS := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13
 # Scan flops come in by swap after the floorplan, so synthesis maps to plain flops only.
 SYNTH_DONT_USE := $(DONT_USE_CELLS) sg13g2_sdf*
 
+# Files inside a level are named after its design, which an ECO level or a derivative shares with
+# the level it comes from. The hand-off names each folder after the design too.
+gayal_eco1_DESIGN := gayal
+design_of = $(or $($1_DESIGN),$1)
+
 STAGES := floorplan pdn gplace dplace cts groute droute fill final
 LEVELS := corr
 
@@ -37,6 +42,7 @@ include tools/tools.mk
 include flow/corr/corr.mk
 -include flow/gayal/gayal.mk
 include flow/gayal/eco1.mk
+include flow/lanes8/lanes8.mk
 include eco/bench.mk
 include checks/checks.mk
 include tb/bench.mk
@@ -56,66 +62,66 @@ endef
 
 # STAGE RULES
 # Layout settings reach the scripts in the environment. $1 is the level.
-level_env = DESIGN_NAME=$1 RESULTS_DIR=$(BUILD)/$1 SDC_FILE=$($1_SDC) \
+level_env = DESIGN_NAME=$(call design_of,$1) RESULTS_DIR=$(BUILD)/$1 SDC_FILE=$($1_SDC) \
     PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
     ADDITIONAL_LEFS="$(call sram_lef,$($1_MACROS)) $($1_LEFS)" \
     SLOW_LIB_FILES="$(SC_LIB_slow) $(call sram_lib,$($1_MACROS),slow) $($1_LIBS_slow)" \
     FAST_LIB_FILES="$(SC_LIB_fast) $(call sram_lib,$($1_MACROS),fast) $($1_LIBS_fast)" \
     TYP_LIB_FILES="$(SC_LIB_typ) $(call sram_lib,$($1_MACROS),typ) $($1_LIBS_typ)" \
-    DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(NUM_CORES)
+    DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(NUM_CORES)$(if $($1_SETUP), LEVEL_SETUP=$($1_SETUP))
 
 # A level's own views (a hardened block's abstract, pads) count as stage inputs too.
-layout_inputs = flow/lib/run.tcl flow/lib/flow.tcl flow/$1/setup.tcl \
-    $(firstword $(wildcard flow/$1/$2.tcl) flow/lib/$2.tcl) $($1_$2_SCRIPTS) $($1_SDC) \
+layout_inputs = flow/lib/run.tcl flow/lib/flow.tcl flow/$(call design_of,$1)/setup.tcl $($1_SETUP) \
+    $(firstword $(wildcard flow/$(call design_of,$1)/$2.tcl) flow/lib/$2.tcl) $($1_$2_SCRIPTS) $($1_SDC) \
     $($1_LEFS) $($1_LIBS_slow) $($1_LIBS_fast)
 
 # $1 level, $2 stage, $3 the file that the stage starts from, $4 the stage's product (odb)
 define stage_rules
-$(BUILD)/$1/$2/$1.$(or $4,odb): $(BUILD)/$1/$2/inputs.sha256
+$(BUILD)/$1/$2/$(call design_of,$1).$(or $4,odb): $(BUILD)/$1/$2/inputs.sha256
 	$$(call run_layout,$1,$2)
 
-$(BUILD)/$1/$2/$1.def: $(BUILD)/$1/$2/$1.$(or $4,odb)
+$(BUILD)/$1/$2/$(call design_of,$1).def: $(BUILD)/$1/$2/$(call design_of,$1).$(or $4,odb)
 
 $(BUILD)/$1/$2/inputs.sha256: $3 $(call layout_inputs,$1,$2) FORCE
 	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(TOOL_VERSIONS) $(call level_env,$1))
 
 .PHONY: $1-$2
-$1-$2: $(BUILD)/$1/$2/$1.$(or $4,odb)
+$1-$2: $(BUILD)/$1/$2/$(call design_of,$1).$(or $4,odb)
 endef
 
 define level_rules
-$(BUILD)/$1/synth/$1.v: $(BUILD)/$1/synth/inputs.sha256
+$(BUILD)/$1/synth/$(call design_of,$1).v: $(BUILD)/$1/synth/inputs.sha256
 	$$(call run_synthesis,$1)
 
 $(BUILD)/$1/synth/inputs.sha256: $($1_VERILOG_FILES) $($1_SDC) $(SYNTH_SCRIPT) $($1_LIBS_slow) FORCE
 	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(TOOL_VERSIONS) $(SYNTH_DONT_USE) $($1_SYNTH_KEEP) $(call level_env,$1))
 
 .PHONY: $1-synth
-$1-synth: $(BUILD)/$1/synth/$1.v
+$1-synth: $(BUILD)/$1/synth/$(call design_of,$1).v
 
-$(call stage_rules,$1,floorplan,$(BUILD)/$1/synth/$1.v)
-$(call stage_rules,$1,pdn,$(BUILD)/$1/floorplan/$1.odb)
-$(call stage_rules,$1,gplace,$(BUILD)/$1/pdn/$1.odb)
-$(call stage_rules,$1,dplace,$(BUILD)/$1/gplace/$1.odb)
-$(call stage_rules,$1,cts,$(BUILD)/$1/dplace/$1.odb)
-$(call stage_rules,$1,groute,$(BUILD)/$1/cts/$1.odb)
-$(call stage_rules,$1,droute,$(BUILD)/$1/groute/$1.odb)
-$(call stage_rules,$1,fill,$(BUILD)/$1/droute/$1.odb)
-$(call stage_rules,$1,final,$(BUILD)/$1/fill/$1.odb)
-$(call stage_rules,$1,check,$(BUILD)/$1/gplace/$1.odb,rpt)
-$(call stage_rules,$1,eco,$(BUILD)/$1/final/$1.odb)
+$(call stage_rules,$1,floorplan,$(BUILD)/$1/synth/$(call design_of,$1).v)
+$(call stage_rules,$1,pdn,$(BUILD)/$1/floorplan/$(call design_of,$1).odb)
+$(call stage_rules,$1,gplace,$(BUILD)/$1/pdn/$(call design_of,$1).odb)
+$(call stage_rules,$1,dplace,$(BUILD)/$1/gplace/$(call design_of,$1).odb)
+$(call stage_rules,$1,cts,$(BUILD)/$1/dplace/$(call design_of,$1).odb)
+$(call stage_rules,$1,groute,$(BUILD)/$1/cts/$(call design_of,$1).odb)
+$(call stage_rules,$1,droute,$(BUILD)/$1/groute/$(call design_of,$1).odb)
+$(call stage_rules,$1,fill,$(BUILD)/$1/droute/$(call design_of,$1).odb)
+$(call stage_rules,$1,final,$(BUILD)/$1/fill/$(call design_of,$1).odb)
+$(call stage_rules,$1,check,$(BUILD)/$1/gplace/$(call design_of,$1).odb,rpt)
+$(call stage_rules,$1,eco,$(BUILD)/$1/final/$(call design_of,$1).odb)
 
-$(BUILD)/$1/final/$1.v $(BUILD)/$1/final/$1.lef $(BUILD)/$1/final/$1.spef: $(BUILD)/$1/final/$1.odb
+$(BUILD)/$1/final/$(call design_of,$1).v $(BUILD)/$1/final/$(call design_of,$1).lef $(BUILD)/$1/final/$(call design_of,$1).spef: $(BUILD)/$1/final/$(call design_of,$1).odb
 
-$(BUILD)/$1/final/$1.gds: $(BUILD)/$1/final/$1.def flow/lib/stream.py flow/lib/metal_fill.py $($1_GDS)
+$(BUILD)/$1/final/$(call design_of,$1).gds: $(BUILD)/$1/final/$(call design_of,$1).def flow/lib/stream.py flow/lib/metal_fill.py $($1_GDS)
 	$$(call stream_layout,$1)
 	$$(call finish_layout,$1)
 
-$(BUILD)/$1/final/$1_%.lib: $(BUILD)/$1/final/$1.odb flow/lib/views.tcl
+$(BUILD)/$1/final/$(call design_of,$1)_%.lib: $(BUILD)/$1/final/$(call design_of,$1).odb flow/lib/views.tcl
 	$$(call write_view,$1,$$*)
 
 .PHONY: $1-views
-$1-views: $(foreach corner,slow typ fast,$(BUILD)/$1/final/$1_$(corner).lib) $(BUILD)/$1/final/$1.gds
+$1-views: $(foreach corner,slow typ fast,$(BUILD)/$1/final/$(call design_of,$1)_$(corner).lib) $(BUILD)/$1/final/$(call design_of,$1).gds
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -189,11 +195,6 @@ MODES := func shift
 RC_slow := rcmax
 RC_typ := rcnom
 RC_fast := rcmin
-
-# Files inside a level are named after its design, which an ECO level shares with the level it
-# changes. The hand-off names each folder after the design too.
-gayal_eco1_DESIGN := gayal
-design_of = $(or $($1_DESIGN),$1)
 
 # $1 level, $2 its design; each entry is FILE=SOURCE, the file named inside the hand-off
 handoff_views = $2/$2.gds=$(BUILD)/$1/final/$2.gds $2/$2.v=$(BUILD)/$1/final/$2.v $2/$2.lef=$(BUILD)/$1/final/$2.lef \

@@ -1,4 +1,4 @@
-include = ["signoff/gayal.limits.toml", "signoff/gayal_top.toml"]
+include = ["signoff/gayal.limits.toml", "signoff/gayal_top.toml", "signoff/gayal_outline.toml"]
 design = "designs/gayal.json"
 patience = 3
 

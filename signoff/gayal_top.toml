@@ -31,12 +31,6 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-[[macro]]
-name = "corr"
-lef = "build/corr/final/corr.lef"
-gds = "build/corr/final/corr.gds"
-lib = { slow = "build/corr/final/corr_slow.lib", typical = "build/corr/final/corr_typ.lib", fast = "build/corr/final/corr_fast.lib" }
-
 # CLOCKS IN SHIFT
 # The forwarded transmit clock divides the 25 MHz shift clock by two.
 [[timing.clock]]
@@ -87,13 +81,6 @@ load_ff = 10000
 [[timing.macro_pin]]
 name = ["u_pad_tx_*/pad", "u_pad_adc_*/pad", "u_pad_irq/pad", "u_pad_scan_out*/pad"]
 reason = "output pads drive the board's 10 pF, above their Liberty's capacitance and transition limits"
-
-# POWER
-# Each core supply pad feeds the core ring through its own link; the points
-# sit on those links next to the pads (die coordinates, um).
-[power]
-sources.VDD = [["TopMetal2", 604.0, 324.98], ["TopMetal2", 2085.4, 517.48], ["TopMetal2", 2085.4, 1927.48], ["TopMetal2", 1900.0, 2086.66], ["TopMetal2", 496.0, 2086.66], ["TopMetal2", 323.72, 937.48], ["TopMetal2", 323.72, 727.48], ["TopMetal2", 323.72, 517.48]]
-sources.VSS = [["TopMetal2", 496.0, 334.98], ["TopMetal2", 2089.12, 388.99], ["TopMetal2", 2089.12, 2008.99], ["TopMetal2", 2008.0, 2076.66], ["TopMetal2", 388.0, 2076.66], ["TopMetal2", 320.0, 820.99], ["TopMetal2", 320.0, 604.99], ["TopMetal2", 320.0, 388.99]]
 
 # CROSSINGS
 [[crossing]]

@@ -219,7 +219,7 @@ puts [report_trunk clock_t* slow]
 # BALANCE
 # The registers under each tap (not behind a clock gate), behind each clock gate, and in corr (at
 # the mean latency of its own tree) are delayed to the latest of these groups.
-source [file join [file dirname $results] corr final corr.clock.tcl]
+source [file join [file dirname $results] $corr_level final corr.clock.tcl]
 set target ""
 for {set round 0} {$round < 3} {incr round} {
     set groups {}

@@ -18,7 +18,7 @@ report_cell_share "hold buffers" {hold*}
 report_cell_share "clock tree" {clkbuf_* clock_* sram_clock_*}
 
 # CLOCK TARGETS
-source [file join [file dirname $results] corr final corr.clock.tcl]
+source [file join [file dirname $results] $corr_level final corr.clock.tcl]
 set corr [[ord::get_db_block] findInst $corr_pattern]
 set report [open [report_file sram_clocks.rpt] w]
 foreach corner {slow fast} {

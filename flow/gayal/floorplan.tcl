@@ -22,7 +22,7 @@ proc content_area {} {
     }
     return [list $cells $srams]
 }
-source [file join [file dirname $results] corr floorplan corr.outline.tcl]
+source [file join [file dirname $results] $corr_level floorplan corr.outline.tcl]
 foreach name {corr_cell_area corr_sram_area} {
     if {![info exists $name]} {
         error "the correlator's outline file gives no $name"

@@ -4,6 +4,7 @@ set die_side 2409.12                ;# core and two margins
 set margin_x 342.72                 ;# die edge to core, a multiple of the site width
 set margin_y 343.98                 ;# die edge to core, a multiple of the row height
 set corr_origin {40.32 41.58}       ;# core coordinates, 40 um channels south and west
+set corr_level corr                 ;# build folder of the correlator that the top holds
 set transmit_band 30.24             ;# cell band between the attitude SRAMs and the north core edge
 set attitude_channel 60.0           ;# between the attitude SRAMs, in line with the transmit pads
 set sequencer_band 128.52           ;# between the attitude SRAMs and the filter SRAM

@@ -1,0 +1,58 @@
+# EIGHT-LANE DERIVATIVE
+# Release 2.0 is release 1.1's function at eight Doppler lanes. Its sources are a copy of rtl/ and
+# tb/ with ECO 1's patches and then the lane patches in lanes8/ applied, so that rtl/ and tb/ keep
+# building releases 1.0 and 1.1.
+LANES8 := $(BUILD)/lanes8
+LANES8_SRC := $(LANES8)/src
+LANES8_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard lanes8/*.patch))
+
+$(LANES8_SRC)/inputs.sha256: $(LANES8_PATCHES) $(ECO1_SOURCES) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),)
+
+$(LANES8_SRC)/patched: $(LANES8_SRC)/inputs.sha256
+	@rm -rf $(LANES8_SRC)/rtl $(LANES8_SRC)/tb $@
+	@cp -r rtl tb $(LANES8_SRC)/
+	@for patch in $(LANES8_PATCHES); do patch -s -d $(LANES8_SRC) -p1 --no-backup-if-mismatch < $$patch; done
+	@touch $@
+
+.PHONY: lanes8-src
+lanes8-src: $(LANES8_SRC)/patched
+
+$(LANES8_SRC)/rtl/%.v: $(LANES8_SRC)/patched ;
+
+# CORRELATOR
+# corr8 keeps corr's outline, pins, scripts and settings.
+LEVELS += corr8
+corr8_DESIGN := corr
+corr8_VERILOG_FILES := $(patsubst rtl/%,$(LANES8_SRC)/rtl/%,$(corr_VERILOG_FILES))
+corr8_MACROS := $(corr_MACROS)
+corr8_SDC := $(corr_SDC)
+corr8_SYNTH_KEEP := $(corr_SYNTH_KEEP)
+$(foreach stage,floorplan gplace check cts final,$(eval corr8_$(stage)_SCRIPTS := $(corr_$(stage)_SCRIPTS)))
+corr8_FINISH := $(corr_FINISH)
+corr8_METALFILL_ARGS := $(corr_METALFILL_ARGS)
+CORR8_VIEWS := $(BUILD)/corr8/final
+
+$(BUILD)/corr8/floorplan/corr.outline.tcl: $(BUILD)/corr8/floorplan/corr.odb
+$(BUILD)/corr8/final/corr.clock.tcl: $(BUILD)/corr8/final/corr.odb
+
+# TOP LEVEL
+# gayal8 is the top's flow around corr8, with its own outline in flow/lanes8/gayal8.tcl.
+LEVELS += gayal8
+gayal8_DESIGN := gayal
+gayal8_SETUP := flow/lanes8/gayal8.tcl
+gayal8_VERILOG_FILES := $(patsubst rtl/%,$(LANES8_SRC)/rtl/%,$(gayal_VERILOG_FILES))
+gayal8_MACROS := $(gayal_MACROS)
+gayal8_SDC := $(gayal_SDC)
+gayal8_SYNTH_KEEP := $(gayal_SYNTH_KEEP)
+gayal8_LEFS := $(patsubst $(CORR_VIEWS)/%,$(CORR8_VIEWS)/%,$(gayal_LEFS))
+$(foreach corner,slow typ fast,$(eval gayal8_LIBS_$(corner) := $(patsubst $(CORR_VIEWS)/%,$(CORR8_VIEWS)/%,$(gayal_LIBS_$(corner)))))
+gayal8_GDS := $(patsubst $(CORR_VIEWS)/%,$(CORR8_VIEWS)/%,$(gayal_GDS))
+gayal8_FINISH := $(gayal_FINISH)
+gayal8_FINISH_SKIP := $(gayal_FINISH_SKIP)
+gayal8_METALFILL_ARGS := $(gayal_METALFILL_ARGS)
+gayal8_floorplan_SCRIPTS := $(patsubst $(BUILD)/corr/%,$(BUILD)/corr8/%,$(gayal_floorplan_SCRIPTS))
+gayal8_gplace_SCRIPTS := $(gayal_gplace_SCRIPTS)
+
+.PHONY: lanes8-synth
+lanes8-synth: corr8-synth gayal8-synth
