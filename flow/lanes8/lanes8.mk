@@ -24,6 +24,7 @@ $(LANES8_SRC)/rtl/%.v: $(LANES8_SRC)/patched ;
 # corr8 keeps corr's outline, pins, scripts and settings.
 LEVELS += corr8
 corr8_DESIGN := corr
+corr8_SETUP := flow/lanes8/corr8.tcl
 corr8_VERILOG_FILES := $(patsubst rtl/%,$(LANES8_SRC)/rtl/%,$(corr_VERILOG_FILES))
 corr8_MACROS := $(corr_MACROS)
 corr8_SDC := $(corr_SDC)
@@ -56,3 +57,21 @@ gayal8_gplace_SCRIPTS := $(gayal_gplace_SCRIPTS)
 
 .PHONY: lanes8-synth
 lanes8-synth: corr8-synth gayal8-synth
+
+# SUPPLY POINTS
+# Sign-off's IR run feeds the grid at one point beside each core supply pad. The points follow the
+# placed pads, so they are computed from gayal8's power grid and kept in its configuration, which
+# check-gayal8-power holds to the layout.
+GAYAL8_POWER := signoff/gayal8_power.toml
+power_sources = $(PYTHON) flow/lib/power_sources.py $1 --lef $(PLATFORM_DIR)/lef/sg13g2_io.lef --out $2 \
+    --source "gayal8's power grid (make gayal8-power)"
+
+.PHONY: gayal8-power check-gayal8-power
+gayal8-power: $(BUILD)/gayal8/pdn/gayal.def
+	$(call power_sources,$<,$(GAYAL8_POWER))
+
+check-gayal8-power: $(BUILD)/gayal8/pdn/gayal.def
+	$(call power_sources,$<,$(BUILD)/gayal8/pdn/power.toml) > /dev/null
+	@cmp -s $(BUILD)/gayal8/pdn/power.toml $(GAYAL8_POWER) \
+	    || { diff $(GAYAL8_POWER) $(BUILD)/gayal8/pdn/power.toml; echo "FAIL gayal8 power: $(GAYAL8_POWER) differs from the power grid; run make gayal8-power"; exit 1; }
+	@echo "PASS gayal8 power: $(GAYAL8_POWER) matches the power grid"
