@@ -11,13 +11,19 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 # The placed database that CI holds to the floorplan and scan targets; final after routing.
 CHECK_STAGE ?= gplace
 
-# The top's build folder and RTL, which an ECO of the top replaces.
+# The top's build folder, RTL, settings and views, which an ECO of the top or a derivative replaces,
+# and the correlator's build folder, settings and sign-off run.
 TOP_DIR ?= $(BUILD)/gayal
 TOP_RTL ?= $(wildcard rtl/*.v)
+TOP_SETTINGS ?= flow/gayal/setup.tcl
+TOP_LEFS ?= $(gayal_LEFS)
+CORR_DIR ?= $(BUILD)/corr
+CORR_SETTINGS ?= flow/corr/setup.tcl
+CORR_RUN ?= corr
 
 CHECK_MACROS := $(sort $(corr_MACROS) $(gayal_MACROS))
 CHECK_LEFS_corr := $(TECH_LEF) $(SC_LEF) $(call sram_lef,$(corr_MACROS))
-CHECK_LEFS_gayal := $(TECH_LEF) $(SC_LEF) $(call sram_lef,$(CHECK_MACROS)) $(gayal_LEFS)
+CHECK_LEFS_gayal = $(TECH_LEF) $(SC_LEF) $(call sram_lef,$(CHECK_MACROS)) $(TOP_LEFS)
 
 # Sign-off's corner names, and the SRAM latency slews of the plan (clock, data) at each corner.
 SIGNOFF_CORNER_slow := slow_1p08V_125C
@@ -41,16 +47,16 @@ gayal_ENTRIES := 'u_pad_scan_in0/p2c>u_corr/scan_in[0]' 'u_pad_scan_in1/p2c>u_co
     'u_pad_scan_in2/p2c>u_corr/scan_in[2]'
 
 .PHONY: check-floorplan-corr check-floorplan-gayal
-check-floorplan-corr: $(BUILD)/corr/$(CHECK_STAGE)/corr.def
+check-floorplan-corr: $(CORR_DIR)/$(CHECK_STAGE)/corr.def
 	@mkdir -p $(CHECKS)
 	$(PYTHON) checks/floorplan.py --level corr --def $< --lef $(CHECK_LEFS_corr) \
-	    --settings flow/corr/setup.tcl --chain $(corr_CHAINS) | tee $(CHECKS)/floorplan_corr.log
+	    --settings $(CORR_SETTINGS) --chain $(corr_CHAINS) | tee $(CHECKS)/floorplan_corr.log
 
-check-floorplan-gayal: $(TOP_DIR)/$(CHECK_STAGE)/gayal.def $(TOP_DIR)/synth/gayal.v $(BUILD)/corr/synth/corr.v
+check-floorplan-gayal: $(TOP_DIR)/$(CHECK_STAGE)/gayal.def $(TOP_DIR)/synth/gayal.v $(CORR_DIR)/synth/corr.v
 	@mkdir -p $(CHECKS)
 	$(PYTHON) checks/floorplan.py --level gayal --def $< --lef $(CHECK_LEFS_gayal) \
-	    --settings flow/gayal/setup.tcl flow/gayal/padmap.tcl \
-	    --netlist $(TOP_DIR)/synth/gayal.v:gayal $(BUILD)/corr/synth/corr.v:corr \
+	    --settings $(TOP_SETTINGS) flow/gayal/padmap.tcl \
+	    --netlist $(TOP_DIR)/synth/gayal.v:gayal $(CORR_DIR)/synth/corr.v:corr \
 	    --chain $(gayal_CHAINS) --entry $(gayal_ENTRIES) | tee $(CHECKS)/floorplan_gayal.log
 
 # RESET UNKNOWNS
@@ -74,9 +80,9 @@ check-reset-x:
 
 # HOLD BUFFERS
 .PHONY: check-hold-buffers
-check-hold-buffers: $(BUILD)/corr/final/corr.def $(TOP_DIR)/final/gayal.def
+check-hold-buffers: $(CORR_DIR)/final/corr.def $(TOP_DIR)/final/gayal.def
 	@mkdir -p $(CHECKS)
-	$(PYTHON) checks/hold_buffers.py --def corr=$(BUILD)/corr/final/corr.def gayal=$(TOP_DIR)/final/gayal.def \
+	$(PYTHON) checks/hold_buffers.py --def corr=$(CORR_DIR)/final/corr.def gayal=$(TOP_DIR)/final/gayal.def \
 	    --lef $(CHECK_LEFS_gayal) | tee $(CHECKS)/hold_buffers.log
 
 # FLAT TIMING AND CLOCK TARGETS
@@ -87,8 +93,8 @@ FLAT_TOP ?= gayal
 # $1 corner
 flat_libs = $(SC_LIB_$1) $(call sram_lib,$(CHECK_MACROS),$1) $(filter-out $(CORR_VIEWS)/%,$(gayal_LIBS_$1))
 flat_env = CHECK_CORNER=$1 CHECK_LIBS="$(call flat_libs,$1)" CHECK_TOP=gayal \
-    CHECK_NETLISTS="$(SIGNOFF_OUT)/corr/layout/final.v $(SIGNOFF_OUT)/$(FLAT_TOP)/layout/final.v" \
-    CHECK_SPEF="gayal=$(SIGNOFF_OUT)/$(FLAT_TOP)/parasitics/$(SIGNOFF_CORNER_$1).spef u_corr=$(SIGNOFF_OUT)/corr/parasitics/$(SIGNOFF_CORNER_$1).spef"
+    CHECK_NETLISTS="$(SIGNOFF_OUT)/$(CORR_RUN)/layout/final.v $(SIGNOFF_OUT)/$(FLAT_TOP)/layout/final.v" \
+    CHECK_SPEF="gayal=$(SIGNOFF_OUT)/$(FLAT_TOP)/parasitics/$(SIGNOFF_CORNER_$1).spef u_corr=$(SIGNOFF_OUT)/$(CORR_RUN)/parasitics/$(SIGNOFF_CORNER_$1).spef"
 
 .PHONY: check-clock
 check-clock: check-clock-slow check-clock-fast
@@ -115,9 +121,9 @@ $(addprefix check-flat-,$(FLAT_RUNS)): check-flat-%:
 check-ir:
 	@mkdir -p $(CHECKS)
 	$(PYTHON) checks/ir_drop.py --limit 2.5 --lef $(CHECK_LEFS_gayal) \
-	    --report gayal=$(SIGNOFF_OUT)/$(FLAT_TOP)/report.json corr=$(SIGNOFF_OUT)/corr/report.json \
+	    --report gayal=$(SIGNOFF_OUT)/$(FLAT_TOP)/report.json corr=$(SIGNOFF_OUT)/$(CORR_RUN)/report.json \
 	    --grid gayal=$(SIGNOFF_OUT)/$(FLAT_TOP)/layout/final.def:$(SIGNOFF_OUT)/$(FLAT_TOP)/ir \
-	        corr=$(SIGNOFF_OUT)/corr/layout/final.def:$(SIGNOFF_OUT)/corr/ir | tee $(CHECKS)/ir.log
+	        corr=$(SIGNOFF_OUT)/$(CORR_RUN)/layout/final.def:$(SIGNOFF_OUT)/$(CORR_RUN)/ir | tee $(CHECKS)/ir.log
 
 # SEAL RING AND FILL
 CHIP_GDS ?= $(TOP_DIR)/final/gayal.gds
@@ -157,7 +163,7 @@ antenna_run = rm -f $3 && klayout -b -r $(ANTENNA_DECK) -rd input=$(abspath $1) 
     -rd threads=$(ANTENNA_THREADS) > $(basename $3).log 2>&1 && test -s $3 \
     || { tail -n 20 $(basename $3).log; echo "FAIL antenna deck: no report $3" >&2; exit 1; }
 
-$(CHECKS)/antenna_corr.lyrdb: $(BUILD)/corr/final/corr.gds $(ANTENNA_DECK)
+$(CHECKS)/antenna_corr.lyrdb: $(CORR_DIR)/final/corr.gds $(ANTENNA_DECK)
 	$(call antenna_run,$<,corr,$@)
 
 $(CHECKS)/antenna_gayal.lyrdb: $(CHIP_GDS) $(ANTENNA_DECK)
@@ -173,14 +179,14 @@ check-antenna-corr check-antenna-gayal: check-antenna-%: $(CHECKS)/antenna_%.lyr
 # Shift through every chain of the routed netlists, from the scan inputs to the scan outputs.
 # The top's netlist holds the bond pads, which the kit models nowhere.
 .PHONY: check-scan-flush check-scan-flush-corr
-check-scan-flush: $(BUILD)/corr/final/corr.v $(TOP_DIR)/final/gayal.v
+check-scan-flush: $(CORR_DIR)/final/corr.v $(TOP_DIR)/final/gayal.v
 	$(check_simulator)
 	$(call file_list,$(CHECKS)/scan_flush.f,$(KIT_VERILOG) checks/bondpad_70x70.v $^ checks/scan_flush_tb.sv)
 	$(call simulate,$(CHECKS)/scan_flush.f,scan_flush_tb,1) \
-	    +scan_flops=$$($(PYTHON) checks/scan_flops.py $(TOP_DIR)/final/gayal.v:gayal $(BUILD)/corr/final/corr.v:corr) \
+	    +scan_flops=$$($(PYTHON) checks/scan_flops.py $(TOP_DIR)/final/gayal.v:gayal $(CORR_DIR)/final/corr.v:corr) \
 	    | tee $(CHECKS)/scan_flush.log
 
-check-scan-flush-corr: $(BUILD)/corr/final/corr.v
+check-scan-flush-corr: $(CORR_DIR)/final/corr.v
 	$(check_simulator)
 	$(call file_list,$(CHECKS)/scan_flush_corr.f,+define+SCAN_PARTITION $(KIT_VERILOG) $< checks/scan_flush_tb.sv)
 	$(call simulate,$(CHECKS)/scan_flush_corr.f,scan_flush_tb,1) \

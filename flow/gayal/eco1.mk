@@ -116,9 +116,10 @@ selftest-eco-frozen:
 	    $(PYTHON) flow/lib/eco_frozen.py --check $(CHECK_CASES)/eco_frozen_bad.txt $(CHECK_CASES)/eco_frozen_bad.toml
 
 # PICTURE
-# The copied gates of the ECO over the routed top, for its record.
+# The cells that the ECO added to release 1.0's routed top, fill aside, over the die with every
+# other standard cell hidden.
 .PHONY: eco1-picture
-eco1-picture: $(ECO1)/final/gayal.def
+eco1-picture: $(ECO1)/final/gayal.def $(BUILD)/gayal/final/gayal.def
 	@mkdir -p doc/figures
-	$(call draw_layout,$<,doc/figures/gayal_eco1_cells.png,900,gayal,false,eco1_*)
-
+	$(PYTHON) flow/lib/added_cells.py $(BUILD)/gayal/final/gayal.def $< $(ECO1)/final/added_cells.txt
+	$(call draw_layout,$<,doc/figures/gayal_eco1_cells.png,900,gayal,false,$(ECO1)/final/added_cells.txt)

@@ -75,3 +75,37 @@ check-gayal8-power: $(BUILD)/gayal8/pdn/gayal.def
 	@cmp -s $(BUILD)/gayal8/pdn/power.toml $(GAYAL8_POWER) \
 	    || { diff $(GAYAL8_POWER) $(BUILD)/gayal8/pdn/power.toml; echo "FAIL gayal8 power: $(GAYAL8_POWER) differs from the power grid; run make gayal8-power"; exit 1; }
 	@echo "PASS gayal8 power: $(GAYAL8_POWER) matches the power grid"
+
+# OWN CHECKS
+# Every check of the routed chip runs on the derivative with its own levels, settings and output
+# folder.
+LANES8_CHECK_SETTINGS := TOP_DIR=$(BUILD)/gayal8 TOP_RTL="$(addprefix $(LANES8_SRC)/,$(wildcard rtl/*.v))" \
+    TOP_SETTINGS="flow/gayal/setup.tcl $(gayal8_SETUP)" TOP_LEFS="$(gayal8_LEFS)" FLAT_TOP=gayal8 \
+    CORR_DIR=$(BUILD)/corr8 CORR_SETTINGS="flow/corr/setup.tcl $(corr8_SETUP)" CORR_RUN=corr8 \
+    CHECKS=$(BUILD)/checks/gayal8
+
+.PHONY: checks-routed-lanes8 checks-antenna-lanes8
+checks-routed-lanes8: $(LANES8_SRC)/patched
+	$(MAKE) -k check-reset-x check-hold-buffers check-clock check-flat-timing check-ir check-gds \
+	    check-scan-flush check-floorplan-final check-gayal8-power $(LANES8_CHECK_SETTINGS)
+
+checks-antenna-lanes8:
+	$(MAKE) -k check-antenna $(LANES8_CHECK_SETTINGS)
+
+# EARLY SIGN-OFF
+# CI reads both levels' synthesized netlists; the top takes corr8's routed views.
+.PHONY: corr8-early gayal8-early
+corr8-early: $(BUILD)/corr8/synth/corr.v
+	signoff run signoff/corr8.toml --early $<
+
+gayal8-early: $(BUILD)/gayal8/synth/gayal.v corr8-views
+	signoff run signoff/gayal8.toml --early $<
+
+# HISTORY WORD LOADS
+# The placed paths from each copy of the history word register, for the record.
+.PHONY: corr8-history-fanout
+corr8-history-fanout: $(BUILD)/corr8/final/corr.odb
+	@mkdir -p $(BUILD)/checks/gayal8
+	SC_LIB=$(SC_LIB_slow) SRAM_LIBS="$(call sram_lib,$(corr_MACROS),slow)" NETLIST=$(BUILD)/corr8/final/corr.v \
+	    SPEF=$(BUILD)/corr8/final/corr.spef SDC=$(corr_SDC) \
+	    $(STA) flow/lanes8/history_fanout.tcl | tee $(BUILD)/checks/gayal8/history_fanout.log

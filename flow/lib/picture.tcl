@@ -18,35 +18,29 @@ set units [[ord::get_db_block] getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $units}}]
 
 # HIGHLIGHT
-# Cells that match the pattern are highlighted over the placement, without wires, and the view
-# is their box with a margin of 50 um.
-set pattern [expr {[info exists ::env(PICTURE_HIGHLIGHT)] ? $::env(PICTURE_HIGHLIGHT) : ""}]
-if {$pattern ne ""} {
+# The cells named in the file, one a line, are drawn in a highlight colour over the die, and every
+# other standard cell is hidden, so that only they, the macros and the pads stand out.
+set cell_file [expr {[info exists ::env(PICTURE_CELLS)] ? $::env(PICTURE_CELLS) : ""}]
+if {$cell_file ne ""} {
     gui::set_display_controls "Layers/*" visible false
     gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Instances/StdCells/*" visible false
+    gui::set_display_controls "Misc/*" visible false
+    gui::set_display_controls "Misc/Instances/Blockages" visible false
+    gui::set_display_controls "Tracks/*" visible false
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Misc/Instances/Names" visible false
     gui::set_display_controls "Misc/Instances/Pins" visible false
     gui::set_display_controls "Misc/Instances/Blockages" visible false
-    select -type Inst -name $pattern -highlight 4
-    set box {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match $pattern [$inst getName]]} {
-            lassign [$inst getLocation] x y
-            if {$box eq {}} {
-                set box [list $x $y $x $y]
-            }
-            lassign $box left bottom right top
-            set box [list [expr {min($left, $x)}] [expr {min($bottom, $y)}] [expr {max($right, $x)}] [expr {max($top, $y)}]]
+    set handle [open $cell_file]
+    set names [split [string trim [read $handle]] "\n"]
+    close $handle
+    foreach name $names {
+        if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+            error "picture: no cell $name in $::env(PICTURE_DEF)"
         }
+        select -type Inst -name $name -highlight 3
     }
-    if {$box eq {}} {
-        error "picture: no cell matches $pattern"
-    }
-    set margin [expr {50 * $units}]
-    lassign $box left bottom right top
-    set area [lmap value [list [expr {$left - $margin}] [expr {$bottom - $margin}] [expr {$right + $margin}] [expr {$top + $margin}]] {
-        expr {double($value) / $units}
-    }]
+    puts "picture: [llength $names] cells highlighted"
 }
 save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
