@@ -80,7 +80,7 @@ $(if $(filter metalfill,$($1_FINISH)),@klayout -zz -r flow/lib/metal_fill.py -rd
     -rd output=$(or $(ECO_DIR),$(BUILD)/$1)/final/$(call design_of,$1)_metal.gds -rd report=$(or $(ECO_DIR),$(BUILD)/$1)/final/metal_fill.rpt $($1_METALFILL_ARGS) \
     > $(or $(ECO_DIR),$(BUILD)/$1)/final/metal_fill.log 2>&1 && test -s $(or $(ECO_DIR),$(BUILD)/$1)/final/$(call design_of,$1)_metal.gds \
     || { tail -20 $(or $(ECO_DIR),$(BUILD)/$1)/final/metal_fill.log; echo "metal fill of $1 failed"; exit 1; },@cp $(or $(ECO_DIR),$(BUILD)/$1)/final/$(call design_of,$1)_sealed.gds $(or $(ECO_DIR),$(BUILD)/$1)/final/$(call design_of,$1)_metal.gds)
-$(if $(filter fill,$($1_FINISH)),@$(call kit_klayout,filler.py) $(foreach area,$($1_FINISH_SKIP),-rd $(area)) -rd output_file=$(or $(ECO_DIR),$(BUILD)/$1)/final/$(call design_of,$1).gds \
+$(if $(filter fill,$($1_FINISH)),@$(HEAVY) env $(call kit_klayout,filler.py) $(foreach area,$($1_FINISH_SKIP),-rd $(area)) -rd output_file=$(or $(ECO_DIR),$(BUILD)/$1)/final/$(call design_of,$1).gds \
     $(or $(ECO_DIR),$(BUILD)/$1)/final/$(call design_of,$1)_metal.gds > $(or $(ECO_DIR),$(BUILD)/$1)/final/fill.log 2>&1 || { tail -20 $(or $(ECO_DIR),$(BUILD)/$1)/final/fill.log; exit 1; },@cp $(or $(ECO_DIR),$(BUILD)/$1)/final/$(call design_of,$1)_metal.gds $(or $(ECO_DIR),$(BUILD)/$1)/final/$(call design_of,$1).gds)
 @rm -f $(or $(ECO_DIR),$(BUILD)/$1)/final/$(call design_of,$1)_streamed.gds $(or $(ECO_DIR),$(BUILD)/$1)/final/$(call design_of,$1)_sealed.gds $(or $(ECO_DIR),$(BUILD)/$1)/final/$(call design_of,$1)_metal.gds)
 endef
