@@ -55,9 +55,8 @@ include tb/bench.mk
 FORCE:
 
 define stamp
-mkdir -p $(dir $1)
-{ sha256sum $2; echo '$3'; } | sha256sum > $1.new
-if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; echo "$(dir $1): inputs changed"; fi
+mkdir -p $(dir $1); new=$$(mktemp $1.XXXXXX); { sha256sum $2; echo '$3'; } | sha256sum > $$new; \
+if cmp -s $$new $1; then rm $$new; else mv $$new $1; echo "$(dir $1): inputs changed"; fi
 endef
 
 # STAGE RULES
@@ -187,7 +186,7 @@ help:
 # Another release takes its own level set and folder, for example
 # make handoff HANDOFF_LEVELS="corr gayal_eco1" RELEASE=1.1 HANDOFF=build/handoff_1.1
 RELEASE ?= 1.0
-HANDOFF_LEVELS ?= $(LEVELS)
+HANDOFF_LEVELS ?= corr gayal
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF).work
 TIMING_CORNERS := slow typ fast
@@ -250,41 +249,83 @@ corr-picture: $(BUILD)/corr/dplace/corr.def
 	$(call draw_layout,$<,doc/figures/corr_placed.png,800,corr,false)
 
 # SIGN-OFF
-# Release 1.0's two levels from their sources to GDS, then release 1.1's ECO on the top's routed
-# database, the sign-off command on corr, the top and the ECO, in that order because the top's runs
-# read corr's verdict, and the project's own checks on both routed tops. The ECO's GDS and the
-# strict antenna runs read only layouts, so they go beside the sign-off runs; two kit fill runs at
-# once would need about 40 GB, so the two tops' GDS are made one after the other. The steps after
-# the build run even when one fails, and only SIGNOFF PASS counts as passed. Each run records its
-# figures in runs/signoff.csv. The release bars compare with that record, so they run after it on
-# the same build: make signoff-corr signoff-gayal signoff-gayal_eco1 SIGNOFF_ARGS=--release.
+# Every level from its sources to GDS: release 1.0's corr and top, release 1.1's ECO on that top's
+# routed database, and the eight-lane derivative's corr8 and top. Then the sign-off command on each
+# level, a top after its correlator because its run reads that verdict, the project's own checks
+# on the three routed chips, and the comparison of the released layouts with their recorded
+# digests. Make orders the steps by what each reads and runs the rest side by side; the kit's fill,
+# the sign-off runs and the strict antenna decks take one of two slots each (flow/lib/heavy.sh),
+# because one fill alone needs about 20 GB. The steps after the build run even when one fails,
+# and only SIGNOFF PASS counts as passed. Each run records its figures in runs/signoff.csv. The
+# release bars compare with that record, so they run after it on the same build, for example
+# make signoff-corr signoff-gayal signoff-gayal_eco1 SIGNOFF_ARGS=--release.
 SIGNOFF_ARGS ?= --record
-SIGNOFF_LEVELS := $(LEVELS) gayal_eco1
+SIGNOFF_LEVELS := corr gayal gayal_eco1 corr8 gayal8
+HEAVY = bash flow/lib/heavy.sh $(BUILD)/heavy 2
 
-# The ECO's bench has ten runs, which stay inside sign-off's 40 s for all runs only with at most
+# The top benches have ten runs, which stay inside sign-off's 40 s for all runs only with at most
 # four at a time.
 gayal_eco1_SIGNOFF_JOBS := -j 4
+gayal8_SIGNOFF_JOBS := -j 4
 
-.PHONY: signoff signoff-release-1 signoff-side-1 signoff-side-2 $(addprefix signoff-,$(SIGNOFF_LEVELS))
+# What each run reads, and the run whose verdict it needs.
+signoff_reads_corr := corr-views
+signoff_reads_gayal := $(BUILD)/gayal/final/gayal.gds
+signoff_reads_gayal_eco1 := eco1-views
+signoff_reads_corr8 := corr8-views
+signoff_reads_gayal8 := $(BUILD)/gayal8/final/gayal.gds
+signoff_after_gayal := corr
+signoff_after_gayal_eco1 := corr
+signoff_after_gayal8 := corr8
+
+# A run leaves its exit status in NAME.status, so that a failed run stops nothing after it.
+SIGNOFF_STEPS := $(addprefix signoff-step-,$(SIGNOFF_LEVELS)) signoff-step-checks signoff-step-checks-eco1 \
+    signoff-step-checks-lanes8 signoff-step-antennas signoff-step-antenna-eco1 signoff-step-antennas-lanes8 \
+    signoff-step-release-defs
+
+.PHONY: signoff signoff-verdict $(SIGNOFF_STEPS) $(addprefix signoff-,$(SIGNOFF_LEVELS))
 signoff:
-	$(MAKE) corr-views $(BUILD)/gayal/final/gayal.gds
-	status=0; \
-	$(MAKE) -k -j2 signoff-release-1 signoff-side-1 || status=1; \
-	$(MAKE) -k -j2 signoff-gayal_eco1 signoff-side-2 || status=1; \
-	$(MAKE) -k -j1 checks-routed checks-routed-eco1 || status=1; \
-	exit $$status
+	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/*.status
+	status=0; $(MAKE) -k -j8 $(SIGNOFF_STEPS) || status=1; $(MAKE) signoff-verdict || status=1; exit $$status
 
-signoff-release-1:
-	$(MAKE) -k -j1 signoff-corr signoff-gayal
+# $1 step name; the command follows the call
+record_status = @mkdir -p $(SIGNOFF_OUT) && status=0 &&
+record_end = || status=$$?; echo $$status > $(SIGNOFF_OUT)/$1.status
 
-signoff-side-1:
-	$(MAKE) -k -j1 eco1-views $(CHECKS)/antenna_corr.lyrdb
+.SECONDEXPANSION:
+$(addprefix signoff-step-,$(SIGNOFF_LEVELS)): signoff-step-%: $$(signoff_reads_$$*) $$(addprefix signoff-step-,$$(signoff_after_$$*))
+	$(record_status) $(MAKE) signoff-$* $(call record_end,$*)
 
-signoff-side-2:
-	$(MAKE) -k -j1 $(CHECKS)/antenna_gayal.lyrdb
-	$(MAKE) -k -j1 $(BUILD)/checks/gayal_eco1/antenna_gayal.lyrdb $(ECO1_CHECK_SETTINGS)
+signoff-step-checks: signoff-step-gayal signoff-step-antennas
+	$(record_status) $(MAKE) -k checks-routed $(call record_end,checks)
+
+signoff-step-checks-eco1: signoff-step-gayal_eco1 signoff-step-antenna-eco1
+	$(record_status) $(MAKE) -k checks-routed-eco1 $(call record_end,checks-eco1)
+
+signoff-step-checks-lanes8: signoff-step-gayal8
+	$(record_status) $(MAKE) -k checks-routed-lanes8 $(call record_end,checks-lanes8)
+
+# The strict antenna decks read only the GDS, so they start as soon as it is written.
+signoff-step-antennas: $(BUILD)/corr/final/corr.gds $(BUILD)/gayal/final/gayal.gds
+	$(record_status) $(MAKE) -k $(CHECKS)/antenna_corr.lyrdb $(CHECKS)/antenna_gayal.lyrdb $(call record_end,antennas)
+
+signoff-step-antenna-eco1: $(ECO1)/final/gayal.gds
+	$(record_status) $(MAKE) -k $(BUILD)/checks/gayal_eco1/antenna_gayal.lyrdb $(ECO1_CHECK_SETTINGS) $(call record_end,antenna-eco1)
+
+signoff-step-antennas-lanes8: $(BUILD)/corr8/final/corr.gds $(BUILD)/gayal8/final/gayal.gds
+	$(record_status) $(MAKE) -k checks-antenna-lanes8 $(call record_end,antennas-lanes8)
+
+signoff-step-release-defs: $(foreach level,$(RELEASED_LEVELS),$(call released_def,$(level)))
+	$(record_status) $(MAKE) check-release-defs $(call record_end,release-defs)
+
+# A step that never ran, because what it reads could not be built, has no status and fails.
+signoff-verdict:
+	@failed=0; for step in $(patsubst signoff-step-%,%,$(SIGNOFF_STEPS)); do \
+	    status=$$(cat $(SIGNOFF_OUT)/$$step.status 2>/dev/null || echo "never ran"); \
+	    if [ "$$status" = 0 ]; then echo "PASS  $$step"; else echo "FAIL  $$step ($$status)"; failed=1; fi; \
+	done; exit $$failed
 
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/$*.toml $($*_SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee $(SIGNOFF_OUT)/$*.log
+	$(HEAVY) signoff run signoff/$*.toml $($*_SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee $(SIGNOFF_OUT)/$*.log
 	@tail -n 1 $(SIGNOFF_OUT)/$*.log | grep -q '^SIGNOFF PASS' || { echo "$*: not signed off"; exit 1; }

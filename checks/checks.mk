@@ -159,7 +159,7 @@ $(ANTENNA_DECK): $(KIT_DECKS)/antenna.drc checks/checks.mk
 
 # $1 GDS, $2 top cell, $3 report. KLayout takes a relative report path from the deck's folder, and
 # exits 0 when it cannot write the report, so paths are absolute and the report must exist.
-antenna_run = rm -f $3 && klayout -b -r $(ANTENNA_DECK) -rd input=$(abspath $1) -rd topcell=$2 -rd report=$(abspath $3) \
+antenna_run = rm -f $3 && $(HEAVY) klayout -b -r $(ANTENNA_DECK) -rd input=$(abspath $1) -rd topcell=$2 -rd report=$(abspath $3) \
     -rd threads=$(ANTENNA_THREADS) > $(basename $3).log 2>&1 && test -s $3 \
     || { tail -n 20 $(basename $3).log; echo "FAIL antenna deck: no report $3" >&2; exit 1; }
 
