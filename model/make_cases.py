@@ -15,6 +15,11 @@ import sequencer
 HERE = os.path.dirname(os.path.abspath(__file__))
 OUTPUT = os.path.join(HERE, "..", "tests", "cases")
 GENERATOR = "model/make_cases.py"
+LANES = datapath.LANES
+
+# Each lane count has its own folder of vectors. The six-lane set is release 1's.
+LANE_FOLDERS = {6: "", 8: "lanes8"}
+
 FIRST_CNV = 1150
 LATENCY = 5360
 TIME_TOLERANCE = 1
@@ -204,7 +209,7 @@ class Case:
     def build(self, replicas, end_cycle):
         self.end_cycle = end_cycle
         self.model = chip.ChipModel(self.frames, self.link.records, self.pps, replicas,
-                                    FIRST_CNV, end_cycle).run()
+                                    FIRST_CNV, end_cycle, LANES).run()
         return self.model
 
     def write(self):
@@ -247,7 +252,7 @@ class Case:
 
         status = model.statuses[-1]
         pps = self.pps + [0xFFFFFFFF] * (2 - len(self.pps))
-        cfg = [(datapath.LANES, "lanes"), (len(self.frames), "frames"),
+        cfg = [(LANES, "lanes"), (len(self.frames), "frames"),
                (len(rx_lines), "records"), (len(fix_lines), "fixes"),
                (FIRST_CNV, "first_cnv"), (self.end_cycle, "end_cycle"),
                (len(self.pps), "pps_count"), (pps[0], "pps0"), (pps[1], "pps1"),
@@ -548,9 +553,14 @@ def attitude_timeout(replicas):
     return finish_case(case, replicas, ready + 1000 * timeout + 20000)
 
 
-# The vehicle runs at 3 m/s, the speed that the outer lanes are set for, so
-# that the peaks fall in lanes 5, 0, 5 and 1. Code 2 has a stronger echo five
-# samples after its direct arrival, one sample past the confirmation.
+# The vehicle runs north at about the speed that the outer lanes are set for,
+# so that the peaks fall in the lanes below. With eight lanes it runs at 4.5 m/s
+# rather than 4.2 m/s. The beacon behind closes at 93% of the speed, and a
+# lane's |I| + |Q| varies more with the phase of its result than with 25 Hz of
+# Doppler, so at 4.2 m/s code 1 peaks in lane 1. Code 2 has a stronger echo
+# five samples after its direct arrival, one sample past the confirmation.
+STAMP_SPEED = {6: 3.0, 8: 4.5}
+STAMP_LANES = {6: [0, 1, 5, 5], 8: [0, 1, 6, 7]}
 STAMP_BEACONS = {0: (150.0, -3.0, 75.0), 1: (-150.0, -3.0, 75.0),
                  2: (110.0, 100.0, 75.0), 3: (-110.0, -100.0, 75.0)}
 STAMP_CONFIRM = 4
@@ -573,7 +583,8 @@ def code_magnitude(model, code, sample, shift=8):
 def stamp_case(replicas, draws, latency):
     case = Case("stamp", "one ping a code, outer lanes, an echo, "
                          "constant attitude sent by the bench")
-    case.vehicle = scenario.Vehicle(position=(4.0, -3.0, 15.0), velocity=(3.0, 0.0, 0.0))
+    case.vehicle = scenario.Vehicle(position=(4.0, -3.0, 15.0),
+                                    velocity=(STAMP_SPEED[LANES], 0.0, 0.0))
     case.pings = []
     offset = 0x0BC00000
     start_run(case.link, 200, 0xF, {code: 24000 for code in range(4)}, STAMP_BEACONS,
@@ -617,7 +628,7 @@ def stamp(replicas):
 
     # peak lanes
     lanes = sorted(fix["peak"]["lane"] for fix in case.model.fixes)
-    if lanes != [0, 1, 5, 5]:
+    if lanes != STAMP_LANES[LANES]:
         raise chip.ScenarioError(f"stamp peaks in lanes {lanes}")
 
     # The echo must be the larger peak, and only the confirmation keeps it out.
@@ -658,7 +669,7 @@ def corr_samples(seed):
 def corr_case(name, replicas, mask, swept, seed):
     sample_i, sample_q = corr_samples(seed)
     count = max(swept) + 1
-    taps = [datapath.unpack_replica(words) for words in replicas]
+    taps = [datapath.unpack_replica(words, LANES) for words in replicas]
     lines, results = [], []
     for sample in range(count):
         run = 1 if sample in swept else 0
@@ -671,13 +682,13 @@ def corr_case(name, replicas, mask, swept, seed):
                 continue
             result_i, result_q = datapath.correlate_one(sample_i, sample_q, *taps[code], sample)
             for channel in range(4):
-                for lane in range(datapath.LANES):
+                for lane in range(LANES):
                     value = pack_fields([(result_i[channel, lane], 32), (result_q[channel, lane], 32)])
                     comment = f"sample {sample} code {code} channel {channel}" if lane == 0 else ""
                     results.append((value, comment))
     write_hex(f"{name}_smp.hex", 132, lines, f"{name}, history samples {{run, ch3..ch0}}")
     write_hex(f"{name}_res.hex", 64, results, f"{name}, results {{i, q}} in sweep order")
-    cfg = [(datapath.LANES, "lanes"), (count, "samples"), (len(results), "results"),
+    cfg = [(LANES, "lanes"), (count, "samples"), (len(results), "results"),
            (mask, "code mask")]
     write_hex(f"{name}_cfg.hex", 32, cfg, f"{name}, correlator partition")
     return len(results)
@@ -709,9 +720,9 @@ class DetectorVectors:
 
     def sweep(self, magnitude, lane, others, tied_lane=None, saturate=False):
         """(I, Q) arrays (4 x LANES) with lane at magnitude, other lanes below others."""
-        result_i = np.zeros((4, datapath.LANES), dtype=np.int64)
-        result_q = np.zeros((4, datapath.LANES), dtype=np.int64)
-        for column in range(datapath.LANES):
+        result_i = np.zeros((4, LANES), dtype=np.int64)
+        result_q = np.zeros((4, LANES), dtype=np.int64)
+        for column in range(LANES):
             if column == lane or column == tied_lane:
                 if saturate:
                     parts = [32767, -32768, 32767, -32768, 32767, -32768, 32767, -32768]
@@ -739,7 +750,7 @@ def detector_case(name, plan, thresholds, mask, confirm, shift, latency, stamp0,
         for code in sorted(results):
             result_i, result_q = results[code]
             for channel in range(4):
-                for lane in range(datapath.LANES):
+                for lane in range(LANES):
                     comment = f"sample {sample} code {code} channel {channel}" if lane == 0 else ""
                     res_lines.append((pack_fields([(result_i[channel, lane], 32),
                                                    (result_q[channel, lane], 32)]), comment))
@@ -756,7 +767,7 @@ def detector_case(name, plan, thresholds, mask, confirm, shift, latency, stamp0,
     write_hex(f"{name}_smp.hex", 112, smp_lines, f"{name}, {{stamp, thresh3..thresh0}} a sample")
     write_hex(f"{name}_res.hex", 64, res_lines, f"{name}, correlator results in sweep order")
     write_hex(f"{name}_peak.hex", 208, peak_lines, f"{name}, expected peaks")
-    cfg = [(datapath.LANES, "lanes"), (len(plan), "samples"), (len(peak_lines), "peaks"),
+    cfg = [(LANES, "lanes"), (len(plan), "samples"), (len(peak_lines), "peaks"),
            (mask, "code mask"), (confirm, "CONFIRM"), (shift, "SHIFT"), (latency, "LATENCY")]
     write_hex(f"{name}_cfg.hex", 32, cfg, f"{name}, detector")
     return peak_lines
@@ -862,11 +873,14 @@ def frontend_vectors(seed):
 
 # MAIN
 
-def generate(output):
-    global OUTPUT
+def generate(output, lanes=datapath.LANES):
+    global OUTPUT, LANES, GENERATOR
     OUTPUT = output
+    LANES = lanes
+    if lanes != datapath.LANES:
+        GENERATOR = f"model/make_cases.py --lanes {lanes}"
     os.makedirs(OUTPUT, exist_ok=True)
-    replicas = scenario.replica_memory()
+    replicas = scenario.replica_memory(lanes)
     write_hex("replicas.hex", 64,
               [(replicas[code][tap], f"code {code}" if tap == 0 else "")
                for code in range(4) for tap in range(256)],
@@ -884,28 +898,38 @@ def generate(output):
                   (1 << 32) - 25 * datapath.SAMPLE_CYCLES + 17, 93)
     detector_case("det_confirm0", confirm0_plan(), lambda sample: [4000] * 4, 0x1, 0, 4, 0,
                   0x10000000, 94)
-    bearing_vectors(95)
-    cordic_vectors(96)
-    frontend_vectors(97)
+
+    # The bearing unit, the CORDIC and the front end have no lanes, so their vectors are
+    # written with the six-lane set only.
+    if lanes == datapath.LANES:
+        bearing_vectors(95)
+        cordic_vectors(96)
+        frontend_vectors(97)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Generate the test vectors in tests/cases.")
-    parser.add_argument("--output", default=OUTPUT)
+    parser.add_argument("--lanes", type=int, choices=sorted(LANE_FOLDERS), default=datapath.LANES,
+                        help="Doppler lanes of the design; eight writes tests/cases/lanes8")
+    parser.add_argument("--output", help="default: the lane count's folder in tests/cases")
     parser.add_argument("--check", action="store_true",
                         help="generate into a temporary folder and compare with --output")
     arguments = parser.parse_args()
+    if arguments.output is None:
+        folder = LANE_FOLDERS[arguments.lanes]
+        arguments.output = os.path.join(OUTPUT, folder) if folder else OUTPUT
     if not arguments.check:
-        generate(arguments.output)
+        generate(arguments.output, arguments.lanes)
         return 0
 
     import filecmp
     import tempfile
     reference = os.path.abspath(arguments.output)
     with tempfile.TemporaryDirectory() as scratch:
-        generate(scratch)
+        generate(scratch, arguments.lanes)
         names = sorted(name for name in os.listdir(scratch) if name.endswith(".hex"))
-        present = sorted(name for name in os.listdir(reference) if name.endswith(".hex"))
+        present = sorted(name for name in os.listdir(reference)
+                         if name.endswith(".hex")) if os.path.isdir(reference) else []
         differ = [name for name in names
                   if not filecmp.cmp(os.path.join(scratch, name), os.path.join(reference, name),
                                      shallow=False)] if names == present else names

@@ -11,8 +11,10 @@ ELEMENT_SPACING = 0.024
 ELEMENTS = [(0.0, 0.0), (ELEMENT_SPACING, 0.0), (0.0, ELEMENT_SPACING),
             (ELEMENT_SPACING, ELEMENT_SPACING)]
 
-# Lanes 0 and LANES-1 sit at -62.5 Hz and +62.5 Hz, the Doppler of 3 m/s.
-DOPPLER_SPAN_HZ = 62.5
+# Lanes are 25 Hz apart and centred on the carrier. The outer lanes sit at
+# +-62.5 Hz with six lanes and at +-87.5 Hz with eight, the Doppler of 3 m/s
+# and 4.2 m/s.
+LANE_SPACING_HZ = 25.0
 REPLICA_AMPLITUDE = 7
 
 # Preferred pair of degree 7 and the shifts of the second sequence
@@ -55,8 +57,7 @@ def periodic_correlation(a, b):
 
 
 def lane_offsets_hz(lanes=datapath.LANES):
-    step = DOPPLER_SPAN_HZ / ((lanes - 1) / 2)
-    return [(lane - (lanes - 1) / 2) * step for lane in range(lanes)]
+    return [(lane - (lanes - 1) / 2) * LANE_SPACING_HZ for lane in range(lanes)]
 
 
 def replica_taps(chips, lanes=datapath.LANES):

@@ -120,6 +120,21 @@ def test_replica_words_round_trip():
     assert np.array_equal(again_i, taps_i) and np.array_equal(again_q, taps_q)
 
 
+def test_lanes_keep_their_spacing():
+    assert scenario.lane_offsets_hz(6) == [-62.5, -37.5, -12.5, 12.5, 37.5, 62.5]
+    assert scenario.lane_offsets_hz(8) == [-87.5] + scenario.lane_offsets_hz(6) + [87.5]
+
+
+def test_eight_lane_words_use_every_byte():
+    taps_i, taps_q = scenario.replica_taps(scenario.gold_codes()[3], 8)
+    words = datapath.pack_replica(taps_i, taps_q)
+    assert all(words[t] >> 56 for t in range(datapath.TAPS))
+    again_i, again_q = datapath.unpack_replica(words, 8)
+    assert np.array_equal(again_i, taps_i) and np.array_equal(again_q, taps_q)
+    six = datapath.unpack_replica(scenario.replica_memory(6)[3], 6)
+    assert np.array_equal(again_i[:, 1:7], six[0]) and np.array_equal(again_q[:, 1:7], six[1])
+
+
 # DETECTOR
 
 def run_detector(magnitudes, thresh=4000, confirm=3):

@@ -28,6 +28,7 @@ step() {
 # MODEL AND GENERATED FILES
 step model-tests python3 -m pytest -q model
 step vectors-current python3 model/make_cases.py --check
+step vectors8-current python3 model/make_cases.py --lanes 8 --check
 step microcode-current python3 microcode/assemble.py --check
 step padmap-current make check-padmap
 
