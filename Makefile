@@ -44,6 +44,7 @@ include flow/corr/corr.mk
 include flow/gayal/eco1.mk
 include flow/lanes8/lanes8.mk
 include eco/bench.mk
+include lanes8/bench.mk
 include checks/checks.mk
 include tb/bench.mk
 
