@@ -304,3 +304,21 @@ Numerical model
   ``model/`` holds a float32 model of every program. A fix from the RTL
   matches the model when every FP32 field is within a relative error of
   1e-3, or an absolute error of 1e-3 m (1e-6 s for the clock bias).
+
+Derivative: eight lanes
+-----------------------
+
+Release 2.0 is release 1.1 with ``LANES`` = 8, the planned lane count. Its
+function, statistics clear included, and every target above are release
+1.1's; only the lane count and the outline change.
+
+- The correlator runs eight Doppler lanes. At the 25 Hz lane spacing of the
+  replica sets the span searched grows from +-62.5 Hz to +-87.5 Hz (4.2 m/s of
+  closing speed at 31.25 kHz). The lanes' frequencies are set by the replica
+  words that the host loads.
+- Lane ``l`` takes bits ``8l+7`` to ``8l`` of each replica word, so all 64 bits
+  are used.
+- The detector holds 3 x 8 narrowed values of channels 0 to 2. The peak lane,
+  the fix packet's lane field and ``res_lane`` carry 0 to 7.
+- A sweep's last result slot is ``p + 4104 + LANES`` = ``p + 4112``, so
+  ``sweep_cycles`` grows by two cycles. It must still not exceed 4,480.

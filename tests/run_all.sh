@@ -42,6 +42,13 @@ step gayal-extra-runs make -j 4 bench-extra
 step eco1-unit make -j 2 eco1-unit
 step gayal-eco1-function signoff run signoff/gayal_eco1.toml --only lock,design,bench,mutants,coverage -j 4
 
+# EIGHT-LANE DERIVATIVE
+# lanes8-unit also writes the eight-lane copy of the sources that the derivative's benches read.
+step lanes8-unit make -j 2 lanes8-unit
+step corr8-function signoff run signoff/corr8.toml --only lock,design,bench,mutants,coverage -j 4
+step gayal8-function signoff run signoff/gayal8.toml --only lock,design,bench,mutants,coverage -j 4
+step lanes8-extra-runs make -j 4 lanes8-bench-extra
+
 # MAIN PARTITION THROUGH GLOBAL PLACEMENT, CHECKS AND EQUIVALENCE
 step corr-placed make ci-corr
 step own-checks make checks-ci
@@ -50,6 +57,12 @@ step own-checks make checks-ci
 step corr-early make corr-early
 step gayal-early make gayal-early
 step gayal-eco1-early make eco1-early
+
+# EIGHT-LANE FLOORPLAN AND EARLY SIGN-OFF
+# corr8 is routed for the views that the top reads; the top is checked at global placement.
+step lanes8-floorplan make check-floorplan-lanes8
+step corr8-early make corr8-early
+step gayal8-early make gayal8-early
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

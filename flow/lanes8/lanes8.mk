@@ -93,13 +93,21 @@ checks-antenna-lanes8:
 	$(MAKE) -k check-antenna $(LANES8_CHECK_SETTINGS)
 
 # EARLY SIGN-OFF
-# CI reads both levels' synthesized netlists; the top takes corr8's routed views.
+# CI reads both levels' synthesized netlists. The top takes corr8's routed abstract and timing
+# views; its GDS is not read, so CI leaves it out.
 .PHONY: corr8-early gayal8-early
 corr8-early: $(BUILD)/corr8/synth/corr.v
 	signoff run signoff/corr8.toml --early $<
 
-gayal8-early: $(BUILD)/gayal8/synth/gayal.v corr8-views
+gayal8-early: $(BUILD)/gayal8/synth/gayal.v $(CORR8_VIEWS)/corr.lef $(foreach corner,slow typ fast,$(CORR8_VIEWS)/corr_$(corner).lib)
 	signoff run signoff/gayal8.toml --early $<
+
+# FLOORPLAN
+# The placed top against its outline, start utilization, pad sides and chains, and the supply
+# points against its grid; with the placed corr8 against corr's floorplan targets.
+.PHONY: check-floorplan-lanes8
+check-floorplan-lanes8: $(LANES8_SRC)/patched
+	$(MAKE) -k check-floorplan-corr check-floorplan-gayal check-gayal8-power $(LANES8_CHECK_SETTINGS)
 
 # HISTORY WORD LOADS
 # The placed paths from each copy of the history word register, for the record.
@@ -109,3 +117,12 @@ corr8-history-fanout: $(BUILD)/corr8/final/corr.odb
 	SC_LIB=$(SC_LIB_slow) SRAM_LIBS="$(call sram_lib,$(corr_MACROS),slow)" NETLIST=$(BUILD)/corr8/final/corr.v \
 	    SPEF=$(BUILD)/corr8/final/corr.spef SDC=$(corr_SDC) \
 	    $(STA) flow/lanes8/history_fanout.tcl | tee $(BUILD)/checks/gayal8/history_fanout.log
+
+# SIZE AT EIGHT LANES
+# Cells and registers of both levels at their first synthesis, against release 1.1's.
+.PHONY: lanes8-units
+lanes8-units: $(BUILD)/corr/synth/corr.v $(BUILD)/corr8/synth/corr.v $(ECO1)/synth/gayal.v $(BUILD)/gayal8/synth/gayal.v
+	@mkdir -p $(BUILD)/checks/gayal8
+	$(PYTHON) flow/lib/unit_cells.py corr=$(BUILD)/corr/synth/corr.v:corr corr8=$(BUILD)/corr8/synth/corr.v:corr \
+	    "release 1.1"=$(ECO1)/synth/gayal.v:gayal gayal8=$(BUILD)/gayal8/synth/gayal.v:gayal \
+	    | tee $(BUILD)/checks/gayal8/units.txt
