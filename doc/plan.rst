@@ -460,6 +460,85 @@ The times count from the mean clock arrival at the port registers.
 its wire to the synchronizer is bounded (one period, no hold check).
 ``scan_en`` keeps most of the period for its tree to every scan flop.
 
+Derivative: eight lanes
+-----------------------
+
+Release 2.0 builds release 1.1's RTL at ``LANES`` = 8 as two levels of its
+own, ``corr8`` and ``gayal8``, beside the three released levels. Their
+sources are a copy of ``rtl/`` and ``tb/`` with ECO 1's patches and then the
+lane patches in ``lanes8/``; their settings are release 1.0's with the
+few lines in ``flow/lanes8/``. The released levels build from unchanged
+sources, and ``make signoff`` compares their final DEFs with the digests
+recorded from a clean build of release 1.1's commit (``runs/release_defs.txt``).
+
+Sizes
+~~~~~
+
+First synthesis of both levels (``make lanes8-units``), pads and macros left
+out of the cells:
+
+==========================  ============  ============
+Figure                      Six lanes     Eight lanes
+==========================  ============  ============
+``corr`` cells              12,436        16,217
+``corr`` registers          2,122         2,684
+cells of the lane copies    9,349         12,482
+registers of ``u_readout``  467           595
+top cells                   35,605        35,889
+top registers               6,922         7,114
+registers of ``u_detector`` 1,964         2,156
+==========================  ============  ============
+
+The detector grows by exactly 3 x 2 x 32 = 192 registers, the narrowed hold
+of channels 0 to 2 for two more lanes. Every other unit of the top is
+unchanged. ``corr`` grows by two lane copies, 128 readout registers, the
+fourth copy of the history word and the top 16 bits of the four replica
+read registers.
+
+Correlator outline
+~~~~~~~~~~~~~~~~~~
+
+``corr8`` keeps ``corr``'s outline, pins and SRAM rows. Its cells and SRAMs
+fill 65.1% of the core at the floorplan (60.5% at six lanes). The SRAM rows
+span the core, so every net between the bands crosses the stacks in the two
+30 um end channels and the 40 um channel between replica and history SRAM.
+With the stock reserve on Metal2 the router counted 424 nets across the
+north stack for 260 tracks and stopped. No cell sits in the channels, so
+Metal2 keeps only Metal4's reserve (0.15) there and global routing passes.
+
+Each copy of the history word feeds one pair of lanes, four copies at eight
+lanes, 32 registers each. The paths from them are recorded with the first
+pass (``runs/lanes8.rst``).
+
+Sign-off's parasitics read clock leaf slews well above the flow's and made a
+weakly driven SRAM address path 0.6 ns later than the flow saw it. ``corr8``
+therefore builds leaves of six sinks, repairs setup to 0.7 ns of the flow's
+slack and keeps slew and load to 60% of their limits.
+
+Core and die
+~~~~~~~~~~~~
+
+As for release 1.0, the core is square and holds the synthesized cells and
+every SRAM at 53% at the start, ``corr8`` counted by its contents:
+
+- content = 0.610 + 0.191 (top) + 0.265 + 0.571 (``corr8``) = 1.637 mm2
+- core area = 1.637 / 0.53 = 3.088 mm2, side 1757.3 um
+- the nearest 30.24 um step is 58 steps, **1753.92 um**, at 53.2%; the next
+  one up, 1784.16 um, would give 51.4%, outside the check's one point.
+
+The margins are release 1.0's, so the die is **2439.36 um** square
+(5.950 mm2). The pads keep their order and sides, CLK stays pin 1 at the
+southwest corner, and the pitch grows from 108 to 110 um. The core and die
+sides are numbers in ``flow/lanes8/gayal8.tcl``.
+
+The IR run feeds the grid at one point beside each core supply pad.
+``flow/lib/power_sources.py`` finds each as the nearest point of the pad's
+net on TopMetal2 to the middle of the pad's inner edge, 1 um inside the
+shape, and writes ``signoff/gayal8_power.toml``; ``check-gayal8-power``
+holds the file to the placed grid. On release 1.0's grid the script gives
+15 of the 16 points typed for it and the last 0.12 um from it. The bond pad
+list comes from the routed DEF as before.
+
 Risks and open items
 --------------------
 

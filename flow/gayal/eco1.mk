@@ -7,14 +7,19 @@ ECO1_SRC := $(ECO1)/src
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO1_SOURCES := $(wildcard rtl/*.v) $(shell find tb -type f | sort)
 
-$(ECO1_SRC)/inputs.sha256: $(ECO1_PATCHES) $(ECO1_SOURCES) FORCE
-	@$(call stamp,$@,$(filter-out FORCE,$^),)
+# $1 folder of the copy, $2 patches in the order they apply
+define patched_sources
+$1/inputs.sha256: $2 $(ECO1_SOURCES) FORCE
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),)
 
-$(ECO1_SRC)/patched: $(ECO1_SRC)/inputs.sha256
-	@rm -rf $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $@
-	@cp -r rtl tb $(ECO1_SRC)/
-	@for patch in $(ECO1_PATCHES); do patch -s -d $(ECO1_SRC) -p1 --no-backup-if-mismatch < $$patch; done
-	@touch $@
+$1/patched: $1/inputs.sha256
+	@rm -rf $1/rtl $1/tb $$@
+	@cp -r rtl tb $1/
+	@for patch in $2; do patch -s -d $1 -p1 --no-backup-if-mismatch < $$$$patch; done
+	@touch $$@
+endef
+
+$(eval $(call patched_sources,$(ECO1_SRC),$(ECO1_PATCHES)))
 
 .PHONY: eco1-src
 eco1-src: $(ECO1_SRC)/patched

@@ -6,14 +6,7 @@ LANES8 := $(BUILD)/lanes8
 LANES8_SRC := $(LANES8)/src
 LANES8_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard lanes8/*.patch))
 
-$(LANES8_SRC)/inputs.sha256: $(LANES8_PATCHES) $(ECO1_SOURCES) FORCE
-	@$(call stamp,$@,$(filter-out FORCE,$^),)
-
-$(LANES8_SRC)/patched: $(LANES8_SRC)/inputs.sha256
-	@rm -rf $(LANES8_SRC)/rtl $(LANES8_SRC)/tb $@
-	@cp -r rtl tb $(LANES8_SRC)/
-	@for patch in $(LANES8_PATCHES); do patch -s -d $(LANES8_SRC) -p1 --no-backup-if-mismatch < $$patch; done
-	@touch $@
+$(eval $(call patched_sources,$(LANES8_SRC),$(LANES8_PATCHES)))
 
 .PHONY: lanes8-src
 lanes8-src: $(LANES8_SRC)/patched
