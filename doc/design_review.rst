@@ -8,7 +8,8 @@ SR-1 to SR-4, and a reading of the first signed-off layouts and their records
 added CL-1 to CL-5. The statistics clear of release 1.1 was reviewed
 before its patch was final, with its cases worked through the interface and
 the RTL in two small simulations (SC-1 to SC-7), and a reading of release 1.0
-as delivered added RR-1 to RR-4. Each row gives the failing case, its severity, the fix now in the
+as delivered added RR-1 to RR-4. The plan of the eight-lane derivative was read in the same way
+(DV-01 to DV-04), and a reading of release 1.1 as delivered added R4-1. Each row gives the failing case, its severity, the fix now in the
 plan and the specification, and the test or run that covers it. The last
 column says where the covering test or run stands, from the runs named in
 ``runs/``.
@@ -346,3 +347,61 @@ column says where the covering test or run stands, from the runs named in
        ``rst_n`` high through shift.
      - Sign-off ``exceptions`` at every level.
      - passes
+   * - DV-01
+     - The top's content at eight lanes (about 1.634 mm2) needs a 1,755.8 um
+       side at 53%; rounding the side up to the next 30.24 um step gives
+       1,784.16 um and 51.3%, outside the floorplan check's one point.
+     - medium
+     - The step nearest 53% is taken: 1,753.92 um, fixed as a number in
+       ``flow/lanes8/gayal8.tcl`` after the first full pass (content
+       1.637 mm2 at synthesis, 53.2%).
+     - Floorplan check of ``gayal8`` at global placement in CI and on the
+       routed layout in ``make signoff``.
+     - passes (CI at global placement and release-3 on the routed
+       ``gayal8``: 53.2%, die 2439.36 um)
+   * - DV-02
+     - Editing ``rtl/corr.v``, ``detector.v`` or ``gayal.v`` for the lane count
+       changes the frozen sources that ECO 1 stands on, and a top-level DEF
+       comparison cannot see inside ``corr``, nor is any reference DEF in a
+       clean checkout.
+     - medium
+     - ``rtl/`` stays as it is; the lane count is ``lanes8/lanes8_rtl.patch``,
+       applied after ECO 1's to the same copy. The final DEFs of ``corr``,
+       ``gayal`` and ``gayal_eco1`` built from release 1.1's commit are kept
+       by digest in ``runs/release_defs.txt``, and ``make signoff`` compares
+       each rebuild with them.
+     - ``check-release-defs`` in ``make signoff``; self-test
+       ``release-defs`` (a moved cell and a missing DEF) in CI; lock of
+       ``rtl/``.
+     - passes (release-3: all three rebuilt DEFs equal the record; the
+       self-test fails as it should)
+   * - DV-03
+     - The detector hold was counted as 384 more flops; the results are
+       narrowed to 16 + 16 bits first, so two more lanes add 2 x 3 x 32 = 192.
+     - low
+     - Estimate corrected to 192 flops.
+     - ``make lanes8-units``: registers of ``u_detector`` 1,964 at six lanes,
+       2,156 at eight.
+     - confirmed (192)
+   * - DV-04
+     - The plan put the extra loads on the replica word, but each replica
+       byte feeds only its lane; the history word feeds every lane, 64 loads
+       per bit at eight lanes against 48, along about 1.29 mm.
+     - low
+     - The history word is a copy of its register for each pair of lanes,
+       four at eight lanes; the replica byte stays local to its lane.
+     - ``make corr8-history-fanout`` on the routed ``corr8``; slew,
+       capacitance and fanout in ``corr8``'s sign-off.
+     - passes (release-3 layout: four copies, at most 172 loads and 65 fF a
+       net, +1.25 ns or more from every copy; corr8's electrical check
+       passes)
+   * - R4-1
+     - The picture of the ECO's cells is a crop in which the copied gates,
+       orange over red, can hardly be told from the rest.
+     - low
+     - ``make eco1-picture`` draws the whole die with every other standard
+       cell hidden and exactly the 387 added cells (from the two DEFs, fill
+       left out) in one contrasting colour.
+     - ``doc/figures/gayal_eco1_cells.png``, redrawn from release 1.1's
+       layout as rebuilt in release-3 (its DEF digest matches).
+     - done

@@ -25,12 +25,18 @@ eco1-dev         eco1   final   +0.14     0.00      +0.10      0         0    2,
 release-2        corr   final   +0.82     0.00      +0.10      0         0    838,384     ``eco1.rst``
 release-2        gayal  final   +0.14     0.00      +0.10      0         0    2,268,578   ``eco1.rst``
 release-2        eco1   final   +0.14     0.00      +0.10      0         0    2,269,847   ``eco1.rst``
+lanes8-dev-1     corr8  groute  failed    n/a       n/a        363       n/a  n/a         ``lanes8.rst``
+lanes8-dev-2     corr8  final   +0.53     0.00      +0.10      133       0    n/a         ``lanes8.rst``
+lanes8-dev-3     corr8  final   +0.98     0.00      +0.11      n/a       0    910,949     ``lanes8.rst``
+release-3        corr8  final   +0.88     0.00      +0.11      33        0    916,873     ``lanes8.rst``
+release-3        gayal8 final   +0.38     0.00      +0.10      0         0    2,283,502   ``lanes8.rst``
 ===============  =====  ======  ========  ========  =========  ========  ===  ==========  ===================
 
 The hold figures of the placed top are those of the transmit outputs before the tree, which the
 constraints model with the slow corner's pad delay (see ``gayal_place.rst``). Overflow counts
 global-routing edges over their real capacity, not over the adjusted one.
-The level ``eco1`` is ``gayal_eco1``, release 1.0's top with ECO 1; its stages add no global
+The derivative's overflow column counts gcell edges with more wires than free tracks after repair
+(GRT-9014; lanes8-dev-1 stopped with 363 short of free tracks). The level ``eco1`` is ``gayal_eco1``, release 1.0's top with ECO 1; its stages add no global
 route of their own beyond the incremental one of the touched nets.
 The flow's hold figure of gayal-final-2 is on scan enable paths that only the flow times (it leaves
 scan_en free in functional mode). Sign-off's hold slack on that layout is +0.053 ns in every mode

@@ -173,3 +173,11 @@ CI
 beside release-2 (the ECO's function check with mutants took 1,011 s of it, at four cores). The
 commits after 79f41cd change documents, the picture script and its make rule only; CI was not
 run again on them.
+
+Picture
+-------
+
+``doc/figures/gayal_eco1_cells.png`` shows the 387 cells that the ECO added, found by comparing
+the ECO's final DEF with release 1.0's and leaving fill out, over the whole die with every other
+standard cell hidden. It was redrawn in lanes8-dev from the ECO layout as rebuilt there, whose
+final DEF has the digest recorded from release 1.1's commit.

@@ -13,6 +13,20 @@ corr,setup_slack_ns,0.74068
 corr,synth_cells,12436
 corr,timed_endpoints,13839
 corr,wire_length_um,1.15366e+06
+corr8,bench_sweep_cycles,4115
+corr8,cell_area_um2,346197
+corr8,core_area_um2,1.28363e+06
+corr8,die_area_um2,1.30301e+06
+corr8,excepted_endpoints,5374
+corr8,exceptions,8
+corr8,hold_slack_ns,0.074146
+corr8,max_delays_ns,47.142
+corr8,period_ns,7.142
+corr8,power_mw,44.3587
+corr8,setup_slack_ns,0.793256
+corr8,synth_cells,16217
+corr8,timed_endpoints,17211
+corr8,wire_length_um,1.37747e+06
 gayal,bench_sweep_cycles,4113
 gayal,cell_area_um2,774379
 gayal,core_area_um2,2.97107e+06
@@ -28,6 +42,21 @@ gayal,setup_slack_ns,0.530199
 gayal,synth_cells,35366
 gayal,timed_endpoints,41644
 gayal,wire_length_um,2.21519e+06
+gayal8,bench_sweep_cycles,4115
+gayal8,cell_area_um2,789302
+gayal8,core_area_um2,3.07624e+06
+gayal8,die_area_um2,5.95048e+06
+gayal8,excepted_endpoints,13962
+gayal8,exceptions,24
+gayal8,hold_slack_ns,0.077783
+gayal8,max_delays_ns,81.426
+gayal8,multicycles,12
+gayal8,period_ns,7.142
+gayal8,power_mw,93.3406
+gayal8,setup_slack_ns,0.519462
+gayal8,synth_cells,35929
+gayal8,timed_endpoints,42790
+gayal8,wire_length_um,2.34518e+06
 gayal_eco1,bench_sweep_cycles,4113
 gayal_eco1,cell_area_um2,775647
 gayal_eco1,core_area_um2,2.97107e+06

@@ -62,6 +62,28 @@ gayal-release-2        gayal       the same build, --release             SIGNOFF
 gayal_eco1-release-2   gayal_eco1  the same build, --release             SIGNOFF PASS, 32 checks
 =====================  ==========  ====================================  ==========================================
 
+Release 2.0 adds the derivative's levels ``corr8`` and ``gayal8`` (``runs/lanes8.rst``); release-3
+also signed off the three released levels again.
+
+=====================  ==========  ====================================  ==========================================
+Run                    Level       Layout                                Verdict
+=====================  ==========  ====================================  ==========================================
+corr8-dev-1            corr8       lanes8-dev-2, the working build       slack (-0.072 ns) and clocks (150.01 ps)
+                                                                         fail; 18 pass (function not run)
+corr8-dev-2            corr8       lanes8-dev-3, slack, clocks,          electrical fails (SRAM enable slew
+                                   electrical                            0.615 ns); slack and clocks pass
+corr8-dev-3            corr8       release-3's layout, slack, clocks,    all three pass; drc and lvs pass in a
+                                   electrical                            run of their own
+gayal8-dev-1           gayal8      release-3's layout, no drc, lvs,      22 pass; power and ir could not run
+                                   record                                (no corr8 verdict yet)
+corr-signoff-10        corr        release-3, clean checkout of commit    SIGNOFF PASS, 28 checks, --record
+                                   b8ad9ae, by make signoff
+corr8-signoff-1        corr8       the same                              SIGNOFF PASS, 28 checks, --record
+gayal-signoff-10       gayal       the same                              SIGNOFF PASS, 30 checks, --record
+gayal_eco1-signoff-3   gayal_eco1  the same                              SIGNOFF PASS, 31 checks, --record
+gayal8-signoff-1       gayal8      the same                              SIGNOFF PASS, 30 checks, --record
+=====================  ==========  ====================================  ==========================================
+
 gayal-signoff-1
 ---------------
 

@@ -119,3 +119,10 @@ lanes8-units: $(BUILD)/corr/synth/corr.v $(BUILD)/corr8/synth/corr.v $(ECO1)/syn
 	$(PYTHON) flow/lib/unit_cells.py corr=$(BUILD)/corr/synth/corr.v:corr corr8=$(BUILD)/corr8/synth/corr.v:corr \
 	    "release 1.1"=$(ECO1)/synth/gayal.v:gayal gayal8=$(BUILD)/gayal8/synth/gayal.v:gayal \
 	    | tee $(BUILD)/checks/gayal8/units.txt
+
+# PICTURES
+.PHONY: lanes8-picture
+lanes8-picture: $(BUILD)/corr8/dplace/corr.def $(BUILD)/gayal8/final/gayal.def
+	@mkdir -p doc/figures
+	$(call draw_layout,$(BUILD)/corr8/dplace/corr.def,doc/figures/corr8_placed.png,800,corr8,false)
+	$(call draw_layout,$(BUILD)/gayal8/final/gayal.def,doc/figures/gayal8_routed.png,900,gayal8,false)

@@ -3,7 +3,8 @@
 Gayal-USBL is a vehicle-side inverted-USBL positioning processor for AUV
 navigation transceivers. It samples four hydrophones through an external
 16-bit ADC, brings each channel to complex baseband, correlates it against
-four 127-chip beacon codes at six Doppler offsets, finds each ping's arrival
+four 127-chip beacon codes at six Doppler offsets (eight in the release 2.0
+derivative), finds each ping's arrival
 instant and direction, and combines them with the host's attitude stream in a
 12-state error-state Kalman filter. Fixes go back to the host over a
 byte-wide link. The chip is built in IHP SG13G2 at 140 MHz inside a 64-pad
@@ -14,6 +15,20 @@ SRAMs) under the top (`gayal`, with three more SRAMs).
 
 Routed top level (run `gayal-final-3`, whose layout release-1 rebuilt line for line); the
 floorplan and placement are in `doc/figures/`.
+
+**Release 2.0, the eight-lane derivative: open, first full pass.** Release
+2.0 is release 1.1's function at eight Doppler lanes (span +-87.5 Hz), in
+levels of its own, `corr8` in `corr`'s outline and `gayal8` with a core of
+1753.92 um and a die of 2439.36 um (die_area_um2 5,950,477), from 53.2% at the
+start (`doc/plan.rst`, Derivative: eight lanes; `runs/lanes8.rst`). One
+`make signoff` from a clean checkout of commit
+b8ad9ae (run `release-3`) built and signed off all five levels: `corr`,
+`gayal` and `gayal_eco1` gave SIGNOFF PASS again with the figures below, every
+own check of both released chips passed, and their final DEFs equal the
+digests recorded from release 1.1's commit. `corr8` gave SIGNOFF PASS
+(28 checks) and `gayal8` SIGNOFF PASS (30 checks). The derivative's outline is fixed as
+numbers in `flow/lanes8/gayal8.tcl`; it joins the limits, and the derivative
+becomes a release, in later work.
 
 **Release 1.1: signed off.** Release 1.1 adds a statistics clear
 (`CTRL.stats_clear`, `doc/interface.rst`) as a functional ECO on release 1.0's
@@ -35,6 +50,7 @@ with the same figures.
 |---|---|---|---|---|
 | 1.1 | 79f41cdee9e4e6da6392fbc69bddb6bac4114b8d | `v1.1` | release-2 | `corr`, `gayal_eco1` (release 1.0's top with ECO 1) |
 | 1.0 | 2ad10ee9cde4bda08a29303a41ffeaddb6568eac | `v1.0` | release-1 | `corr`, `gayal` |
+| 2.0 (open) | b8ad9ae (first full pass) | none | release-3 | `corr8`, `gayal8` |
 
 To build and sign off release 1.1 (and release 1.0's levels with it) from a
 clean checkout of its commit, with `build/` empty:
@@ -82,6 +98,23 @@ repeated.
 | ECO: cells of release 1.0 moved | 0 | 0 (`[frozen]` placement passes, 266 removed cells listed) | |
 | ECO: cells added, removed, resized; nets rerouted | recorded | 387 added, 266 removed, 0 resized; 883 nets rerouted | |
 
+Release 2.0's first pass, from release-3 (`corr8-signoff-1` and `gayal8-signoff-1` with the own
+checks of the same run; open items below):
+
+| Target (specification) | Limit | Release 2.0 (`gayal8` with `corr8`) |
+|---|---|---|
+| setup slack, slow, 5% OCV, 0.2 ns; flat over both levels (own check) | >= 0 | +0.519 ns (corr8 +0.793 ns); flat +0.519 ns |
+| hold slack, all corners; flat (own check) | >= 0 | +0.078 ns (corr8 +0.074 ns); flat +0.074 ns |
+| core_clk insertion (own check) | <= 3.5 ns | 2.971 ns slow, 1.313 ns fast |
+| skew, counting SRAM latency L (own check) | <= 0.6 ns | 0.453 ns slow, 0.194 ns fast |
+| hold buffers (own check) | < 10% of cell area | 0.3% |
+| utilization at start, square core (own check) | 53% | 53.2% of a 1753.92 um core, die 2439.36 um (5,950,477 um2) |
+| static IR drop (top 1.5%, corr 1.0%) | <= 2.5% summed | top 0.34% / 0.30%, corr8 0.077% / 0.065% (VDD / VSS) |
+| sweep_cycles (throughput) | <= 4,480 | 4,115 |
+| cells after synthesis | about 32,000 | 16,217 (corr8) + 35,889 (top) |
+| power at the workload | none | 93.3 mW with corr8 (corr8 44.4 mW) |
+| DRC, LVS | clean | clean at both levels |
+
 What is closed: the specification, model and RTL of every unit; the
 testbenches (all runs pass on RTL and on both levels' netlists from random
 starts); mutants and coverage at both levels, in CI; the whole sign-off of
@@ -125,6 +158,24 @@ What is open or not done:
   reaches the host but is not counted, in both releases (SC-1).
 - At the top, the rtl check leaves 617 (release 1.0) and 616 (release 1.1)
   of 21,525 compare points to sign-off's random runs, unproved.
+- Release 2.0 is open work, not a release: its outline is not yet a goal of
+  the limits, it has no tag and no hand-off, and its verdicts are those of
+  the first full pass, in which every check of both levels and every own check
+  passed (`make signoff` of release-3, twelve steps, 16,095 s).
+- The router's extraction does not take the kit's rules file nor the
+  technology LEF's via resistance that sign-off uses, and reads clock leaf
+  slews and long weakly driven nets as faster. `corr8` therefore keeps
+  larger setup and electrical margins and smaller clock leaves
+  (`runs/lanes8.rst`); the released levels keep their settings.
+- The detector chooses a peak's lane by |I| + |Q|, which varies by up to 41%
+  with the phase of a result, while neighbouring 25 Hz lanes differ by a few
+  percent in Doppler loss; at eight lanes the reported lane is therefore a
+  coarse Doppler estimate (the model and the RTL agree bit for bit).
+- Skew at `gayal8` is 0.453 ns at the slow corner against 0.318 ns at
+  release 1.0, inside the 0.6 ns limit; the trunk was not rebalanced for
+  the larger core.
+- CI took 4,822 s with the derivative, beside `make signoff`, against the
+  20-minute aim; `gayal8`'s function check with mutants is 1,455 s of it.
 
 ## Release 1.0
 
@@ -172,9 +223,10 @@ the table above, from release-2 at commit
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | layout scripts: shared library in `flow/lib/`, one folder per level |
 | `eco/` | release 1.1: the RTL and test patches of ECO 1, its bench rules and notes |
+| `lanes8/` | release 2.0: the lane-count patches of the RTL and testbench, applied after ECO 1's, and the derivative's bench rules |
 | `tools/` | everything that names a particular tool: make include, synthesis and equivalence scripts, versions |
 | `checks/` | the project's own checks of targets that sign-off does not measure |
-| `signoff/` | sign-off configurations and locked limits of both levels, open items in `signoff/pending` |
+| `signoff/` | sign-off configurations and locked limits of every level, open items in `signoff/pending` |
 | `runs/` | the run table and a record of each run that decided something |
 
 ## Building and testing
@@ -189,12 +241,13 @@ sign-off. Only its verdict SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command of CI: model self-tests, generated files up to date, the function checks of `corr`, `gayal` and `gayal_eco1` with mutants and coverage, extra top-level runs, the ECO's unit bench, `corr` through global placement with its checks and equivalence, the own checks, early sign-off of every level |
+| `make test` | the test command of CI: model self-tests, generated files up to date (six and eight lanes), the function checks of `corr`, `gayal`, `gayal_eco1`, `corr8` and `gayal8` with mutants and coverage, extra top-level runs, the unit benches of the ECO and the derivative, `corr` through global placement with its checks and equivalence, the own checks and their self-tests, `gayal8`'s floorplan at global placement, early sign-off of every level |
 | `make corr-views` | `corr` from RTL to GDS and its timing views |
 | `make gayal-final` | the top from RTL to GDS, on `corr`'s views |
-| `make signoff` | both levels and the ECO from a clean checkout to GDS, then `signoff run --record` on `corr`, `gayal` and `gayal_eco1`, the strict antenna check beside them, and the own checks on both tops |
+| `make signoff` | all five levels (`corr`, `gayal`, the ECO `gayal_eco1`, `corr8`, `gayal8`) from a clean checkout to GDS, `signoff run --record` on each, the strict antenna checks, the own checks on the three chips and the released DEFs against their digests, ending with a verdict per step |
 | `make signoff-corr signoff-gayal signoff-gayal_eco1 SIGNOFF_ARGS=--release` | the release bars on the same build, after `make signoff` |
 | `make eco1-views` | release 1.1: the ECO on release 1.0's routed top, to GDS and timing views |
 | `make eco1-unit eco1-bench` | release 1.1's unit bench and new top-level runs on the patched RTL |
+| `make gayal8-final`, `make lanes8-unit lanes8-bench-extra` | release 2.0: both derivative levels to routed databases; its unit bench and extra top-level runs |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC for chip integration, with a manifest (`doc/integration.rst`) |
 | `make check-handoff` | reads every hand-off view back with the tools' own readers |
