@@ -186,3 +186,11 @@ What failed, by class
   did not exist yet (power, ir), or whose bench was still six-lane (power, ir); none in
   release-3.
 
+
+After release-3
+---------------
+
+The comparison of ``signoff/gayal8_power.toml`` with the grid printed no FAIL line when it failed
+(its ``diff`` ended the shell first); it now does, and ``selftest-gayal8-power`` shows it failing
+on release 1.0's points, in CI's derivative floorplan step. Neither CI nor ``make signoff`` was
+run again at that commit; the floorplan step and the self-test were run by hand and pass.

@@ -66,8 +66,14 @@ gayal8-power: $(BUILD)/gayal8/pdn/gayal.def
 check-gayal8-power: $(BUILD)/gayal8/pdn/gayal.def
 	$(call power_sources,$<,$(BUILD)/gayal8/pdn/power.toml) > /dev/null
 	@cmp -s $(BUILD)/gayal8/pdn/power.toml $(GAYAL8_POWER) \
-	    || { diff $(GAYAL8_POWER) $(BUILD)/gayal8/pdn/power.toml; echo "FAIL gayal8 power: $(GAYAL8_POWER) differs from the power grid; run make gayal8-power"; exit 1; }
+	    || { diff $(GAYAL8_POWER) $(BUILD)/gayal8/pdn/power.toml || true; echo "FAIL gayal8 power: $(GAYAL8_POWER) differs from the power grid; run make gayal8-power"; exit 1; }
 	@echo "PASS gayal8 power: $(GAYAL8_POWER) matches the power grid"
+
+# The points of release 1.0's outline must fail against gayal8's grid.
+.PHONY: selftest-gayal8-power
+selftest-gayal8-power:
+	$(call expect_failure,gayal8-power,$(CHECK_CASES)/gayal8_power_bad.expected) \
+	    $(MAKE) --no-print-directory check-gayal8-power GAYAL8_POWER=$(CHECK_CASES)/gayal8_power_bad.toml
 
 # OWN CHECKS
 # Every check of the routed chip runs on the derivative with its own levels, settings and output
@@ -100,7 +106,7 @@ gayal8-early: $(BUILD)/gayal8/synth/gayal.v $(CORR8_VIEWS)/corr.lef $(foreach co
 # points against its grid; with the placed corr8 against corr's floorplan targets.
 .PHONY: check-floorplan-lanes8
 check-floorplan-lanes8: $(LANES8_SRC)/patched
-	$(MAKE) -k check-floorplan-corr check-floorplan-gayal check-gayal8-power $(LANES8_CHECK_SETTINGS)
+	$(MAKE) -k check-floorplan-corr check-floorplan-gayal check-gayal8-power selftest-gayal8-power $(LANES8_CHECK_SETTINGS)
 
 # HISTORY WORD LOADS
 # The placed paths from each copy of the history word register, for the record.
