@@ -19,10 +19,10 @@ floorplan and placement are in `doc/figures/`.
 **Release 2.0, the eight-lane derivative: open, first full pass.** Release
 2.0 is release 1.1's function at eight Doppler lanes (span +-87.5 Hz), in
 levels of its own, `corr8` in `corr`'s outline and `gayal8` with a core of
-1753.92 um and a die of 2439.36 um (die_area_um2 5,950,477), from 53.2% at the
+1753.92 um and a die of 2439.36 um (5,950,477 um2; sign-off reports die_area_um2 5.9505e+06), from 53.2% at the
 start (`doc/plan.rst`, Derivative: eight lanes; `runs/lanes8.rst`). One
 `make signoff` from a clean checkout of commit
-b8ad9ae (run `release-3`) built and signed off all five levels: `corr`,
+b8ad9aef94c388f0c1f39748e8be04f390b907e1 (run `release-3`) built and signed off all five levels: `corr`,
 `gayal` and `gayal_eco1` gave SIGNOFF PASS again with the figures below, every
 own check of both released chips passed, and their final DEFs equal the
 digests recorded from release 1.1's commit. `corr8` gave SIGNOFF PASS
@@ -50,7 +50,7 @@ with the same figures.
 |---|---|---|---|---|
 | 1.1 | 79f41cdee9e4e6da6392fbc69bddb6bac4114b8d | `v1.1` | release-2 | `corr`, `gayal_eco1` (release 1.0's top with ECO 1) |
 | 1.0 | 2ad10ee9cde4bda08a29303a41ffeaddb6568eac | `v1.0` | release-1 | `corr`, `gayal` |
-| 2.0 (open) | b8ad9ae (first full pass) | none | release-3 | `corr8`, `gayal8` |
+| 2.0 (open) | b8ad9aef94c388f0c1f39748e8be04f390b907e1 (first full pass) | none | release-3 | `corr8`, `gayal8` |
 
 To build and sign off release 1.1 (and release 1.0's levels with it) from a
 clean checkout of its commit, with `build/` empty:
