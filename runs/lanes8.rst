@@ -194,3 +194,34 @@ The comparison of ``signoff/gayal8_power.toml`` with the grid printed no FAIL li
 (its ``diff`` ended the shell first); it now does, and ``selftest-gayal8-power`` shows it failing
 on release 1.0's points, in CI's derivative floorplan step. Neither CI nor ``make signoff`` was
 run again at that commit; the floorplan step and the self-test were run by hand and pass.
+
+CI in tracks
+------------
+
+Run ci-tracks: .ci/run from a fresh clone of commit 83cd4bf with an empty HOME, on an otherwise
+idle machine. The seven short steps run first, in turn; four tracks then run side by side, the
+function checks at four cores each and the layout steps at the flow's eight threads. All 22 steps
+passed; the test command took 1,813 s and the whole script, with its installs, 1,955 s.
+
+=================  ==========================================================  ==========
+Track              Steps (seconds)                                             Track time
+=================  ==========================================================  ==========
+prelude            model-tests 2, vectors-current 17, vectors8-current 20,     42 s
+                   microcode-current 1, padmap-current 0, eco1-unit 2,
+                   lanes8-unit 0
+release 1.0        corr-function 180, gayal-function 1,478,                    1,675 s
+                   gayal-extra-runs 17
+release 1.1        gayal-eco1-function 1,467                                   1,467 s
+derivative         corr8-function 194, gayal8-function 1,566,                  1,771 s
+                   lanes8-extra-runs 11
+layout             corr-placed 32, own-checks 27, corr-early 31,               887 s
+                   gayal-early 472, gayal-eco1-early 78, lanes8-floorplan 165,
+                   corr8-early 24, gayal8-early 58
+=================  ==========================================================  ==========
+
+The derivative's track is the longest and sets the time; the release 1.0 track ends 96 s
+before it. Run in turn, the derivative's steps had taken 1,831 s (release-3's CI run above). CI
+is still over the 20-minute aim. The three top-level mutant checks dominate: each
+repeats the bench's runs, which take 80 to 110 s together at a top (workload alone 28 to 30 s),
+against the 40 s that the sign-off tool's guidance gives for all runs together. Shorter runs
+would change release 1.0's and 1.1's sign-off benches, which this pass leaves as they are.

@@ -174,8 +174,11 @@ What is open or not done:
 - Skew at `gayal8` is 0.453 ns at the slow corner against 0.318 ns at
   release 1.0, inside the 0.6 ns limit; the trunk was not rebalanced for
   the larger core.
-- CI took 4,822 s with the derivative, beside `make signoff`, against the
-  20-minute aim; `gayal8`'s function check with mutants is 1,455 s of it.
+- CI takes 1,813 s (1,955 s with its installs) against the 20-minute aim,
+  with its steps in four tracks side by side (`runs/lanes8.rst`); the
+  longest track is the derivative's, with `gayal8`'s function check at
+  1,566 s, and each top's bench runs take 80 to 110 s together, where the
+  sign-off tool's guidance asks for under 40 s.
 
 ## Release 1.0
 
