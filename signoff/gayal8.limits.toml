@@ -85,3 +85,9 @@ against = "pin"
 [[goal]]
 figure = "bench_sweep_cycles"
 max = 4480
+
+# Outline of the eight-lane chip: 53% utilization at the start, square core of 1753.92 um, die 2439.36 um square
+[[goal]]
+figure = "die_area_um2"
+min = 5949600
+max = 5951300
