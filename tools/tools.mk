@@ -21,10 +21,10 @@ define run_layout
 endef
 
 # $1 DEF, $2 PNG, $3 width in pixels, $4 level, $5 supply nets shown (true or false), $6 a pattern
-# file of cells to highlight
+# file of cells to highlight, $7 placement only, without routing and fill (true, or false if empty)
 define draw_layout
 @echo "picture $2"
-@$(call level_env,$4) PICTURE_DEF=$1 PICTURE_PNG=$2 PICTURE_WIDTH=$3 PICTURE_SUPPLY=$5 PICTURE_CELLS=$6 QT_QPA_PLATFORM=offscreen \
+@$(call level_env,$4) PICTURE_DEF=$1 PICTURE_PNG=$2 PICTURE_WIDTH=$3 PICTURE_SUPPLY=$5 PICTURE_CELLS=$6 PICTURE_PLACEMENT=$(or $7,false) QT_QPA_PLATFORM=offscreen \
     openroad -gui -exit -no_splash flow/lib/picture.tcl > $(dir $1)picture.log 2>&1 || { tail -20 $(dir $1)picture.log; exit 1; }
 endef
 
