@@ -405,3 +405,18 @@ column says where the covering test or run stands, from the runs named in
      - ``doc/figures/gayal_eco1_cells.png``, redrawn from release 1.1's
        layout as rebuilt in release-3 (its DEF digest matches).
      - done
+   * - R5-2
+     - The routed top pictures (``gayal_routed.png``, the README's, and
+       ``gayal8_routed.png``) show mostly routing, the TopMetal grid and the
+       row and grid overlays, so the SRAMs, the standard cells and ``u_corr``
+       can hardly be read.
+     - low
+     - The final DEF is drawn as a placement view: nets, the TopMetal layers,
+       filler cells, pin shapes and the overlays are hidden, leaving the pads,
+       the three SRAMs, the ``u_corr`` abstract and the standard cells with
+       their white space.
+     - ``make gayal-picture`` and ``make lanes8-picture``;
+       ``doc/figures/gayal_routed.png`` redrawn from release-3's ``gayal``
+       layout (its DEF digest matches).
+     - done for ``gayal``; ``gayal8``'s picture is redrawn by the same target
+       when its layout is rebuilt

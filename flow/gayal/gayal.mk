@@ -43,10 +43,11 @@ sram-latency:
 	tclsh flow/gayal/sram_latency.tcl $(SRAM_LATENCY_SLEWS)
 
 # PICTURES
-# The floorplan is drawn with its grid, the placement and the routed layout without.
+# The floorplan is drawn with its grid, the placement and the routed layout without. The routed
+# layout shows its placement only, since its routing and fill cover the cells at die scale.
 .PHONY: gayal-picture
 gayal-picture: $(BUILD)/gayal/pdn/gayal.def $(BUILD)/gayal/dplace/gayal.def $(BUILD)/gayal/final/gayal.def
 	@mkdir -p doc/figures
 	$(call draw_layout,$(BUILD)/gayal/pdn/gayal.def,doc/figures/gayal_floorplan.png,900,gayal,true)
 	$(call draw_layout,$(BUILD)/gayal/dplace/gayal.def,doc/figures/gayal_placed.png,900,gayal,false)
-	$(call draw_layout,$(BUILD)/gayal/final/gayal.def,doc/figures/gayal_routed.png,900,gayal,false)
+	$(call draw_layout,$(BUILD)/gayal/final/gayal.def,doc/figures/gayal_routed.png,900,gayal,false,,true)

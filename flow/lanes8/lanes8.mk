@@ -131,4 +131,4 @@ lanes8-units: $(BUILD)/corr/synth/corr.v $(BUILD)/corr8/synth/corr.v $(ECO1)/syn
 lanes8-picture: $(BUILD)/corr8/dplace/corr.def $(BUILD)/gayal8/final/gayal.def
 	@mkdir -p doc/figures
 	$(call draw_layout,$(BUILD)/corr8/dplace/corr.def,doc/figures/corr8_placed.png,800,corr8,false)
-	$(call draw_layout,$(BUILD)/gayal8/final/gayal.def,doc/figures/gayal8_routed.png,900,gayal8,false)
+	$(call draw_layout,$(BUILD)/gayal8/final/gayal.def,doc/figures/gayal8_routed.png,900,gayal8,false,,true)

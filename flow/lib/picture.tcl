@@ -12,6 +12,22 @@ gui::set_display_controls "Nets/Power" visible $::env(PICTURE_SUPPLY)
 gui::set_display_controls "Nets/Ground" visible $::env(PICTURE_SUPPLY)
 gui::set_display_controls "Tracks/*" visible false
 
+# PLACEMENT VIEW
+# At die scale the routing, the TopMetal grid and the row and grid overlays of a routed layout
+# cover every cell, so only the instances are drawn. The TopMetal layers are hidden too, because
+# the blockages of the partition's abstract and those over the SRAMs would otherwise cover them.
+if {$::env(PICTURE_PLACEMENT)} {
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Layers/Top*" visible false
+    gui::set_display_controls "Instances/Physical/Fill cell" visible false
+    gui::set_display_controls "Misc/Instances/Pins" visible false
+    gui::set_display_controls "Rows/*" visible false
+    gui::set_display_controls "Misc/Gcell grid" visible false
+    gui::set_display_controls "Misc/Manufacturing Grid" visible false
+    gui::set_display_controls "Misc/Access Points" visible false
+    gui::set_display_controls "Misc/Module view" visible false
+}
+
 # Offscreen there is no window to fit, so the area is the die.
 set die [[ord::get_db_block] getDieArea]
 set units [[ord::get_db_block] getDbUnitsPerMicron]

@@ -11,10 +11,11 @@ byte-wide link. The chip is built in IHP SG13G2 at 140 MHz inside a 64-pad
 ring, with one hardened partition (`corr`, the correlator bank with eight
 SRAMs) under the top (`gayal`, with three more SRAMs).
 
-<img src="doc/figures/gayal_routed.png" width="360" alt="Routed top level">
+<img src="doc/figures/gayal_routed.png" width="360" alt="Routed top level, placement view">
 
-Routed top level (run `gayal-final-3`, whose layout release-1 rebuilt line for line); the
-floorplan and placement are in `doc/figures/`.
+Routed top level with its routing, TopMetal grid and filler cells hidden (run `gayal-final-3`,
+whose layout release-1 and release-3 rebuilt line for line); the floorplan and placement are in
+`doc/figures/`.
 
 **Release 2.0, the eight-lane derivative: open, first full pass.** Release
 2.0 is release 1.1's function at eight Doppler lanes (span +-87.5 Hz), in
