@@ -32,6 +32,7 @@ proc clock_targets {} {
         }
     }
     set flops {}
+    set flop_pins {}
     set srams {}
     set missing {}
     foreach pin $sinks {
@@ -45,6 +46,7 @@ proc clock_targets {} {
             lappend srams [list [get_full_name $pin] $macro $arrival [dict get $latency $macro]]
         } else {
             lappend flops $arrival
+            lappend flop_pins [list [get_full_name $pin] $arrival]
         }
     }
     if {[llength $flops] == 0} {
@@ -94,6 +96,21 @@ proc clock_targets {} {
         lassign $reference name cell arrival
         lappend lines [format "reference %s%s: %.3f ns" $name [expr {$cell eq "" ? "" : " ($cell)"}] $arrival]
     }
+    # SINKS BY LEVEL
+    # Flops behind the partition's clock pin and the top's own, and the sinks at each end of the
+    # counted spread, so that the cause of the skew can be read.
+    foreach {label pattern} {top {^[^/]*/[^/]*$} partition {/.*/}} {
+        set group [lmap entry $flop_pins {expr {[regexp $pattern [lindex $entry 0]] ? [lindex $entry 1] : [continue]}}]
+        if {[llength $group] > 0} {
+            lappend lines [format "%s flops: %d, min %.3f, mean %.3f, max %.3f ns" $label [llength $group] \
+                [tcl::mathfunc::min {*}$group] [expr {[tcl::mathop::+ {*}$group] / [llength $group]}] \
+                [tcl::mathfunc::max {*}$group]]
+        }
+    }
+    set ends [lsort -real -index 1 [concat $flop_pins [lmap sram $srams {list [lindex $sram 0] \
+        [expr {[lindex $sram 2] + [lindex $sram 3]}]}]]]
+    lappend lines "earliest: [join [lmap entry [lrange $ends 0 4] {format {%s %.3f} {*}$entry}] {, }]"
+    lappend lines "latest: [join [lmap entry [lreverse [lrange $ends end-4 end]] {format {%s %.3f} {*}$entry}] {, }]"
     lappend lines "" [format "%-40s %-34s %8s %7s %8s %8s" "SRAM clock pin" "macro" "arrival" "L" "counted" "vs mean"]
     set rows [list [list corner kind name macro arrival_ns latency_ns counted_ns vs_mean_ns limit_ns verdict]]
     foreach sram [lsort -index 0 $srams] {

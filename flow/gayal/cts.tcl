@@ -218,8 +218,9 @@ puts [report_trunk clock_t* slow]
 
 # BALANCE
 # The registers under each tap (not behind a clock gate), behind each clock gate, and in corr (at
-# the mean latency of its own tree) are delayed to the latest of these groups.
+# the latency that corr_balance_latency names) are delayed to the latest of these groups.
 source [file join [file dirname $results] $corr_level final corr.clock.tcl]
+set corr_latency $corr_flop_latency(slow)
 set target ""
 for {set round 0} {$round < 3} {incr round} {
     set groups {}
@@ -237,8 +238,15 @@ for {set round 0} {$round < 3} {incr round} {
         set gate_clock [$gate findITerm CLK]
         lappend groups [list [$gate_clock getNet] [list $gate_clock] [mean_arrival [sinks_behind $net] slow] [$net getName]]
     }
+    if {$corr_balance_latency eq "liberty"} {
+        set corr_slew [get_property [get_pins [$corr getName]/clk] slew_max]
+        set corr_latency [liberty_clock_latency [file join [file dirname $results] $corr_level final corr_slow.lib] \
+            clk $corr_slew]
+        puts [format "balance round %d: corr latency %.3f ns at a clock slew of %.3f ns (mean of its own tree %.3f ns)" \
+            $round $corr_latency $corr_slew $corr_flop_latency(slow)]
+    }
     lappend groups [list $corr_branch {} \
-        [expr {[clock_arrival [get_pins [$corr getName]/clk] slow] + $corr_flop_latency(slow)}]]
+        [expr {[clock_arrival [get_pins [$corr getName]/clk] slow] + $corr_latency}]]
     if {$target eq ""} {
         set target [tcl::mathfunc::max {*}[lmap group $groups {expr {[lindex $group 2] eq "" ? [continue] : [lindex $group 2]}}]]
     }

@@ -18,6 +18,8 @@ gayal_FINISH_SKIP := no_metal
 gayal_METALFILL_ARGS := -rd exclude_cells=corr
 gayal_floorplan_SCRIPTS := flow/gayal/pads.tcl flow/gayal/padmap.tcl flow/lib/scan.tcl $(BUILD)/corr/floorplan/corr.outline.tcl
 gayal_gplace_SCRIPTS := flow/lib/scan.tcl flow/lib/fanout.tcl
+gayal_cts_SCRIPTS := flow/lib/clock.tcl flow/lib/trunk.tcl flow/lib/scan.tcl $(BUILD)/corr/final/corr.clock.tcl
+gayal_final_SCRIPTS := flow/lib/clock.tcl $(BUILD)/corr/final/corr.clock.tcl
 
 # PAD MAP
 # The pad map document is generated from the list that the floorplan reads.

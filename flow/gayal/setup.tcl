@@ -60,6 +60,7 @@ set clock_tap_reach 150.0           ;# the last tap of an arm stands this far in
 set clock_spine_band 80.0           ;# least height of a clear band of the north arm to get a spine
 set clock_balance_buffer sg13g2_buf_4
 set clock_balance_step 0.12         ;# ns of one balance buffer at the slow corner
+set corr_balance_latency mean       ;# corr's registers in the balance: mean of its own tree, or liberty
 set chain_step_delay sg13g2_dlygate4sd3_1
 set sram_latency {
     slow {RM_IHPSG13_1P_256x32* 0.905 RM_IHPSG13_1P_256x48* 1.076}

@@ -2,3 +2,9 @@
 set core_side 1753.92               ;# 58 steps of 30.24 um, the step nearest 53% at the start
 set die_side 2439.36                ;# core and two margins
 set corr_level corr8
+
+# CLOCK
+# corr8's registers enter the balance at the clock tree latency of its Liberty, taken at the slew
+# that reaches its pin. The mean of its own tree, as the block's final stage measures it, came out
+# 0.08 ns short of sign-off's parasitics and left corr8's registers 0.135 ns behind the top's.
+set corr_balance_latency liberty

@@ -47,6 +47,7 @@ gayal8_FINISH_SKIP := $(gayal_FINISH_SKIP)
 gayal8_METALFILL_ARGS := $(gayal_METALFILL_ARGS)
 gayal8_floorplan_SCRIPTS := $(patsubst $(BUILD)/corr/%,$(BUILD)/corr8/%,$(gayal_floorplan_SCRIPTS))
 gayal8_gplace_SCRIPTS := $(gayal_gplace_SCRIPTS)
+$(foreach stage,cts final,$(eval gayal8_$(stage)_SCRIPTS := $(patsubst $(BUILD)/corr/%,$(BUILD)/corr8/%,$(gayal_$(stage)_SCRIPTS))))
 
 .PHONY: lanes8-synth
 lanes8-synth: corr8-synth gayal8-synth

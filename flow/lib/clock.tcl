@@ -70,6 +70,33 @@ proc mean_flop_arrival {corner} {
     return [expr {$total / $count}]
 }
 
+# A hardened block's latency from its clock pin to its registers, as its Liberty gives it: the
+# max_clock_tree_path rise table of the pin, interpolated at the slew that reaches the pin.
+proc liberty_clock_latency {lib pin slew} {
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    set start [string first "pin(\"$pin\")" $text]
+    set arc [string first "timing_type : max_clock_tree_path;" $text $start]
+    set pattern {cell_rise\((\w+)\)\s*.\s*values\("([^"]*)"\)}
+    if {$start < 0 || $arc < 0 || ![regexp -start $arc $pattern $text -> template values]} {
+        error "no max_clock_tree_path of pin $pin in $lib"
+    }
+    set table [string first "lu_table_template($template)" $text]
+    if {$table < 0 || ![regexp -start $table {index_1\("([^"]*)"\)} $text -> index]} {
+        error "no template $template in $lib"
+    }
+    set index [split [string map {" " ""} $index] ,]
+    set values [split [string map {" " ""} $values] ,]
+    set slew [expr {min(max($slew, [lindex $index 0]), [lindex $index end])}]
+    for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $slew} {incr i} {}
+    set x0 [lindex $index [expr {$i - 1}]]
+    set x1 [lindex $index $i]
+    set y0 [lindex $values [expr {$i - 1}]]
+    set y1 [lindex $values $i]
+    return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
+
 # SRAM CLOCK LEAD
 # The net at the head of the buffers and inverters that drive a net: a port, a clock gate's output
 # or the root of a tree.
