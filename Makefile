@@ -196,20 +196,23 @@ RC_slow := rcmax
 RC_typ := rcnom
 RC_fast := rcmin
 
-# $1 level, $2 its design; each entry is FILE=SOURCE, the file named inside the hand-off
+# $1 level, $2 its design; each entry is FILE=SOURCE, the file named inside the hand-off. A level's
+# own extras, where it has them, replace its design's.
 handoff_views = $2/$2.gds=$(BUILD)/$1/final/$2.gds $2/$2.v=$(BUILD)/$1/final/$2.v $2/$2.lef=$(BUILD)/$1/final/$2.lef \
     $(foreach corner,$(TIMING_CORNERS),$2/$2_$(corner).lib=$(BUILD)/$1/final/$2_$(corner).lib \
         $2/$2_$(corner)_$(RC_$(corner)).spef=$(SIGNOFF_OUT)/$1/parasitics/$(SIGNOFF_CORNER_$(corner)).spef) \
-    $(foreach mode,$(MODES),$2/$2_$(mode).sdc=constraints/$2_$(mode).sdc) $(call $2_HANDOFF_EXTRA,$1)
+    $(foreach mode,$(MODES),$2/$2_$(mode).sdc=constraints/$2_$(mode).sdc) \
+    $(call $(if $(value $1_HANDOFF_EXTRA),$1,$2)_HANDOFF_EXTRA,$1)
 
 gayal_HANDOFF_EXTRA = gayal/padmap.rst=doc/padmap.rst gayal/bondpads.csv=$(BUILD)/$1/final/gayal_bondpads.csv \
     gayal/sram_clocks.rst=$(HANDOFF_WORK)/sram_clocks.rst gayal/sram_clocks.csv=$(HANDOFF_WORK)/sram_clocks.csv
 
-# Timing views are made here only for a level that the stage rules build under its own name. An
-# ECO level's views come from its own rules, run before the hand-off.
+# Timing views are made here only for a level that the stage rules build, a derivative's included.
+# An ECO level's views come from its own rules, run before the hand-off.
 HANDOFF_TOP = $(lastword $(HANDOFF_LEVELS))
-handoff_built = $(foreach level,$(HANDOFF_LEVELS),$(if $(filter $(level),$(LEVELS)),$(if $(filter $(level),$(call design_of,$(level))),$(level))))
-handoff_inputs = $(foreach level,$(handoff_built),$(foreach corner,$(TIMING_CORNERS),$(BUILD)/$(level)/final/$(level)_$(corner).lib)) \
+HANDOFF_CORR = $(firstword $(HANDOFF_LEVELS))
+handoff_built = $(filter $(LEVELS),$(HANDOFF_LEVELS))
+handoff_inputs = $(foreach level,$(handoff_built),$(foreach corner,$(TIMING_CORNERS),$(BUILD)/$(level)/final/$(call design_of,$(level))_$(corner).lib)) \
     $(BUILD)/$(HANDOFF_TOP)/final/gayal_bondpads.csv
 handoff_hold = $(foreach level,$(HANDOFF_LEVELS),-o $(BUILD)/$(level)/final/inputs.sha256 \
     -o $(BUILD)/$(level)/final/$(call design_of,$(level)).gds)
@@ -222,25 +225,32 @@ $(BUILD)/%/final/gayal_bondpads.csv: $(BUILD)/%/final/gayal.def flow/gayal/bondp
 handoff:
 	$(MAKE) $(handoff_hold) handoff-collect
 
-# The clock check runs again on the top's sign-off outputs, so that the table matches the parasitics
-# shipped. A missed target does not stop the hand-off: the table carries each target's verdict. The
-# table names the commit, and the manifest lists any file that differs from it.
-handoff-collect: $(handoff_inputs) check-padmap
+# The pad map documents are held to their sources first, and a top may add its own.
+HANDOFF_CHECKS = check-padmap $($(HANDOFF_TOP)_HANDOFF_CHECKS)
+
+# The clock check runs again on the sign-off outputs of the top and of the correlator level below it,
+# so that the table matches the parasitics shipped. A missed target does not stop the hand-off: the
+# table carries each target's verdict. The table names the commit, and the manifest lists any file
+# that differs from it.
+handoff-collect: $(handoff_inputs) $(HANDOFF_CHECKS)
 	@rm -rf $(HANDOFF_WORK) && mkdir -p $(HANDOFF_WORK)
-	-$(MAKE) -k check-clock CHECKS=$(HANDOFF_WORK) FLAT_TOP=$(HANDOFF_TOP)
+	-$(MAKE) -k check-clock CHECKS=$(HANDOFF_WORK) FLAT_TOP=$(HANDOFF_TOP) CORR_RUN=$(HANDOFF_CORR)
 	commit=$$(git rev-parse HEAD); \
 	if [ -n "$$(git status --porcelain --untracked-files=all)" ]; then commit="$$commit (with the changes listed in the manifest)"; fi; \
 	$(PYTHON) checks/sram_clock_table.py --corner slow=$(HANDOFF_WORK)/clock_slow.csv fast=$(HANDOFF_WORK)/clock_fast.csv \
-	    --signoff $(SIGNOFF_OUT)/$(HANDOFF_TOP)/report.json --commit "$$commit" \
+	    --signoff $(SIGNOFF_OUT)/$(HANDOFF_TOP)/report.json --commit "$$commit" --release $(RELEASE) \
 	    --rst $(HANDOFF_WORK)/sram_clocks.rst --csv $(HANDOFF_WORK)/sram_clocks.csv
 	rm -rf $(HANDOFF)
 	$(PYTHON) flow/lib/handoff.py $(HANDOFF) --release $(RELEASE) --source . --build $(realpath $(BUILD)) \
 	    $(foreach level,$(HANDOFF_LEVELS),--signoff $(call design_of,$(level))=$(SIGNOFF_OUT)/$(level)/report.json) \
 	    $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level),$(call design_of,$(level))))
 
-# The integration notes carry the hand-off's SRAM clock table.
+# The integration notes carry the hand-off's SRAM clock table, one place a release. Release 1.0's
+# place keeps its unnamed markers, for example
+# make integration-table RELEASE=2.0 HANDOFF=build/handoff_2.0
 integration-table:
-	$(PYTHON) checks/sram_clock_table.py --splice $(HANDOFF)/gayal/sram_clocks.rst doc/integration.rst
+	$(PYTHON) checks/sram_clock_table.py --splice $(HANDOFF)/gayal/sram_clocks.rst doc/integration.rst \
+	    $(if $(filter-out 1.0,$(RELEASE)),--release $(RELEASE))
 
 # PICTURES
 # The placed correlator, as shown in the documents.

@@ -405,6 +405,7 @@ def main():
     manifest = check_manifest(verdict, root, levels)
     check_source(verdict, manifest, args.source)
     instances = {}
+    checked = set()
     for position, level in enumerate(levels):
         folder = os.path.join(root, level)
         views = {"gds": f"{level}.gds", "netlist": f"{level}.v", "lef": f"{level}.lef"}
@@ -412,6 +413,7 @@ def main():
         views.update({f"spef {corner}": f"{level}_{corner}_{rc[corner]}.spef" for corner in corners})
         views.update({f"sdc {mode}": f"{level}_{mode}.sdc" for mode in args.modes})
         check_presence(verdict, root, level, list(views.values()), manifest)
+        checked.update(f"{level}/{name}" for name in views.values())
         path = {key: os.path.join(folder, name) for key, name in views.items()}
         here = {key for key, name in path.items() if os.path.isfile(name)}
 
@@ -465,6 +467,11 @@ def main():
 
     if args.clock_table:
         check_clock_table(verdict, os.path.join(root, args.clock_table), instances)
+
+    # The pad map, bond pads and clock table are no level view, so a missing one is caught here.
+    for entry in manifest.get("missing", []):
+        if entry.get("file") not in checked:
+            verdict.item(False, f"view {entry.get('file')}", f"missing, {entry.get('reason')}")
 
     print(f"handoff views: {'FAIL' if verdict.failed else 'PASS'}")
     return 1 if verdict.failed else 0

@@ -131,19 +131,27 @@ def write_csv(path, entries, corners):
                             + [entry["limit_ns"]] + [entry["verdicts"][corner] for corner in names])
 
 
-def splice(table_file, document):
+def written_for(release):
+    return f"Written by ``make handoff`` of release {release}" if release else "Written by ``make handoff``"
+
+
+# Release 1.0's place in the document has markers without a release name.
+def splice(table_file, document, release):
     with open(table_file) as handle:
         lines = handle.read().splitlines()
     # The hand-off's file starts with its title, which the document does not take.
     if len(lines) < 3 or lines[0] != TITLE:
         raise ValueError(f"{table_file} does not start with the title '{TITLE}'")
     table = lines[3:]
+    if release and f"{written_for(release)} " not in " ".join(table):
+        raise ValueError(f"{table_file} is not the table of release {release}")
+    begin, end = (f"{BEGIN} {release}", f"{END} {release}") if release else (BEGIN, END)
     with open(document) as handle:
         text = handle.read().splitlines()
-    if BEGIN not in text or END not in text:
-        raise ValueError(f"{document} has no '{BEGIN}' and '{END}' lines")
-    start = text.index(BEGIN)
-    stop = text.index(END)
+    if begin not in text or end not in text:
+        raise ValueError(f"{document} has no '{begin}' and '{end}' lines")
+    start = text.index(begin)
+    stop = text.index(end)
     text = text[:start + 1] + [""] + table + [""] + text[stop:]
     with open(document, "w") as handle:
         handle.write("\n".join(text) + "\n")
@@ -154,13 +162,14 @@ def main():
     parser.add_argument("--corner", nargs="+", default=[], metavar="NAME=CSV")
     parser.add_argument("--signoff", help="sign-off's report of the top")
     parser.add_argument("--commit", default="unknown")
+    parser.add_argument("--release", help="the release that the table is written for, or spliced into")
     parser.add_argument("--rst")
     parser.add_argument("--csv")
     parser.add_argument("--splice", nargs=2, metavar=("TABLE", "DOCUMENT"))
     args = parser.parse_args()
 
     if args.splice:
-        splice(*args.splice)
+        splice(*args.splice, args.release)
         print(f"{args.splice[1]}: SRAM clock table taken from {args.splice[0]}")
         return 0
 
@@ -174,7 +183,7 @@ def main():
         report = json.load(handle)
     gds = [digest for name, digest in report.get("inputs", {}).items() if name.endswith(f"/{report.get('top')}.gds")]
     source = textwrap.fill(
-        f"Written by ``make handoff`` at commit {args.commit} from the clock check on sign-off's netlists and "
+        f"{written_for(args.release)} at commit {args.commit} from the clock check on sign-off's netlists and "
         f"parasitics (sign-off {report.get('version', '?')}, verdict {report.get('verdict', '?')}, top GDS "
         f"sha256 {gds[0][:16] if gds else 'unknown'}).", width=96)
     lines = [TITLE, "=" * len(TITLE), ""] + body(entries, corners, source)

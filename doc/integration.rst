@@ -337,3 +337,149 @@ To enter test mode and shift:
    by mid-period and read ``scan_out`` before the next rising edge.
 4. Lower ``scan_en`` for capture, with ``test_mode`` still high.
 5. To leave, stop CLK, lower ``test_mode`` and reset the chip with ``rst_n``.
+
+Release 2.0: eight lanes
+------------------------
+
+Release 2.0 is release 1.1's function with eight Doppler lanes in place of six
+(Functional specification, Derivative: eight lanes). It is built as two levels
+of its own from a patched copy of the sources: ``corr8``, the correlator, and
+``gayal8``, the chip around it. The figures below are those of run
+``release-3``, the clean-checkout ``make signoff`` of commit b8ad9ae in which
+``corr8`` and ``gayal8`` gave SIGNOFF PASS and every own check of the chip
+passed.
+
+Pins and registers
+~~~~~~~~~~~~~~~~~~
+
+The chip's pins, pad cells and supplies, its registers and packets, the
+statistics clear and the timing at the pins are those of release 1.1.
+``corr8`` has the 200 signal pins of ``corr`` with the same names and
+directions. The lane fields keep their widths (``res_lane`` 3 bits, the lane
+byte of the fix packet 8 bits) and now carry 0 to 7. What the host sees
+changes as follows (Interface, Eight lanes):
+
+=========================================  ==============  ================================
+Item                                       Release 1.1     Release 2.0
+=========================================  ==============  ================================
+Doppler lanes                              6 (0 to 5)      8 (0 to 7)
+span searched at the 25 Hz lane spacing    +-62.5 Hz       +-87.5 Hz (4.2 m/s closing)
+replica word bits read                     47 to 0         63 to 0, lanes 6 and 7 in bits
+                                                           55:48 and 63:56
+last result slot of a sweep                ``p + 4110``    ``p + 4112``
+``sweep_max`` with all four codes loaded   4,113           4,115
+=========================================  ==============  ================================
+
+- The host loads all 64 bits of each replica word. A set written for six
+  lanes, with zeros in the top two bytes, leaves lanes 6 and 7 without taps,
+  so their results are zero.
+- ``ctl_sweeping`` at the pins of ``corr8`` falls two cycles later than at
+  those of ``corr``. A sweep still ends well within the 4,480 cycles of a
+  baseband sample.
+
+Outline and pads
+~~~~~~~~~~~~~~~~
+
+The cells and SRAMs of ``gayal8`` fill 53.2% of its core at the start, so
+core and die grow by one 30.24 um step. The pads keep their order and sides
+on the larger ring, and CLK stays pin 1 at the southwest corner. ``corr8``
+keeps the outline of ``corr``.
+
+===================  ===================  ===================
+Figure               Release 1.1          Release 2.0
+===================  ===================  ===================
+chip core            1723.68 um square    1753.92 um square
+die                  2409.12 um square    2439.36 um square
+pad pitch            108 um               110 um
+correlator core      1291.20 x 994.14 um  1291.20 x 994.14 um
+correlator outline   1300.8 x 1001.7 um   1300.8 x 1001.7 um
+===================  ===================  ===================
+
+The bond pads are placed as in release 1.0, so every bond pad moves with its
+pad. The centres of both are listed in the pad map of gayal8, and those of the
+bond pads also in ``bondpads.csv`` of the hand-off, both read from the DEF of
+``gayal8``.
+
+Power and supplies
+~~~~~~~~~~~~~~~~~~
+
+Sign-off's power at the workload:
+
+==========================  =======================  =======================
+Level                       Release 1.1 (release-2)  Release 2.0 (release-3)
+==========================  =======================  =======================
+chip with its correlator    86.3 mW                  93.34 mW
+correlator                  36.9 mW                  44.36 mW
+==========================  =======================  =======================
+
+Every supply pad must be bonded, as in release 1.0. Sign-off's IR run of
+``gayal8`` feeds each core rail at one point beside each of its eight pads,
+found from the placed grid (``signoff/gayal8_power.toml``). In release-3 the
+static drop was 0.34% + 0.077% (``corr8``) = 0.42% on VDD and 0.30% + 0.065% =
+0.37% on VSS, summed by the IR check against the specification's 2.5% per
+rail.
+
+The scan chains keep their pins and segment order. Release-3's scan flush
+counted 3,265, 3,266 and 3,267 flops in the three chains.
+
+Build and hand-off
+~~~~~~~~~~~~~~~~~~
+
+``make corr8-views gayal8-views`` builds both levels from their patched
+sources to GDS and timing views, ``corr8`` first because ``gayal8`` places its
+abstract and reads its timing views and GDS. ``make signoff`` builds and signs
+off both with the three released levels. The hand-off is then collected from
+that build and read back by::
+
+    make handoff check-handoff HANDOFF_LEVELS="corr8 gayal8" RELEASE=2.0 HANDOFF=build/handoff_2.0
+
+As in release 1.1, folders and files are named after the designs, so
+``corr/`` holds the views of ``corr8`` and ``gayal/`` those of ``gayal8``. The
+constraints are those of release 1.0 (``corr_func.sdc``, ``corr_shift.sdc``,
+``gayal_func.sdc`` and ``gayal_shift.sdc``), which both derivative levels use.
+``gayal/padmap.rst`` is the pad map of gayal8, which ``make check-padmap8``
+holds to the DEF of ``gayal8`` before anything is collected, and the clock
+check runs on the sign-off outputs of ``gayal8`` and ``corr8``. What is not
+delivered or not checked is as for release 1.0.
+
+We ran the command on release-3's build from a later checkout, with ``BUILD``
+and ``SIGNOFF_OUT`` set to that build and the hand-off in a scratch folder.
+It wrote the three timing views of ``gayal8`` from its final database and
+rebuilt no layout, and all 49 items of the check passed on 26 views (428 MB)
+in 171 s:
+
+=====================  ==================================================================
+Item                   Result
+=====================  ==================================================================
+sign-off's inputs      every shipped GDS, LEF and Liberty file, DEF and SDC that
+                       ``corr8-signoff-1`` and ``gayal8-signoff-1`` recorded is the file
+                       that they read, with verdict PASS
+LEF and Liberty pins   names and directions equal the netlist's ports (``corr8`` 200,
+                       chip 40)
+netlist with SPEF      links at every corner, and every net with loads has parasitics
+                       (8 of 21,529 nets in ``corr8`` and 43 of 42,977 in the chip have
+                       none, all without loads)
+SPEF corners           ``corr8`` 242.1, 216.1 and 190.2 pF, chip 399.2, 356.4 and
+                       313.6 pF of net capacitance at rcmax, rcnom and rcmin
+SDC                    both modes read with no unmatched object
+GDS                    one top cell each, spanning the DEF's die (``corr8`` 1300.8 by
+                       1001.7 um, chip 2439.36 um square)
+SRAM clock table       11 rows for the 11 SRAMs of the netlists
+=====================  ==================================================================
+
+SRAM clock insertion and skew of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off of release 2.0 carries its own table, written from the sign-off
+outputs of ``gayal8`` and ``corr8``. ``make integration-table RELEASE=2.0
+HANDOFF=build/handoff_2.0`` copies it below from the hand-off of the release
+run.
+
+.. SRAM CLOCK TABLE 2.0
+
+The table of release 2.0 has not yet been taken from a release run. In
+release-3 the clock check gave an insertion of 2.971 ns at slow and 1.313 ns
+at fast and a skew of 0.453 ns and 0.194 ns, within the specification's
+3.5 ns and 0.6 ns, with all 11 SRAMs counted.
+
+.. END OF SRAM CLOCK TABLE 2.0

@@ -32,9 +32,10 @@ foreach side {south east north west} {
         if {![dict exists $origins $name]} {
             error "pad $name has no bond pad IO_BOND_$name in $def_file"
         }
+        # The DEF's unit reads as an integer, which would cut a position between microns.
         lassign [dict get $origins $name] x y
         lappend rows [format "%d,%s,%s,%s,%s,%.3f,%.3f" $pin $side $signal $master $name \
-            [expr {$x / $units + $bondpad_size / 2.0}] [expr {$y / $units + $bondpad_size / 2.0}]]
+            [expr {$x / double($units) + $bondpad_size / 2.0}] [expr {$y / double($units) + $bondpad_size / 2.0}]]
     }
 }
 if {[dict size $origins] != $pin} {

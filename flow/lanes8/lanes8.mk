@@ -92,6 +92,32 @@ checks-routed-lanes8: $(LANES8_SRC)/patched
 checks-antenna-lanes8:
 	$(MAKE) -k check-antenna $(LANES8_CHECK_SETTINGS)
 
+# HAND-OFF
+# gayal8 keeps release 1.0's pad order on its own pitch, so its pad map also gives the position of
+# every pad and bond pad, read from its DEF. The document names the run whose layout it was read
+# from, and the check holds it to the DEF of the build at hand.
+PADMAP8 := doc/padmap8.rst
+PADMAP8_DEF ?= $(BUILD)/gayal8/final/gayal.def
+PADMAP8_RUN ?= release-3
+padmap8 = tclsh flow/lanes8/padmap8.tcl $(PADMAP8_DEF) $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PADMAP8_RUN) $1
+
+.PHONY: padmap8 check-padmap8
+padmap8: $(PADMAP8_DEF)
+	$(call padmap8,$(PADMAP8))
+
+check-padmap8: $(PADMAP8_DEF)
+	@mkdir -p $(BUILD)/gayal8
+	$(call padmap8,$(BUILD)/gayal8/padmap8.rst) > /dev/null || { echo "FAIL padmap8: no pad map from $(PADMAP8_DEF)"; exit 1; }
+	@cmp -s $(BUILD)/gayal8/padmap8.rst $(PADMAP8) \
+	    || { diff $(PADMAP8) $(BUILD)/gayal8/padmap8.rst | head -n 20 || true; \
+	         echo "FAIL padmap8: $(PADMAP8) differs from $(PADMAP8_DEF); run make padmap8"; exit 1; }
+	@echo "PASS padmap8: $(PADMAP8) matches $(PADMAP8_DEF)"
+
+# The hand-off of release 2.0 ships that pad map in place of release 1.0's, with gayal8's bond pads
+# and clock table.
+gayal8_HANDOFF_EXTRA = gayal/padmap.rst=$(PADMAP8) $(filter-out gayal/padmap.rst=%,$(call gayal_HANDOFF_EXTRA,$1))
+gayal8_HANDOFF_CHECKS := check-padmap8
+
 # EARLY SIGN-OFF
 # CI reads both levels' synthesized netlists. The top takes corr8's routed abstract and timing
 # views; its GDS is not read, so CI leaves it out.
