@@ -310,6 +310,11 @@ WORKLOAD_BEACONS = {0: (80.0, 60.0, 180.0), 1: (-90.0, 70.0, 170.0),
                     2: (-70.0, -100.0, 190.0), 3: (100.0, -60.0, 175.0)}
 
 
+# One ping for each attitude interval, so that every peak is taken at its own entry and two
+# fixes are more than one sequencer program apart.
+WORKLOAD_SPACING = 28
+
+
 def workload_vehicle():
     return scenario.Vehicle(position=(4.0, -3.0, 15.0), velocity=(1.2, 1.5, 0.05),
                             yaw=0.9, yaw_rate=0.1, roll=0.03, pitch=-0.02, sway=0.02,
@@ -346,7 +351,7 @@ def workload(replicas):
     offset = 0x3A5C0000
 
     # attitude at 1 kHz over the whole run
-    targets = [258 + 50 * index for index in range(8)]
+    targets = [258 + WORKLOAD_SPACING * index for index in range(8)]
     last_sample = max(targets) + 20
     attitude_times = list(range(attitude_start(targets, 40000),
                                 convert_cycle(4 * last_sample) + 3 * ATTITUDE_PERIOD,
@@ -405,6 +410,11 @@ def idle(replicas):
     return finish_case(case, replicas, stop + 20000, minimum_end=stop)
 
 
+# The entry after a ping's arrival at sample 258 comes about 8,000 cycles after it, so that the
+# peak is taken once it is confirmed rather than at the next entry.
+SINGLE_PING_ATTITUDE = 45000
+
+
 def fullscale(replicas):
     case = Case("fullscale", "ping past full scale, many samples at -32768")
     case.vehicle = scenario.Vehicle(position=(0.0, 0.0, 10.0), velocity=(0.8, -0.4, 0.0),
@@ -412,7 +422,8 @@ def fullscale(replicas):
     case.pings = []
     beacon = (30.0, 20.0, 60.0)
     offset = 0x00200000
-    attitude_stream(case.link, case.vehicle, range(30000, convert_cycle(4 * 330), ATTITUDE_PERIOD))
+    attitude_stream(case.link, case.vehicle, range(SINGLE_PING_ATTITUDE, convert_cycle(4 * 330),
+                                                   ATTITUDE_PERIOD))
     start_run(case.link, 200, 0x1, {0: FULLSCALE_THRESH}, {0: beacon}, shift=9)
     pps = 100000
     case.link.place(pps - 20000, packets.time_sync(host_time(pps, offset)), "time sync")
@@ -436,7 +447,8 @@ def lowscale(replicas):
                                     yaw=1.2, roll=-0.01, pitch=0.02)
     case.pings = []
     offset = 0x05000000
-    attitude_stream(case.link, case.vehicle, range(30000, convert_cycle(4 * 330), ATTITUDE_PERIOD))
+    attitude_stream(case.link, case.vehicle, range(SINGLE_PING_ATTITUDE, convert_cycle(4 * 330),
+                                                   ATTITUDE_PERIOD))
     start_run(case.link, 200, 0x8, {3: LOWSCALE_THRESH}, {3: LOWSCALE_BEACON},
               shift=LOWSCALE_SHIFT)
     pps = 100000
@@ -532,6 +544,11 @@ def attitude_wait(replicas):
     return finish_case(case, replicas, late + chip.PROGRAM_CYCLES + 20000)
 
 
+# The second peak arrives 9,000 cycles after the last of the two entries, which follow the
+# first peak's arrival.
+TIMEOUT_SECOND = 269
+
+
 def attitude_timeout(replicas):
     case = Case("attitude_timeout", "one peak older than every entry, one never bracketed")
     case.vehicle = scenario.Vehicle(position=(-3.0, 2.0, 12.0), velocity=(1.0, 0.0, 0.0),
@@ -545,12 +562,13 @@ def attitude_timeout(replicas):
     case.link.place(pps - 30000, packets.time_sync(host_time(pps, offset)), "time sync")
     case.pps = [pps]
     first = add_ping(case, 0, beacons[0], 258, 3000.0, 1.0, offset, transmit_at=150000)
-    add_ping(case, 1, beacons[1], 288, 3000.0, 5.0, offset, transmit_at=200000)
-    attitude_stream(case.link, case.vehicle, [first + 30000, first + 90000])
+    add_ping(case, 1, beacons[1], TIMEOUT_SECOND, 3000.0, 5.0, offset, transmit_at=200000)
+    attitude_stream(case.link, case.vehicle, [first + 10000, first + 40000])
     case.scene = scenario.Scene(case.vehicle, case.pings, noise=250.0, seed=81,
                                 first_cnv=FIRST_CNV)
-    ready = convert_cycle(4 * (288 + 16) + 3) + chip.WRITE_LAST + chip.SWEEP_MAX
-    return finish_case(case, replicas, ready + 1000 * timeout + 20000)
+    ready = convert_cycle(4 * (TIMEOUT_SECOND + 16) + 3) + chip.WRITE_LAST + chip.SWEEP_MAX
+    horizon = ready + 1000 * timeout + 20000
+    return finish_case(case, replicas, horizon, minimum_end=horizon)
 
 
 # The vehicle runs north at about the speed that the outer lanes are set for,
