@@ -9,7 +9,7 @@ added CL-1 to CL-5. The statistics clear of release 1.1 was reviewed
 before its patch was final, with its cases worked through the interface and
 the RTL in two small simulations (SC-1 to SC-7), and a reading of release 1.0
 as delivered added RR-1 to RR-4. The plan of the eight-lane derivative was read in the same way
-(DV-01 to DV-04), and a reading of release 1.1 as delivered added R4-1. Each row gives the failing case, its severity, the fix now in the
+(DV-01 to DV-04), a reading of release 1.1 as delivered added R4-1, and a reading of the derivative's first pass added R5-1 and R5-2. Each row gives the failing case, its severity, the fix now in the
 plan and the specification, and the test or run that covers it. The last
 column says where the covering test or run stands, from the runs named in
 ``runs/``.
@@ -405,6 +405,18 @@ column says where the covering test or run stands, from the runs named in
      - ``doc/figures/gayal_eco1_cells.png``, redrawn from release 1.1's
        layout as rebuilt in release-3 (its DEF digest matches).
      - done
+   * - R5-1
+     - ``gayal8``'s skew at the slow corner is 0.453 ns against 0.318 ns at
+       release 1.0: ``corr8``'s registers arrive 0.135 ns behind the top's,
+       because the balance counts them at the block's own mean latency
+       (router's extraction), 0.08 ns short of sign-off's.
+     - medium
+     - ``gayal8`` balances ``corr8``'s pin by the clock tree latency of
+       ``corr8``'s Liberty at the pin's slew; ``gayal`` is unchanged.
+     - ``runs/gayal8_clock.rst``: skew 0.327 / 0.189 ns and insertion
+       2.845 / 1.261 ns on lanes8-dev-4, with per-level figures before and
+       after.
+     - done on the development build; the release run is still to come
    * - R5-2
      - The routed top pictures (``gayal_routed.png``, the README's, and
        ``gayal8_routed.png``) show mostly routing, the TopMetal grid and the

@@ -30,6 +30,7 @@ lanes8-dev-2     corr8  final   +0.53     0.00      +0.10      133       0    n/
 lanes8-dev-3     corr8  final   +0.98     0.00      +0.11      n/a       0    910,949     ``lanes8.rst``
 release-3        corr8  final   +0.88     0.00      +0.11      33        0    916,873     ``lanes8.rst``
 release-3        gayal8 final   +0.38     0.00      +0.10      0         0    2,283,502   ``lanes8.rst``
+lanes8-dev-4     gayal8 final   +0.51     0.00      +0.10      0         0    2,282,972   ``gayal8_clock.rst``
 ===============  =====  ======  ========  ========  =========  ========  ===  ==========  ===================
 
 The hold figures of the placed top are those of the transmit outputs before the tree, which the

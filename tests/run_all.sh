@@ -47,7 +47,6 @@ prelude() {
 
 # FUNCTION OF RELEASE 1.0
 track_release10() {
-    step corr-function signoff run signoff/corr.toml --only lock,design,bench,mutants,coverage -j 4
     step gayal-function signoff run signoff/gayal.toml --only lock,design,bench,mutants,coverage -j 4
     step gayal-extra-runs make -j 4 bench-extra
 }
@@ -59,14 +58,14 @@ track_release11() {
 
 # FUNCTION OF THE EIGHT-LANE DERIVATIVE
 track_lanes8() {
-    step corr8-function signoff run signoff/corr8.toml --only lock,design,bench,mutants,coverage -j 4
     step gayal8-function signoff run signoff/gayal8.toml --only lock,design,bench,mutants,coverage -j 4
     step lanes8-extra-runs make -j 4 lanes8-bench-extra
 }
 
 # LAYOUT: corr through global placement with its checks and equivalence, the own checks, early
 # sign-off of every level; corr8 is routed for the views that the top reads, and the eight-lane
-# top is checked at global placement.
+# top is checked at global placement. The layout steps end well before the top-level function
+# checks, so the two correlator function checks follow them here.
 track_layout() {
     step corr-placed make ci-corr
     step own-checks make checks-ci
@@ -74,8 +73,11 @@ track_layout() {
     step gayal-early make gayal-early
     step gayal-eco1-early make eco1-early
     step lanes8-floorplan make check-floorplan-lanes8
+    step lanes8-padmap make check-padmap8 PADMAP8_DEF=$BUILD/gayal8/gplace/gayal.def
     step corr8-early make corr8-early
     step gayal8-early make gayal8-early
+    step corr-function signoff run signoff/corr.toml --only lock,design,bench,mutants,coverage -j 4
+    step corr8-function signoff run signoff/corr8.toml --only lock,design,bench,mutants,coverage -j 4
 }
 
 RESULT=$LOGS/prelude.result

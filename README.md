@@ -27,9 +27,15 @@ b8ad9aef94c388f0c1f39748e8be04f390b907e1 (run `release-3`) built and signed off 
 `gayal` and `gayal_eco1` gave SIGNOFF PASS again with the figures below, every
 own check of both released chips passed, and their final DEFs equal the
 digests recorded from release 1.1's commit. `corr8` gave SIGNOFF PASS
-(28 checks) and `gayal8` SIGNOFF PASS (30 checks). The derivative's outline is fixed as
-numbers in `flow/lanes8/gayal8.tcl`; it joins the limits, and the derivative
-becomes a release, in later work.
+(28 checks) and `gayal8` SIGNOFF PASS (30 checks). Since then the outline is a
+goal of `gayal8`'s limits (die_area_um2 5,949,600 to 5,951,300), `gayal8`
+balances `corr8`'s clock pin by `corr8`'s Liberty (skew 0.327 ns against
+0.453 ns, `runs/gayal8_clock.rst`), the top-level runs are shorter
+(`tb/README.rst`, Run lengths), and `make handoff HANDOFF_LEVELS="corr8 gayal8"
+RELEASE=2.0` builds the derivative's hand-off. On the development build,
+`gayal8` gave SIGNOFF PASS with its goal (31 checks, setup +0.544 ns, hold
++0.078 ns). The release run of these changes, its release bars and hand-off
+are still to come, so 2.0 is not yet a release.
 
 **Release 1.1: signed off.** Release 1.1 adds a statistics clear
 (`CTRL.stats_clear`, `doc/interface.rst`) as a functional ECO on release 1.0's
@@ -159,10 +165,12 @@ What is open or not done:
   reaches the host but is not counted, in both releases (SC-1).
 - At the top, the rtl check leaves 617 (release 1.0) and 616 (release 1.1)
   of 21,525 compare points to sign-off's random runs, unproved.
-- Release 2.0 is open work, not a release: its outline is not yet a goal of
-  the limits, it has no tag and no hand-off, and its verdicts are those of
-  the first full pass, in which every check of both levels and every own check
-  passed (`make signoff` of release-3, twelve steps, 16,095 s).
+- Release 2.0 is open work, not a release: it has no tag, no release run of
+  its final settings (the clock balance and shorter runs came after
+  release-3), no release bars and no hand-off from such a run. Its table
+  below is release-3's; on the development build after the changes,
+  `gayal8` gave SIGNOFF PASS with its die-area goal, and only the clock check
+  and the strict antenna deck of its own checks were run again.
 - The router's extraction does not take the kit's rules file nor the
   technology LEF's via resistance that sign-off uses, and reads clock leaf
   slews and long weakly driven nets as faster. `corr8` therefore keeps
@@ -172,14 +180,20 @@ What is open or not done:
   with the phase of a result, while neighbouring 25 Hz lanes differ by a few
   percent in Doppler loss; at eight lanes the reported lane is therefore a
   coarse Doppler estimate (the model and the RTL agree bit for bit).
-- Skew at `gayal8` is 0.453 ns at the slow corner against 0.318 ns at
-  release 1.0, inside the 0.6 ns limit; the trunk was not rebalanced for
-  the larger core.
-- CI takes 1,813 s (1,955 s with its installs) against the 20-minute aim,
-  with its steps in four tracks side by side (`runs/lanes8.rst`); the
-  longest track is the derivative's, with `gayal8`'s function check at
-  1,566 s, and each top's bench runs take 80 to 110 s together, where the
-  sign-off tool's guidance asks for under 40 s.
+- Skew at `gayal8` is 0.327 ns at the slow corner on the development build
+  (0.453 ns in release-3); the rest is set by the late clock lead of
+  `u_history0` inside `corr8` (+0.266 ns at the block), which this pass
+  leaves as it is (`runs/gayal8_clock.rst`).
+- CI took 1,813 s (1,955 s with its installs) against the 20-minute aim in
+  its last measured run (`runs/lanes8.rst`), before the top-level runs were
+  shortened by 7 to 9% of their cycles and the correlator function checks
+  moved behind the layout steps; CI was not timed again from a fresh clone
+  after those changes. Each ping run needs at least about 1.31 million
+  cycles (history fill, confirmation, program bound), so a top's runs still
+  take 55 to 85 s of CPU time against the sign-off tool's guidance of 40 s
+  (`tb/README.rst`, Run lengths).
+- The top-level run `attitude_timeout` checked only one of its two timeouts
+  in releases 1.0 and 1.1 and in release-3; it checks both now.
 
 ## Release 1.0
 
