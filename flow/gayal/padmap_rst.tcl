@@ -50,16 +50,7 @@ foreach column {0 1 2 3 4} {
     }
     lappend widths $width
 }
-proc rule {widths} {
-    return [join [lmap width $widths {string repeat = $width}] "  "]
-}
-proc line {widths values} {
-    set cells {}
-    foreach width $widths value $values {
-        lappend cells [format "%-${width}s" $value]
-    }
-    return [string trimright [join $cells "  "]]
-}
+source [file join $here .. lib rst_table.tcl]
 
 set text "Pad map\n=======\n\n"
 append text "Gayal-USBL comes in a 64-pin QFN with 16 pads on each side. Pins are numbered\n"

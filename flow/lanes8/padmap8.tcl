@@ -107,16 +107,7 @@ for {set column 0} {$column < [llength $headings]} {incr column} {
     }
     lappend widths $width
 }
-proc rule {widths} {
-    return [join [lmap width $widths {string repeat = $width}] "  "]
-}
-proc line {widths values} {
-    set cells {}
-    foreach width $widths value $values {
-        lappend cells [format "%-${width}s" $value]
-    }
-    return [string trimright [join $cells "  "]]
-}
+source [file join $here .. lib rst_table.tcl]
 proc paragraph {words} {
     set lines {}
     set current ""
