@@ -264,12 +264,16 @@ corr-picture: $(BUILD)/corr/dplace/corr.def
 # routed database, and the eight-lane derivative's corr8 and top. Then the sign-off command on each
 # level, a top after its correlator because its run reads that verdict, the project's own checks
 # on the three routed chips, and the comparison of the released layouts with their recorded
-# digests. Make orders the steps by what each reads and runs the rest side by side; the kit's fill,
-# the sign-off runs and the strict antenna decks take one of two slots each (flow/lib/heavy.sh),
-# because one fill alone needs about 20 GB. The steps after the build run even when one fails,
+# digests. Make orders the steps by what each reads and runs the rest side by side; the kit's fill
+# and the sign-off runs take one of two slots each (flow/lib/heavy.sh), because one fill alone
+# needs about 20 GB. The strict antenna decks (about 3 GB) run beside them, since in slots they
+# kept the ECO's fill waiting for an hour in release-4. The steps after the build run even when one fails,
 # and only SIGNOFF PASS counts as passed. Each run records its figures in runs/signoff.csv. The
 # release bars compare with that record, so they run after it on the same build, for example
-# make signoff-corr signoff-gayal signoff-gayal_eco1 SIGNOFF_ARGS=--release.
+# make signoff-corr signoff-gayal signoff-gayal_eco1 signoff-corr8 signoff-gayal8 SIGNOFF_ARGS=--release.
+# A level's bars may also start while make signoff goes on, once its recording run has ended, with
+# HEAVY= and an output folder of their own: SIGNOFF_OUT=build/signoff_release and
+# SIGNOFF_ARGS="--release --out build/signoff_release/LEVEL" (runs/release2.rst).
 SIGNOFF_ARGS ?= --record
 SIGNOFF_LEVELS := corr gayal gayal_eco1 corr8 gayal8
 HEAVY = bash flow/lib/heavy.sh $(BUILD)/heavy 2

@@ -158,8 +158,10 @@ $(ANTENNA_DECK): $(KIT_DECKS)/antenna.drc checks/checks.mk
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: written"; fi
 
 # $1 GDS, $2 top cell, $3 report. KLayout takes a relative report path from the deck's folder, and
-# exits 0 when it cannot write the report, so paths are absolute and the report must exist.
-antenna_run = rm -f $3 && $(HEAVY) klayout -b -r $(ANTENNA_DECK) -rd input=$(abspath $1) -rd topcell=$2 -rd report=$(abspath $3) \
+# exits 0 when it cannot write the report, so paths are absolute and the report must exist. A deck
+# takes about 3 GB at a top (runs/checks_routed.rst), so it holds none of the slots that keep the
+# fills and sign-off runs apart.
+antenna_run = rm -f $3 && klayout -b -r $(ANTENNA_DECK) -rd input=$(abspath $1) -rd topcell=$2 -rd report=$(abspath $3) \
     -rd threads=$(ANTENNA_THREADS) > $(basename $3).log 2>&1 && test -s $3 \
     || { tail -n 20 $(basename $3).log; echo "FAIL antenna deck: no report $3" >&2; exit 1; }
 
@@ -280,11 +282,11 @@ selftest-mutant-proofs:
 	@echo "PASS self-test mutant-proofs: a counterexample for detector_count_one, mismatches for corr_history_stale"
 
 # RELEASED LAYOUTS
-# The final DEFs of releases 1.0 and 1.1, built from release 1.1's commit, are kept by digest.
-# make signoff compares every rebuild with them, since a change in a shared flow script could
-# otherwise move a released layout unseen. The record names the build that it was taken from.
+# The final DEFs of releases 1.0, 1.1 and 2.0 are kept by digest. make signoff compares every
+# rebuild with them, since a change in a shared flow script could otherwise move a released
+# layout unseen. The record names the build that it was taken from.
 RELEASE_DEFS := runs/release_defs.txt
-RELEASED_LEVELS := corr gayal gayal_eco1
+RELEASED_LEVELS := corr gayal gayal_eco1 corr8 gayal8
 RELEASE_DEFS_SOURCE ?= $(shell git rev-parse HEAD)
 released_def = $(BUILD)/$1/final/$(call design_of,$1).def
 

@@ -98,7 +98,7 @@ checks-antenna-lanes8:
 # from, and the check holds it to the DEF of the build at hand.
 PADMAP8 := doc/padmap8.rst
 PADMAP8_DEF ?= $(BUILD)/gayal8/final/gayal.def
-PADMAP8_RUN ?= release-3
+PADMAP8_RUN ?= release-4
 padmap8 = tclsh flow/lanes8/padmap8.tcl $(PADMAP8_DEF) $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PADMAP8_RUN) $1
 
 .PHONY: padmap8 check-padmap8
