@@ -1,0 +1,105 @@
+CI time
+=======
+
+CI (``.ci/run``, which installs its packages and runs ``make test``) has an aim of 20 minutes.
+This record gives where its time goes, what the shorter top-level runs changed, and CI's time
+per track from a fresh clone with an empty HOME.
+
+Where the time goes
+-------------------
+
+``make test`` runs a short serial prelude and then four tracks side by side
+(``tests/run_all.sh``): the function checks of release 1.0's top, of release 1.1's top and of the
+eight-lane derivative, at four simulator jobs each, and the layout steps at the flow's eight
+threads, followed by the two correlator function checks. Each function check is sign-off's
+``--only lock,design,bench,mutants,coverage``. In ``gayal8``'s check after the runs were shortened
+(run outside CI at commit 214216c, four jobs, beside the two other tops' checks), the bench and
+coverage were done 193 and 195 s after the start and the mutants after 1,399 s, so the mutants
+set the time of every top's track. Their logs show where it went: about 4 minutes to read the
+RTL, draw the mutants and build the mutated bench, then 19 minutes of runs and proofs for 55
+mutants. 48 were caught by a failing run. No run caught the other seven (the two survivors, four
+that a proof then showed equivalent and one set aside), so each of them costs every run of the
+bench and then a proof of up to 20 s of CPU time; the last survivor's runs and proof end the
+check.
+
+A top-level run with a ping cannot be shorter than about 1.31 million cycles: 258 samples of
+history before the first peak (the 254-sample code), 16 samples of confirmation and the
+70,000-cycle program bound before the closing status request (``tb/README.rst``, Run lengths).
+Six of the eight runs of ``gayal`` and seven of the ten of ``gayal_eco1`` and ``gayal8`` have a
+ping. That floor, not lead-in or idle time, is what keeps the runs at 66 to 78 s of CPU time a
+top against sign-off's guidance of 40 s.
+
+Shorter runs
+------------
+
+The workload's peaks are 28 samples apart instead of 50, ``fullscale`` (replayed by ``resets``)
+and ``lowscale`` take their peak once it is confirmed, and ``attitude_timeout`` sends its
+entries and its second peak earlier and now lasts until both timeouts (``tb/README.rst``).
+
+Run timing-1: each sign-off run of each top, one at a time, from the bench binaries of the
+function checks, with the vectors before (commit e5a2252) and after (commit c83fe47). The
+machine was running a layout build beside it (load 2 to 12 on 15 cores), and the same run varies
+by up to about 20% between measurements, so the CPU times are indicative; the cycles are exact.
+Every run printed BENCH PASS.
+
+=====================  ===========  ===========  ===============  ===============  ===============
+Run                    Cycles       Cycles       CPU (s) gayal    CPU (s)          CPU (s) gayal8
+                       before       after        before / after   gayal_eco1       before / after
+                                                                  before / after
+=====================  ===========  ===========  ===============  ===============  ===============
+``workload``           2,922,591    2,230,091    20.5 / 15.3      22.3 / 15.5      21.0 / 15.1
+``lowscale``           1,370,091    1,317,619    9.9 / 11.3       10.1 / 10.7      9.3 / 9.8
+``resets``             1,457,925    1,405,453    9.7 / 11.7       9.7 / 11.4       10.4 / 10.2
+``attitude_timeout``   1,350,094    1,366,699    11.4 / 11.0      8.9 / 11.0       10.8 / 9.8
+``stamp``              1,608,871    1,608,871    11.9 / 13.4      12.4 / 12.9      11.5 / 11.5
+``idle``               194,877      194,877      1.3 / 2.0        1.9 / 1.3        1.5 / 1.6
+``midsweep``           96,317       96,317       0.6 / 1.0        0.9 / 0.7        0.9 / 0.9
+``status``             52,598       52,598       0.4 / 0.4        0.4 / 0.5        0.4 / 0.6
+``clear_counts``       1,529,928    1,529,928                     11.5 / 13.5      10.8 / 10.6
+``clear_resets``       93,794       93,794                        0.6 / 0.7        0.8 / 0.7
+all runs                                         65.6 / 66.2      78.5 / 78.2      77.5 / 70.8
+=====================  ===========  ===========  ===============  ===============  ===============
+
+``gayal8``'s ``stamp`` and ``clear_counts`` runs take 1,604,871 and 1,525,446 cycles. The cycles
+of the sets fell by 8.6% (``gayal``, 9,053,364 to 8,272,525) and 7.3% (``gayal_eco1`` and
+``gayal8``, about 10.67 to 9.89 million). Only the workload's change, a quarter of its time,
+stands out of the noise; it is the longest run, so a bench run four at a time ends sooner, but
+the mutants are mostly caught by runs near the floor (in ``gayal8``'s check, 23 of the 48 caught
+mutants by ``lowscale`` and 20 by the statistics clear runs), and their time hardly changed.
+
+Mutant scores
+-------------
+
+==============  ==========================  ==========================  =========================
+Top             Release-3 (before)          Shortened runs (after)      Survivors, both
+==============  ==========================  ==========================  =========================
+``gayal``       29 of 30, 19 of 20 control  29 of 30, 19 of 20 control  ``sweep_max[6]``, the
+``gayal_eco1``  29 of 30, 19 of 20 control  29 of 30, 19 of 20 control  divider's count cleared
+``gayal8``      29 of 30, 19 of 20 control  29 of 30, 19 of 20 control  in ``STATE_IDLE``
+==============  ==========================  ==========================  =========================
+
+Line and branch coverage stayed at 99.1% and 98.4%. The benches of ``corr`` and ``corr8`` did not
+change.
+
+CI in tracks
+------------
+
+Before (run ci-tracks of ``runs/lanes8.rst``, ``.ci/run`` from a fresh clone of commit 83cd4bf
+with an empty HOME on an otherwise idle machine): 1,813 s for the test command, 1,955 s with the
+installs. The derivative's track (``corr8-function`` 194 s, ``gayal8-function`` 1,566 s) set it;
+release 1.0's track took 1,675 s and release 1.1's 1,467 s.
+
+After: CI's own run of commit c83fe47 passed in 1,397 s. Its output is not kept for a run that
+passed, so its time per track is not known. On this machine the three top-level function checks
+of the shortened runs, run side by side outside CI at four jobs each (not from a fresh clone,
+with the layout track not running), took 1,259 s (``gayal``), 1,407 s (``gayal_eco1``) and 1,401 s
+(``gayal8``); the runner now puts the two correlator function checks (180 and 194 s before) behind
+the layout steps, so the longest track is a top's function check. A fresh-clone run of
+``.ci/run`` with an empty HOME was not made after the runs were shortened: the machine was
+running the release builds release-4 and release-5 (``runs/release2.rst``) in that time, and a CI
+run beside them would have measured neither. Commit 21d5252, the release commit, changes no test.
+
+CI therefore stays over its 20-minute aim. What sets it is the mutant check of each top: about
+four minutes of set-up and some 19 minutes of runs and proofs for 55 mutants at four jobs, in
+which the runs near the 1.31-million-cycle floor and the seven mutants that no run catches take
+most of the time.
