@@ -415,8 +415,9 @@ column says where the covering test or run stands, from the runs named in
        ``corr8``'s Liberty at the pin's slew; ``gayal`` is unchanged.
      - ``runs/gayal8_clock.rst``: skew 0.327 / 0.189 ns and insertion
        2.845 / 1.261 ns on lanes8-dev-4, with per-level figures before and
-       after.
-     - done on the development build; the release run is still to come
+       after; release-5 (``runs/release2.rst``) gave the same figures on the
+       same layout from a clean checkout.
+     - done; ``u_history0``'s late lead inside ``corr8`` stays open
    * - R5-2
      - The routed top pictures (``gayal_routed.png``, the README's, and
        ``gayal8_routed.png``) show mostly routing, the TopMetal grid and the
@@ -430,5 +431,6 @@ column says where the covering test or run stands, from the runs named in
      - ``make gayal-picture`` and ``make lanes8-picture``;
        ``doc/figures/gayal_routed.png`` redrawn from release-3's ``gayal``
        layout (its DEF digest matches).
-     - done for ``gayal``; ``gayal8``'s picture is redrawn by the same target
-       when its layout is rebuilt
+     - done for both; ``doc/figures/gayal8_routed.png`` is drawn from
+       lanes8-dev-4's ``gayal8`` layout, which release-4 and release-5
+       rebuilt with the same DEF digest

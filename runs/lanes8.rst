@@ -168,8 +168,10 @@ caught and 19 of 20 in control logic; the survivors are release 1.0's (``tb/READ
 Layout picture
 --------------
 
-``doc/figures/gayal8_routed.png`` (routed top, release-3's layout) and
-``doc/figures/corr8_placed.png`` (placed corr8), from ``make lanes8-picture``.
+``doc/figures/gayal8_routed.png`` (routed top) and ``doc/figures/corr8_placed.png`` (placed
+corr8), from ``make lanes8-picture``. The top's picture was drawn from release-3's layout at first
+and is now a placement view of lanes8-dev-4's, which release-4 and release-5 rebuilt (R5-2 of
+``doc/design_review.rst``).
 
 What failed, by class
 ---------------------
@@ -215,8 +217,8 @@ release 1.1        gayal-eco1-function 1,467                                   1
 derivative         corr8-function 194, gayal8-function 1,566,                  1,771 s
                    lanes8-extra-runs 11
 layout             corr-placed 32, own-checks 27, corr-early 31,               887 s
-                   gayal-early 472, gayal-eco1-early 78, lanes8-floorplan 165,
-                   corr8-early 24, gayal8-early 58
+                   gayal-early 472, gayal-eco1-early 78,
+                   lanes8-floorplan 165, corr8-early 24, gayal8-early 58
 =================  ==========================================================  ==========
 
 The derivative's track is the longest and sets the time; the release 1.0 track ends 96 s

@@ -37,26 +37,26 @@ gayal,hold_slack_ns,0.076941
 gayal,max_delays_ns,81.426
 gayal,multicycles,12
 gayal,period_ns,7.142
-gayal,power_mw,86.3029
+gayal,power_mw,86.4862
 gayal,setup_slack_ns,0.530199
 gayal,synth_cells,35366
 gayal,timed_endpoints,41644
 gayal,wire_length_um,2.21519e+06
 gayal8,bench_sweep_cycles,4115
-gayal8,cell_area_um2,789302
+gayal8,cell_area_um2,788772
 gayal8,core_area_um2,3.07624e+06
 gayal8,die_area_um2,5.95048e+06
 gayal8,excepted_endpoints,13962
 gayal8,exceptions,24
-gayal8,hold_slack_ns,0.077783
+gayal8,hold_slack_ns,0.077904
 gayal8,max_delays_ns,81.426
 gayal8,multicycles,12
 gayal8,period_ns,7.142
-gayal8,power_mw,93.3406
-gayal8,setup_slack_ns,0.519462
+gayal8,power_mw,93.526
+gayal8,setup_slack_ns,0.543708
 gayal8,synth_cells,35929
 gayal8,timed_endpoints,42790
-gayal8,wire_length_um,2.34518e+06
+gayal8,wire_length_um,2.35654e+06
 gayal_eco1,bench_sweep_cycles,4113
 gayal_eco1,cell_area_um2,775647
 gayal_eco1,core_area_um2,2.97107e+06
@@ -67,7 +67,7 @@ gayal_eco1,hold_slack_ns,0.076688
 gayal_eco1,max_delays_ns,81.426
 gayal_eco1,multicycles,12
 gayal_eco1,period_ns,7.142
-gayal_eco1,power_mw,86.3154
+gayal_eco1,power_mw,86.4988
 gayal_eco1,setup_slack_ns,0.316109
 gayal_eco1,synth_cells,35645
 gayal_eco1,timed_endpoints,41644
