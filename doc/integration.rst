@@ -345,9 +345,11 @@ Release 2.0 is release 1.1's function with eight Doppler lanes in place of six
 (Functional specification, Derivative: eight lanes). It is built as two levels
 of its own from a patched copy of the sources: ``corr8``, the correlator, and
 ``gayal8``, the chip around it. The figures below are those of run
-``release-3``, the clean-checkout ``make signoff`` of commit b8ad9ae in which
-``corr8`` and ``gayal8`` gave SIGNOFF PASS and every own check of the chip
-passed.
+``release-5``, the clean-checkout ``make signoff`` of commit 21d5252 in which
+all five levels gave SIGNOFF PASS and every own check of the three chips
+passed; the release bars passed at every level but ``gayal8``, whose bars have
+no verdict on that build yet (they passed on release-4's build of the same
+layout).
 
 Pins and registers
 ~~~~~~~~~~~~~~~~~~
@@ -406,20 +408,20 @@ Power and supplies
 Sign-off's power at the workload:
 
 ==========================  =======================  =======================
-Level                       Release 1.1 (release-2)  Release 2.0 (release-3)
+Level                       Release 1.1 (release-2)  Release 2.0 (release-5)
 ==========================  =======================  =======================
-chip with its correlator    86.3 mW                  93.34 mW
+chip with its correlator    86.3 mW                  93.53 mW
 correlator                  36.9 mW                  44.36 mW
 ==========================  =======================  =======================
 
 Every supply pad must be bonded, as in release 1.0. Sign-off's IR run of
 ``gayal8`` feeds each core rail at one point beside each of its eight pads,
-found from the placed grid (``signoff/gayal8_power.toml``). In release-3 the
+found from the placed grid (``signoff/gayal8_power.toml``). In release-5 the
 static drop was 0.34% + 0.077% (``corr8``) = 0.42% on VDD and 0.30% + 0.065% =
 0.37% on VSS, summed by the IR check against the specification's 2.5% per
 rail.
 
-The scan chains keep their pins and segment order. Release-3's scan flush
+The scan chains keep their pins and segment order. Release-5's scan flush
 counted 3,265, 3,266 and 3,267 flops in the three chains.
 
 Build and hand-off
@@ -442,30 +444,33 @@ holds to the DEF of ``gayal8`` before anything is collected, and the clock
 check runs on the sign-off outputs of ``gayal8`` and ``corr8``. What is not
 delivered or not checked is as for release 1.0.
 
-We ran the command on release-3's build from a later checkout, with ``BUILD``
-and ``SIGNOFF_OUT`` set to that build and the hand-off in a scratch folder.
-It wrote the three timing views of ``gayal8`` from its final database and
-rebuilt no layout, and all 49 items of the check passed on 26 views (428 MB)
-in 171 s:
+The command ran on release-5's build, the clean checkout of the release
+commit. It wrote the three timing views of ``gayal8`` from its final database,
+each corner in a session of its own, and rebuilt no layout; all 49 items of
+the check passed on 26 views in 203 s:
 
 =====================  ==================================================================
 Item                   Result
 =====================  ==================================================================
 sign-off's inputs      every shipped GDS, LEF and Liberty file, DEF and SDC that
-                       ``corr8-signoff-1`` and ``gayal8-signoff-1`` recorded is the file
+                       ``corr8-signoff-3`` and ``gayal8-signoff-3`` recorded is the file
                        that they read, with verdict PASS
 LEF and Liberty pins   names and directions equal the netlist's ports (``corr8`` 200,
                        chip 40)
 netlist with SPEF      links at every corner, and every net with loads has parasitics
-                       (8 of 21,529 nets in ``corr8`` and 43 of 42,977 in the chip have
+                       (8 of 21,529 nets in ``corr8`` and 43 of 42,731 in the chip have
                        none, all without loads)
-SPEF corners           ``corr8`` 242.1, 216.1 and 190.2 pF, chip 399.2, 356.4 and
-                       313.6 pF of net capacitance at rcmax, rcnom and rcmin
+SPEF corners           ``corr8`` 242.1, 216.1 and 190.2 pF, chip 402.4, 359.3 and
+                       316.2 pF of net capacitance at rcmax, rcnom and rcmin
 SDC                    both modes read with no unmatched object
 GDS                    one top cell each, spanning the DEF's die (``corr8`` 1300.8 by
                        1001.7 um, chip 2439.36 um square)
 SRAM clock table       11 rows for the 11 SRAMs of the netlists
 =====================  ==================================================================
+
+The manifest names commit 21d5252 with one changed file, ``runs/signoff.csv``,
+which the recording runs rewrote. The pad map in the hand-off names release-4
+as the run whose DEF it was read from; release-5's DEF is the same.
 
 SRAM clock insertion and skew of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -477,9 +482,42 @@ run.
 
 .. SRAM CLOCK TABLE 2.0
 
-The table of release 2.0 has not yet been taken from a release run. In
-release-3 the clock check gave an insertion of 2.971 ns at slow and 1.313 ns
-at fast and a skew of 0.453 ns and 0.194 ns, within the specification's
-3.5 ns and 0.6 ns, with all 11 SRAMs counted.
+Arrivals of core_clk count from the CLK pad's input (the ``clk`` port) with nominal delays,
+on sign-off's routed netlists and parasitics of both levels. L is the SRAM's internal clock
+latency, counted is the arrival plus L, and the offset is counted less the mean flop arrival.
+
+Written by ``make handoff`` of release 2.0 at commit 21d5252b90d65eb05e76e3df1a13adc33385d6e4
+(with the changes listed in the manifest) from the clock check on sign-off's netlists and
+parasitics (sign-off 1.6d, verdict PASS, top GDS sha256 54efe6c63d5201e0).
+
+==========================================  ======  =======  =====  =======  ======  =======  =====  =======  ======
+SRAM clock pin                                      slow (ns)                        fast (ns)
+--------------------------------------------------  -------------------------------  -------------------------------
+Pin                                         Macro   arrival  L      counted  offset  arrival  L      counted  offset
+==========================================  ======  =======  =====  =======  ======  =======  =====  =======  ======
+``u_attitude.u_ram_a.u_macro/A_CLK``        256x48  1.575    1.076  2.651    -0.048  0.709    0.407  1.117    -0.068
+``u_attitude.u_ram_b.u_macro/A_CLK``        256x48  1.604    1.076  2.680    -0.019  0.724    0.407  1.131    -0.054
+``u_corr/u_history0.u_macro/A_CLK``         256x32  2.011    0.905  2.917    +0.217  0.892    0.344  1.237    +0.052
+``u_corr/u_history1.u_macro/A_CLK``         256x32  1.862    0.905  2.767    +0.068  0.813    0.344  1.157    -0.028
+``u_corr/u_history2.u_macro/A_CLK``         256x32  1.696    0.905  2.601    -0.098  0.732    0.344  1.076    -0.109
+``u_corr/u_history3.u_macro/A_CLK``         256x32  1.758    0.905  2.663    -0.036  0.756    0.344  1.100    -0.085
+``u_corr/u_replica0.u_macro/A_CLK``         256x64  1.803    1.044  2.847    +0.148  0.795    0.397  1.192    +0.007
+``u_corr/u_replica1.u_macro/A_CLK``         256x64  1.724    1.044  2.768    +0.069  0.748    0.397  1.145    -0.040
+``u_corr/u_replica2.u_macro/A_CLK``         256x64  1.552    1.044  2.597    -0.102  0.674    0.397  1.071    -0.114
+``u_corr/u_replica3.u_macro/A_CLK``         256x64  1.638    1.044  2.683    -0.016  0.697    0.397  1.094    -0.091
+``u_sequencer.u_filter_ram.u_macro/A_CLK``  256x32  1.755    0.905  2.660    -0.039  0.798    0.344  1.143    -0.042
+==========================================  ======  =======  =====  =======  ======  =======  =====  =======  ======
+
+=========================================  ==========  ==========
+Reference and targets (ns)                 slow        fast
+=========================================  ==========  ==========
+``clk``, the CLK pad's input               0.000       0.000
+``u_pad_clk/p2c`` (sg13g2_IOPadIn output)  0.125       0.051
+flop arrival, minimum                      2.589       1.133
+flop arrival, mean                         2.699       1.185
+flop arrival, maximum                      2.845       1.261
+insertion (limit 3.500)                    2.845 PASS  1.261 PASS
+skew, SRAMs counted with L (limit 0.600)   0.327 PASS  0.189 PASS
+=========================================  ==========  ==========
 
 .. END OF SRAM CLOCK TABLE 2.0

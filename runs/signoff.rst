@@ -11,38 +11,38 @@ of the logs are in ``runs/signoff/``.
 =================  ======  ==================================  ===========================================
 Run                Level   Layout                              Verdict
 =================  ======  ==================================  ===========================================
-corr-signoff-1     corr    six lanes, before the SRAM lead      FAIL on ``record`` only (no row yet)
+corr-signoff-1     corr    six lanes, before the SRAM lead     FAIL on ``record`` only (no row yet)
                            change (commit 467c9fd)
-gayal-signoff-1    gayal   first routed top (commit 467c9fd)    FAIL: crossings, routing, IR, DRC, LVS,
-                                                                levels, record
-corr-signoff-2     corr    final of commit 8b518e2, --record    SIGNOFF PASS
-gayal-partial-2    gayal   final of commit 8b518e2              crossings and routing fail; placement,
-                                                                grid, electrical, slack, macros, clocks,
-                                                                power, IR, LVS and levels pass; DRC not run
-gayal-signoff-3    gayal   final of commit 8b518e2 with the     FAIL: crossings, routing, DRC (density
-                           chip fill of commit 2fbab2d          only), levels, record
-corr-signoff-3     corr    corr-final-3, first metal fill       FAIL on DRC: M2Fil.b 25, M3Fil.b 2
-corr-signoff-4     corr    corr-final-3, fill on one grid       SIGNOFF PASS (not recorded)
-corr-signoff-5     corr    corr-final-3, fill with bars         SIGNOFF PASS (not recorded)
-corr-signoff-6     corr    corr-final-3, fill of commit         SIGNOFF PASS, --record
+gayal-signoff-1    gayal   first routed top (commit 467c9fd)   FAIL: crossings, routing, IR, DRC, LVS,
+                                                               levels, record
+corr-signoff-2     corr    final of commit 8b518e2, --record   SIGNOFF PASS
+gayal-partial-2    gayal   final of commit 8b518e2             crossings and routing fail; placement,
+                                                               grid, electrical, slack, macros, clocks,
+                                                               power, IR, LVS and levels pass; DRC not run
+gayal-signoff-3    gayal   final of commit 8b518e2 with the    FAIL: crossings, routing, DRC (density
+                           chip fill of commit 2fbab2d         only), levels, record
+corr-signoff-3     corr    corr-final-3, first metal fill      FAIL on DRC: M2Fil.b 25, M3Fil.b 2
+corr-signoff-4     corr    corr-final-3, fill on one grid      SIGNOFF PASS (not recorded)
+corr-signoff-5     corr    corr-final-3, fill with bars        SIGNOFF PASS (not recorded)
+corr-signoff-6     corr    corr-final-3, fill of commit        SIGNOFF PASS, --record
                            98d0336
-gayal-early-3      gayal   gayal-final-3, crossings, routing,   crossings and routing pass; one shift hold
-                           slack and electrical only            miss of 0.033 ns on rx_data[0]
-gayal-signoff-4    gayal   gayal-final-3                        stopped after 270 s: constrained fails on
-                                                                the receive inputs' shift constraints
-gayal-signoff-5    gayal   gayal-final-3, shift constraints     FAIL: DRC (filler off the 5 nm grid, open),
-                           of commit f4ae4ff, --record          record (stale pending row); 29 pass
-corr-signoff-7     corr    corr-final-3, fill on the 5 nm       SIGNOFF PASS, --record (figures unchanged)
+gayal-early-3      gayal   gayal-final-3, crossings, routing,  crossings and routing pass; one shift hold
+                           slack and electrical only           miss of 0.033 ns on rx_data[0]
+gayal-signoff-4    gayal   gayal-final-3                       stopped after 270 s: constrained fails on
+                                                               the receive inputs' shift constraints
+gayal-signoff-5    gayal   gayal-final-3, shift constraints    FAIL: DRC (filler off the 5 nm grid, open),
+                           of commit f4ae4ff, --record         record (stale pending row); 29 pass
+corr-signoff-7     corr    corr-final-3, fill on the 5 nm      SIGNOFF PASS, --record (figures unchanged)
                            grid (commit f0631e3)
-gayal-signoff-6    gayal   gayal-final-3, fill on the 5 nm      stopped in mutants after 26 checks passed;
-                           grid (commit f0631e3)                DRC clean but for a stale pending row
-gayal-signoff-7    gayal   the same, pending file of commit     SIGNOFF PASS, 30 checks, --record
+gayal-signoff-6    gayal   gayal-final-3, fill on the 5 nm     stopped in mutants after 26 checks passed;
+                           grid (commit f0631e3)               DRC clean but for a stale pending row
+gayal-signoff-7    gayal   the same, pending file of commit    SIGNOFF PASS, 30 checks, --record
                            ecaad8e, --record
-corr-signoff-8     corr    release-1, clean checkout of         SIGNOFF PASS, 28 checks, --record
+corr-signoff-8     corr    release-1, clean checkout of        SIGNOFF PASS, 28 checks, --record
                            commit 2ad10ee, by make signoff
-gayal-signoff-8    gayal   the same                             SIGNOFF PASS, 30 checks, --record
-corr-release-1     corr    the same build, --release            SIGNOFF PASS, 29 checks
-gayal-release-1    gayal   the same build, --release            SIGNOFF PASS, 31 checks
+gayal-signoff-8    gayal   the same                            SIGNOFF PASS, 30 checks, --record
+corr-release-1     corr    the same build, --release           SIGNOFF PASS, 29 checks
+gayal-release-1    gayal   the same build, --release           SIGNOFF PASS, 31 checks
 =================  ======  ==================================  ===========================================
 
 Release 1.1 adds the level ``gayal_eco1``, release 1.0's top with ECO 1 (``runs/eco1.rst``).
@@ -50,10 +50,10 @@ Release 1.1 adds the level ``gayal_eco1``, release 1.0's top with ECO 1 (``runs/
 =====================  ==========  ====================================  ==========================================
 Run                    Level       Layout                                Verdict
 =====================  ==========  ====================================  ==========================================
-gayal_eco1-signoff-1   gayal_eco1  eco1-dev, the working build            FAIL on drc, lvs and levels (its corr
+gayal_eco1-signoff-1   gayal_eco1  eco1-dev, the working build           FAIL on drc, lvs and levels (its corr
                                                                          verdict older than its corr GDS) and on
                                                                          record (no row yet); the other 28 pass
-corr-signoff-9         corr        release-2, clean checkout of commit    SIGNOFF PASS, 28 checks, --record
+corr-signoff-9         corr        release-2, clean checkout of commit   SIGNOFF PASS, 28 checks, --record
                                    79f41cd, by make signoff
 gayal-signoff-9        gayal       the same                              SIGNOFF PASS, 30 checks, --record
 gayal_eco1-signoff-2   gayal_eco1  the same                              SIGNOFF PASS, 31 checks, --record
@@ -62,8 +62,9 @@ gayal-release-2        gayal       the same build, --release             SIGNOFF
 gayal_eco1-release-2   gayal_eco1  the same build, --release             SIGNOFF PASS, 32 checks
 =====================  ==========  ====================================  ==========================================
 
-Release 2.0 adds the derivative's levels ``corr8`` and ``gayal8`` (``runs/lanes8.rst``); release-3
-also signed off the three released levels again.
+Release 2.0 adds the derivative's levels ``corr8`` and ``gayal8`` (``runs/lanes8.rst``); release-3 and
+release-5 (``runs/release2.rst``) also signed off the three released levels again; release-4 signed
+off ``corr`` and ``gayal`` and stopped with the machine during ``gayal_eco1``'s run.
 
 =====================  ==========  ====================================  ==========================================
 Run                    Level       Layout                                Verdict
@@ -76,12 +77,35 @@ corr8-dev-3            corr8       release-3's layout, slack, clocks,    all thr
                                    electrical                            run of their own
 gayal8-dev-1           gayal8      release-3's layout, no drc, lvs,      22 pass; power and ir could not run
                                    record                                (no corr8 verdict yet)
-corr-signoff-10        corr        release-3, clean checkout of commit    SIGNOFF PASS, 28 checks, --record
+corr-signoff-10        corr        release-3, clean checkout of commit   SIGNOFF PASS, 28 checks, --record
                                    b8ad9ae, by make signoff
 corr8-signoff-1        corr8       the same                              SIGNOFF PASS, 28 checks, --record
 gayal-signoff-10       gayal       the same                              SIGNOFF PASS, 30 checks, --record
 gayal_eco1-signoff-3   gayal_eco1  the same                              SIGNOFF PASS, 31 checks, --record
 gayal8-signoff-1       gayal8      the same                              SIGNOFF PASS, 30 checks, --record
+corr-signoff-11        corr        release-4, clean checkout of commit   SIGNOFF PASS, 28 checks, --record
+                                   c83fe47, by make signoff
+corr8-signoff-2        corr8       the same                              SIGNOFF PASS, 28 checks, --record
+gayal-signoff-11       gayal       the same                              SIGNOFF PASS, 30 checks, --record
+gayal_eco1-signoff-4   gayal_eco1  the same                              no verdict: the machine stopped during the
+                                                                         run, and the build was lost with it
+gayal8-signoff-2       gayal8      the same                              SIGNOFF PASS, 30 checks, --record
+corr-release-3         corr        the same build, --release             SIGNOFF PASS, 29 checks
+corr8-release-1        corr8       the same build, --release             SIGNOFF PASS, 29 checks
+gayal-release-3        gayal       the same build, --release             SIGNOFF PASS, 31 checks
+gayal8-release-1       gayal8      the same build, --release             SIGNOFF PASS, 31 checks, goals with the
+                                                                         die area among them
+corr-signoff-12        corr        release-5, clean checkout of commit   SIGNOFF PASS, 28 checks, --record
+                                   21d5252, by make signoff
+corr8-signoff-3        corr8       the same                              SIGNOFF PASS, 28 checks, --record
+gayal-signoff-12       gayal       the same                              SIGNOFF PASS, 30 checks, --record
+gayal_eco1-signoff-5   gayal_eco1  the same                              SIGNOFF PASS, 31 checks, --record
+gayal8-signoff-3       gayal8      the same                              SIGNOFF PASS, 30 checks, --record
+corr-release-4         corr        the same build, --release             SIGNOFF PASS, 29 checks
+corr8-release-2        corr8       the same build, --release             SIGNOFF PASS, 29 checks
+gayal-release-4        gayal       the same build, --release             SIGNOFF PASS, 31 checks
+gayal_eco1-release-3   gayal_eco1  the same build, --release             SIGNOFF PASS, 32 checks
+gayal8-release-2       gayal8      the same build, --release             no verdict: still running at LVS
 =====================  ==========  ====================================  ==========================================
 
 gayal-signoff-1

@@ -14,28 +14,31 @@ SRAMs) under the top (`gayal`, with three more SRAMs).
 <img src="doc/figures/gayal_routed.png" width="360" alt="Routed top level, placement view">
 
 Routed top level with its routing, TopMetal grid and filler cells hidden (run `gayal-final-3`,
-whose layout release-1 and release-3 rebuilt line for line); the floorplan and placement are in
+whose layout release-1, release-3, release-4 and release-5 rebuilt line for line); the floorplan and placement are in
 `doc/figures/`.
 
-**Release 2.0, the eight-lane derivative: open, first full pass.** Release
-2.0 is release 1.1's function at eight Doppler lanes (span +-87.5 Hz), in
-levels of its own, `corr8` in `corr`'s outline and `gayal8` with a core of
-1753.92 um and a die of 2439.36 um (5,950,477 um2; sign-off reports die_area_um2 5.9505e+06), from 53.2% at the
-start (`doc/plan.rst`, Derivative: eight lanes; `runs/lanes8.rst`). One
-`make signoff` from a clean checkout of commit
-b8ad9aef94c388f0c1f39748e8be04f390b907e1 (run `release-3`) built and signed off all five levels: `corr`,
-`gayal` and `gayal_eco1` gave SIGNOFF PASS again with the figures below, every
-own check of both released chips passed, and their final DEFs equal the
-digests recorded from release 1.1's commit. `corr8` gave SIGNOFF PASS
-(28 checks) and `gayal8` SIGNOFF PASS (30 checks). Since then the outline is a
-goal of `gayal8`'s limits (die_area_um2 5,949,600 to 5,951,300), `gayal8`
-balances `corr8`'s clock pin by `corr8`'s Liberty (skew 0.327 ns against
-0.453 ns, `runs/gayal8_clock.rst`), the top-level runs are shorter
-(`tb/README.rst`, Run lengths), and `make handoff HANDOFF_LEVELS="corr8 gayal8"
-RELEASE=2.0` builds the derivative's hand-off. On the development build,
-`gayal8` gave SIGNOFF PASS with its goal (31 checks, setup +0.544 ns, hold
-+0.078 ns). The release run of these changes, its release bars and hand-off
-are still to come, so 2.0 is not yet a release.
+**Release 2.0: signed off at every recording run; one release bar open.** Release 2.0 is release 1.1's function at eight
+Doppler lanes (span +-87.5 Hz), in levels of its own, `corr8` in `corr`'s
+outline and `gayal8` with a core of 1753.92 um and a die of 2439.36 um
+(5,950,477 um2), from 53.2% at the start (`doc/plan.rst`, Derivative: eight
+lanes; `runs/lanes8.rst`). One `make signoff` from a clean checkout of commit
+21d5252b90d65eb05e76e3df1a13adc33385d6e4 (run `release-5`) built all five
+levels and gave SIGNOFF PASS at `corr`, `gayal`, `gayal_eco1`, `corr8` and
+`gayal8`, with every own check of the three chips passing and the DEFs of
+all five levels equal to their recorded digests (`runs/release_defs.txt`;
+those of `corr8` and `gayal8` recorded from the build of an earlier run of
+the same layouts, release-4). On the same
+build the release bars gave SIGNOFF PASS at `corr`, `corr8`, `gayal` and
+`gayal_eco1`; `gayal8`'s bars were still running when this record was
+written (every check up to LVS had passed) and have no verdict on this build.
+On release-4's build of the same `gayal8` layout they gave SIGNOFF PASS with
+its outline goal (die_area_um2 5,949,600 to 5,951,300). `make handoff
+check-handoff HANDOFF_LEVELS="corr8 gayal8" RELEASE=2.0` built and read back
+its hand-off (26 views, 49 of 49 items; `runs/release2.rst`). Against the
+first full pass (release-3), `gayal8` balances `corr8`'s clock pin by
+`corr8`'s Liberty (skew 0.327 ns against 0.453 ns, `runs/gayal8_clock.rst`)
+and the top-level runs are shorter (`tb/README.rst`, Run lengths;
+`runs/ci.rst`).
 
 **Release 1.1: signed off.** Release 1.1 adds a statistics clear
 (`CTRL.stats_clear`, `doc/interface.rst`) as a functional ECO on release 1.0's
@@ -55,9 +58,16 @@ with the same figures.
 
 | Release | Commit | Tag | Run | Levels |
 |---|---|---|---|---|
+| 2.0 | 21d5252b90d65eb05e76e3df1a13adc33385d6e4 | none until `gayal8`'s bars pass | release-5 | `corr8`, `gayal8` (eight lanes) |
 | 1.1 | 79f41cdee9e4e6da6392fbc69bddb6bac4114b8d | `v1.1` | release-2 | `corr`, `gayal_eco1` (release 1.0's top with ECO 1) |
 | 1.0 | 2ad10ee9cde4bda08a29303a41ffeaddb6568eac | `v1.0` | release-1 | `corr`, `gayal` |
-| 2.0 (open) | b8ad9aef94c388f0c1f39748e8be04f390b907e1 (first full pass) | none | release-3 | `corr8`, `gayal8` |
+
+To build and sign off release 2.0 (and the levels of releases 1.0 and 1.1
+with it) from a clean checkout of its commit, with `build/` empty:
+
+    make signoff
+    make signoff-corr signoff-gayal signoff-gayal_eco1 signoff-corr8 signoff-gayal8 SIGNOFF_ARGS=--release
+    make handoff check-handoff HANDOFF_LEVELS="corr8 gayal8" RELEASE=2.0 HANDOFF=build/handoff_2.0
 
 To build and sign off release 1.1 (and release 1.0's levels with it) from a
 clean checkout of its commit, with `build/` empty:
@@ -105,21 +115,27 @@ repeated.
 | ECO: cells of release 1.0 moved | 0 | 0 (`[frozen]` placement passes, 266 removed cells listed) | |
 | ECO: cells added, removed, resized; nets rerouted | recorded | 387 added, 266 removed, 0 resized; 883 nets rerouted | |
 
-Release 2.0's first pass, from release-3 (`corr8-signoff-1` and `gayal8-signoff-1` with the own
-checks of the same run; open items below):
+Release 2.0, from release-5 (`corr8-signoff-3` and `gayal8-signoff-3`, with the own checks of the
+same run). Its targets are the specification's, with the derivative's own outline:
 
 | Target (specification) | Limit | Release 2.0 (`gayal8` with `corr8`) |
 |---|---|---|
-| setup slack, slow, 5% OCV, 0.2 ns; flat over both levels (own check) | >= 0 | +0.519 ns (corr8 +0.793 ns); flat +0.519 ns |
+| core_clk | 140 MHz (7.142 ns) | met, both modes, every corner |
+| setup slack, slow, 5% OCV, 0.2 ns; flat over both levels (own check) | >= 0 | +0.544 ns (corr8 +0.793 ns); flat +0.544 ns |
 | hold slack, all corners; flat (own check) | >= 0 | +0.078 ns (corr8 +0.074 ns); flat +0.074 ns |
-| core_clk insertion (own check) | <= 3.5 ns | 2.971 ns slow, 1.313 ns fast |
-| skew, counting SRAM latency L (own check) | <= 0.6 ns | 0.453 ns slow, 0.194 ns fast |
+| core_clk insertion (own check) | <= 3.5 ns | 2.845 ns slow, 1.261 ns fast |
+| skew, counting SRAM latency L (own check) | <= 0.6 ns | 0.327 ns slow, 0.189 ns fast |
 | hold buffers (own check) | < 10% of cell area | 0.3% |
-| utilization at start, square core (own check) | 53% | 53.2% of a 1753.92 um core, die 2439.36 um (5,950,477 um2) |
-| static IR drop (top 1.5%, corr 1.0%) | <= 2.5% summed | top 0.34% / 0.30%, corr8 0.077% / 0.065% (VDD / VSS) |
+| utilization at start, square core (own check) | 53% | 53.2% of a 1753.92 um core |
+| die area (goal of the derivative's limits) | 5,949,600 to 5,951,300 um2 | 5,950,477 um2 (2439.36 um square) |
+| static IR drop (top 1.5%, corr 1.0%) | <= 2.5% summed | top 0.34% / 0.30%, summed 0.42% / 0.37% (VDD / VSS) |
+| current density (own check) | DC limits of the LEF | at most 18% of a limit |
+| antennas across `corr8`'s edge (own check, strict deck) | kit's ratios | 0 markers at both levels |
+| seal ring and fill (own check) | present, density rules | 97% of each edge on 8 layers, fill on every layer |
+| scan (own check) | three balanced chains | 3,265, 3,266 and 3,267 flops |
 | sweep_cycles (throughput) | <= 4,480 | 4,115 |
-| cells after synthesis | about 32,000 | 16,217 (corr8) + 35,889 (top) |
-| power at the workload | none | 93.3 mW with corr8 (corr8 44.4 mW) |
+| cells after synthesis | about 32,000 | 16,217 (corr8) + 35,929 (top) |
+| power at the workload | none | 93.5 mW with corr8 (corr8 44.4 mW) |
 | DRC, LVS | clean | clean at both levels |
 
 What is closed: the specification, model and RTL of every unit; the
@@ -136,7 +152,11 @@ statistics clear's specification, its design review (rows SC-1 to SC-7 of
 `doc/design_review.rst`), the RTL and test patches in `eco/`, the ECO as
 scripted stages on release 1.0's routed top, its `[frozen]` table against that
 layout, the same sign-off and own checks on the ECO layout, and the new
-tests, which fail on release 1.0's netlist and pass on the ECO's.
+tests, which fail on release 1.0's netlist and pass on the ECO's. For release
+2.0: the lane-count patches in `lanes8/`, both derivative levels from RTL to
+GDS, their whole sign-off from a clean checkout with `gayal8`'s outline
+goal, the release bars but `gayal8`'s on the release build, the same own checks on `gayal8` with `corr8`, its
+pad map on the 110 um pitch, and its hand-off read back.
 
 What is open or not done:
 
@@ -165,12 +185,6 @@ What is open or not done:
   reaches the host but is not counted, in both releases (SC-1).
 - At the top, the rtl check leaves 617 (release 1.0) and 616 (release 1.1)
   of 21,525 compare points to sign-off's random runs, unproved.
-- Release 2.0 is open work, not a release: it has no tag, no release run of
-  its final settings (the clock balance and shorter runs came after
-  release-3), no release bars and no hand-off from such a run. Its table
-  below is release-3's; on the development build after the changes,
-  `gayal8` gave SIGNOFF PASS with its die-area goal, and only the clock check
-  and the strict antenna deck of its own checks were run again.
 - The router's extraction does not take the kit's rules file nor the
   technology LEF's via resistance that sign-off uses, and reads clock leaf
   slews and long weakly driven nets as faster. `corr8` therefore keeps
@@ -180,18 +194,28 @@ What is open or not done:
   with the phase of a result, while neighbouring 25 Hz lanes differ by a few
   percent in Doppler loss; at eight lanes the reported lane is therefore a
   coarse Doppler estimate (the model and the RTL agree bit for bit).
-- Skew at `gayal8` is 0.327 ns at the slow corner on the development build
-  (0.453 ns in release-3); the rest is set by the late clock lead of
-  `u_history0` inside `corr8` (+0.266 ns at the block), which this pass
-  leaves as it is (`runs/gayal8_clock.rst`).
-- CI took 1,813 s (1,955 s with its installs) against the 20-minute aim in
-  its last measured run (`runs/lanes8.rst`), before the top-level runs were
-  shortened by 7 to 9% of their cycles and the correlator function checks
-  moved behind the layout steps; CI was not timed again from a fresh clone
-  after those changes. Each ping run needs at least about 1.31 million
-  cycles (history fill, confirmation, program bound), so a top's runs still
-  take 55 to 85 s of CPU time against the sign-off tool's guidance of 40 s
-  (`tb/README.rst`, Run lengths).
+- At `gayal8` the latest clock sink is `u_history0`'s clock pin inside
+  `corr8`, whose late lead (+0.266 ns at the block, +0.217 ns from the mean
+  flop at the top) sets most of the 0.327 ns skew; release 2.0 leaves it as
+  it is (`runs/gayal8_clock.rst`).
+- CI is over its 20-minute aim: CI's run of commit c83fe47, whose tests
+  are those of the release commit, took 1,397 s, and each top's function
+  check takes about 21 to 23 minutes, nearly all of it the mutant check
+  (`runs/ci.rst`). Each ping run needs at
+  least about 1.31 million cycles (history fill, confirmation, program
+  bound), and the mutants that no run catches (the two survivors and those
+  later proved equivalent) cost every run of the bench. A top's runs take 66
+  to 78 s of CPU time against the sign-off tool's guidance of 40 s
+  (`tb/README.rst`, Run lengths). CI's time per track was not measured again
+  from a fresh clone after the runs were shortened: the machine was running
+  the release builds release-4 and release-5 in that time.
+- `gayal8`'s release bars (`--release`) have no verdict on release-5's
+  build: the run had passed every check up to LVS when the machine's time
+  ran out. Release-4's bars of the same layout passed (`runs/release2.rst`).
+- `make signoff` took 17,832 s (about five hours) in release-5. Its two
+  heavy slots go to whichever job asks first, so `gayal8`'s fill, on the
+  longest chain, waited about an hour behind two sign-off runs
+  (`runs/release2.rst`, Wall time).
 - The top-level run `attitude_timeout` checked only one of its two timeouts
   in releases 1.0 and 1.1 and in release-3; it checks both now.
 
@@ -229,6 +253,21 @@ HANDOFF=build/handoff_1.1` (`doc/integration.rst`). Its figures are those of
 the table above, from release-2 at commit
 79f41cdee9e4e6da6392fbc69bddb6bac4114b8d.
 
+## Release 2.0
+
+Commit 21d5252b90d65eb05e76e3df1a13adc33385d6e4 is the commit that release-5
+built; it gets the tag `v2.0` once `gayal8`'s release bars pass on a build of
+it. Release 2.0 is release 1.1 with eight Doppler lanes: the
+lane-count patches of the RTL and testbench in `lanes8/` are applied after ECO
+1's to a copy under `build/`, and the two levels `corr8` and `gayal8` are laid
+out from that copy with settings of their own (`flow/lanes8/`); the layouts of
+releases 1.0 and 1.1 are rebuilt unchanged beside them. What differs at the
+pins and registers (lane fields, Doppler span, `sweep_cycles`), the outline,
+the power at the workload and the SRAM clock table are in
+`doc/integration.rst` (Release 2.0: eight lanes), and the pad and bond pad
+positions in `doc/padmap8.rst`. Its figures are those of the release 2.0
+table above, from release-5 (`runs/release2.rst`).
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -263,7 +302,7 @@ sign-off. Only its verdict SIGNOFF PASS counts as signed off.
 | `make corr-views` | `corr` from RTL to GDS and its timing views |
 | `make gayal-final` | the top from RTL to GDS, on `corr`'s views |
 | `make signoff` | all five levels (`corr`, `gayal`, the ECO `gayal_eco1`, `corr8`, `gayal8`) from a clean checkout to GDS, `signoff run --record` on each, the strict antenna checks, the own checks on the three chips and the released DEFs against their digests, ending with a verdict per step |
-| `make signoff-corr signoff-gayal signoff-gayal_eco1 SIGNOFF_ARGS=--release` | the release bars on the same build, after `make signoff` |
+| `make signoff-corr signoff-gayal signoff-gayal_eco1 signoff-corr8 signoff-gayal8 SIGNOFF_ARGS=--release` | the release bars on the same build, after `make signoff` |
 | `make eco1-views` | release 1.1: the ECO on release 1.0's routed top, to GDS and timing views |
 | `make eco1-unit eco1-bench` | release 1.1's unit bench and new top-level runs on the patched RTL |
 | `make gayal8-final`, `make lanes8-unit lanes8-bench-extra` | release 2.0: both derivative levels to routed databases; its unit bench and extra top-level runs |
