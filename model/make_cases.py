@@ -4,6 +4,14 @@ import math
 import os
 import sys
 
+# The filter model's float32 matrix products run in the BLAS library that numpy
+# loads, which picks a kernel for the host's processor. Kernels sum in different
+# orders, so the last bits of the fix words depend on the host: the AVX-512 kernel
+# gives other bits than the AVX2 kernel that wrote tests/cases. The AVX2 kernel is
+# named here, before numpy is loaded, so that every x86-64 host with AVX2 writes
+# the same files. The bench compares fix words within a tolerance, not bit for bit.
+os.environ["OPENBLAS_CORETYPE"] = "Haswell"
+
 import numpy as np
 
 import chip
