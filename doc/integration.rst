@@ -347,9 +347,7 @@ of its own from a patched copy of the sources: ``corr8``, the correlator, and
 ``gayal8``, the chip around it. The figures below are those of run
 ``release-5``, the clean-checkout ``make signoff`` of commit 21d5252 in which
 all five levels gave SIGNOFF PASS and every own check of the three chips
-passed; the release bars passed at every level but ``gayal8``, whose bars have
-no verdict on that build yet (they passed on release-4's build of the same
-layout).
+passed; the release bars passed at all five levels on the same build.
 
 Pins and registers
 ~~~~~~~~~~~~~~~~~~

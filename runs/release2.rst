@@ -10,7 +10,7 @@ build's own jobs, which hold the two slots. Then ``make handoff check-handoff
 HANDOFF_LEVELS="corr8 gayal8" RELEASE=2.0 HANDOFF=build/handoff_2.0`` on the same build. The
 recording runs are corr-signoff-12, corr8-signoff-3, gayal-signoff-12, gayal_eco1-signoff-5 and
 gayal8-signoff-3, and the release bars corr-release-4, corr8-release-2, gayal-release-4,
-gayal_eco1-release-3 and gayal8-release-2 (``runs/signoff.rst``). Excerpts of the console output
+gayal_eco1-release-3 and gayal8-release-3 (``runs/signoff.rst``). Excerpts of the console output
 are in ``runs/signoff/release5_*``. Two earlier starts did not end, and are described at the end
 (Earlier starts).
 
@@ -46,13 +46,18 @@ The release bars (``--release``, every figure within 2% of ``runs/signoff.csv``;
     SIGNOFF PASS corr8: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
     SIGNOFF PASS gayal: 31 passed; not applicable: frozen, rebuilt, faults
     SIGNOFF PASS gayal_eco1: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS gayal8: 31 passed; not applicable: frozen, rebuilt, faults
 
-``gayal8``'s bars (gayal8-release-2) started once its recording run had ended, 292 minutes into
-the run, and had passed 20 checks, the last LVS at 2,093 s, when this record was written; they
-have no verdict on this build. On release-4's build of the same layout, with the same recorded
-figures, they gave SIGNOFF PASS with 31 checks (``runs/signoff/release4_gayal8_bars.txt``).
+``gayal8``'s bars first started (gayal8-release-2) once its recording run had ended, 292 minutes
+into the run, and had passed 20 checks, the last LVS at 2,093 s, when the machine stopped, which
+ended that run without a verdict. The clone and its build were kept on the scratch disk, the
+build complete (``make signoff`` had exited 0 before the stop). The same command then ran again
+on the same clone and build, with no other job on the machine (gayal8-release-3): SIGNOFF PASS
+with 31 checks, its last check (mutants) ending at 4,411 s, record 17 of 17 and goals 3 of 3
+(``runs/signoff/release5_gayal8_bars.txt``). All five levels' bars have therefore passed on
+release-5's build.
 
-``gayal8``'s goals passed in its recording run (and in release-4's bars): ``die_area_um2`` 5.9505e+06 within 5,949,600 to
+``gayal8``'s goals passed in its recording run and in its bars: ``die_area_um2`` 5.9505e+06 within 5,949,600 to
 5,951,300, and ``bench_sweep_cycles`` 4,115 (at most 4,480). ``gayal``'s frozen die area passed
 as before (5.8039e+06).
 
@@ -162,8 +167,9 @@ make signoff                      297 (17,832 s, exit 0)
 
 The release bars, beside it: ``corr`` 18 minutes and ``corr8`` 18 (from 70 and 72), ``gayal``
 42 (from 131), ``gayal_eco1`` 75 (from 180, held until ``gayal8``'s fill had freed its memory),
-``gayal8`` no verdict (still running 40 minutes after its start). The hand-off took 203 s once ``gayal8``'s recording run had ended. The
-memory in use (``free``, every 30 s) peaked at 40.5 GB of 47, with ``gayal8``'s kit fill (about
+``gayal8`` no verdict in its first start (ended by the machine's stop about 40 minutes after it
+began), then 74 minutes alone on the machine in gayal8-release-3. The hand-off took 203 s once
+``gayal8``'s recording run had ended. The memory in use (``free``, every 30 s) peaked at 40.5 GB of 47, with ``gayal8``'s kit fill (about
 19 GB) beside ``gayal_eco1``'s recording run and ``gayal``'s bars.
 
 Earlier starts
@@ -190,7 +196,8 @@ removed. The run recorded here started again from a new clone and an empty build
 Not run or not judged
 ---------------------
 
-- ``gayal8``'s release bars on this build have no verdict (above).
+- ``gayal8``'s release bars came in a second start on the kept build, not within the one
+  ``make signoff`` session (above).
 - CI was not run from a fresh clone beside this run; its times are in ``runs/ci.rst``.
 - The heavy slots go to whichever job asks first. ``gayal8``'s kit fill, on the longest chain
   (fill, recording run, bars), waited about an hour behind two recording runs, which made the

@@ -105,7 +105,10 @@ corr-release-4         corr        the same build, --release             SIGNOFF
 corr8-release-2        corr8       the same build, --release             SIGNOFF PASS, 29 checks
 gayal-release-4        gayal       the same build, --release             SIGNOFF PASS, 31 checks
 gayal_eco1-release-3   gayal_eco1  the same build, --release             SIGNOFF PASS, 32 checks
-gayal8-release-2       gayal8      the same build, --release             no verdict: still running at LVS
+gayal8-release-2       gayal8      the same build, --release             no verdict: ended by the machine's stop
+                                                                         after LVS had passed
+gayal8-release-3       gayal8      the same build, kept, --release       SIGNOFF PASS, 31 checks, goals with the
+                                                                         die area among them
 =====================  ==========  ====================================  ==========================================
 
 gayal-signoff-1

@@ -17,7 +17,7 @@ Routed top level with its routing, TopMetal grid and filler cells hidden (run `g
 whose layout release-1, release-3, release-4 and release-5 rebuilt line for line); the floorplan and placement are in
 `doc/figures/`.
 
-**Release 2.0: signed off at every recording run; one release bar open.** Release 2.0 is release 1.1's function at eight
+**Release 2.0: signed off.** Release 2.0 is release 1.1's function at eight
 Doppler lanes (span +-87.5 Hz), in levels of its own, `corr8` in `corr`'s
 outline and `gayal8` with a core of 1753.92 um and a die of 2439.36 um
 (5,950,477 um2), from 53.2% at the start (`doc/plan.rst`, Derivative: eight
@@ -28,11 +28,10 @@ levels and gave SIGNOFF PASS at `corr`, `gayal`, `gayal_eco1`, `corr8` and
 all five levels equal to their recorded digests (`runs/release_defs.txt`;
 those of `corr8` and `gayal8` recorded from the build of an earlier run of
 the same layouts, release-4). On the same
-build the release bars gave SIGNOFF PASS at `corr`, `corr8`, `gayal` and
-`gayal_eco1`; `gayal8`'s bars were still running when this record was
-written (every check up to LVS had passed) and have no verdict on this build.
-On release-4's build of the same `gayal8` layout they gave SIGNOFF PASS with
-its outline goal (die_area_um2 5,949,600 to 5,951,300). `make handoff
+build the release bars gave SIGNOFF PASS at all five levels, `gayal8`'s with
+its outline goal (die_area_um2 5,949,600 to 5,951,300); `gayal8`'s bars
+passed in a second start on the kept build, after the machine's stop had
+ended the first one past LVS. `make handoff
 check-handoff HANDOFF_LEVELS="corr8 gayal8" RELEASE=2.0` built and read back
 its hand-off (26 views, 49 of 49 items; `runs/release2.rst`). Against the
 first full pass (release-3), `gayal8` balances `corr8`'s clock pin by
@@ -58,7 +57,7 @@ with the same figures.
 
 | Release | Commit | Tag | Run | Levels |
 |---|---|---|---|---|
-| 2.0 | 21d5252b90d65eb05e76e3df1a13adc33385d6e4 | none until `gayal8`'s bars pass | release-5 | `corr8`, `gayal8` (eight lanes) |
+| 2.0 | 21d5252b90d65eb05e76e3df1a13adc33385d6e4 | `v2.0` | release-5 | `corr8`, `gayal8` (eight lanes) |
 | 1.1 | 79f41cdee9e4e6da6392fbc69bddb6bac4114b8d | `v1.1` | release-2 | `corr`, `gayal_eco1` (release 1.0's top with ECO 1) |
 | 1.0 | 2ad10ee9cde4bda08a29303a41ffeaddb6568eac | `v1.0` | release-1 | `corr`, `gayal` |
 
@@ -209,9 +208,6 @@ What is open or not done:
   (`tb/README.rst`, Run lengths). CI's time per track was not measured again
   from a fresh clone after the runs were shortened: the machine was running
   the release builds release-4 and release-5 in that time.
-- `gayal8`'s release bars (`--release`) have no verdict on release-5's
-  build: the run had passed every check up to LVS when the machine's time
-  ran out. Release-4's bars of the same layout passed (`runs/release2.rst`).
 - `make signoff` took 17,832 s (about five hours) in release-5. Its two
   heavy slots go to whichever job asks first, so `gayal8`'s fill, on the
   longest chain, waited about an hour behind two sign-off runs
@@ -255,9 +251,8 @@ the table above, from release-2 at commit
 
 ## Release 2.0
 
-Commit 21d5252b90d65eb05e76e3df1a13adc33385d6e4 is the commit that release-5
-built; it gets the tag `v2.0` once `gayal8`'s release bars pass on a build of
-it. Release 2.0 is release 1.1 with eight Doppler lanes: the
+Tag `v2.0` marks commit 21d5252b90d65eb05e76e3df1a13adc33385d6e4, the commit
+that release-5 built. Release 2.0 is release 1.1 with eight Doppler lanes: the
 lane-count patches of the RTL and testbench in `lanes8/` are applied after ECO
 1's to a copy under `build/`, and the two levels `corr8` and `gayal8` are laid
 out from that copy with settings of their own (`flow/lanes8/`); the layouts of
