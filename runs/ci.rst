@@ -98,8 +98,60 @@ the layout steps, so the longest track is a top's function check. A fresh-clone 
 ``.ci/run`` with an empty HOME was not made after the runs were shortened: the machine was
 running the release builds release-4 and release-5 (``runs/release2.rst``) in that time, and a CI
 run beside them would have measured neither. Commit 21d5252, the release commit, changes no test.
+That run was made later (ci-fresh-1, below).
 
 CI therefore stays over its 20-minute aim. What sets it is the mutant check of each top: about
 four minutes of set-up and some 19 minutes of runs and proofs for 55 mutants at four jobs, in
 which the runs near the 1.31-million-cycle floor and the seven mutants that no run catches take
 most of the time.
+
+CI of the release records
+-------------------------
+
+CI's run of commit 1fbba91 (the Release 2.0 records) failed with exit code 2 after 1,551 s, the
+test command taking 1,538 s. Its output gives the time of each step. The four tracks took 1,260 s
+(release 1.0's top: ``gayal-function`` 1,243 s, ``gayal-extra-runs`` 17 s), 1,333 s (release 1.1's
+top), 1,502 s (the derivative: ``gayal8-function`` 1,484 s, ``lanes8-extra-runs`` 18 s) and 1,100 s
+(the layout steps, ``gayal-early`` 430 s the longest, then the correlator function checks, 148 and
+144 s), after a prelude of 36 s. 21 steps passed and two failed: ``vectors-current`` and
+``vectors8-current``, each printing ``differs: stamp_fix.hex`` and ``differs: workload_fix.hex``.
+
+Cause: the filter model's float32 matrix products run in the BLAS library that numpy loads, and
+the library picks its kernel by processor. On a host with AVX-512 it takes a kernel that sums in
+another order than the AVX2 kernel that wrote the committed vectors, and the last bits of some
+fix words change. On this machine, which has AVX-512, the generator gave the same two
+differences; with the AVX2 kernel named (``OPENBLAS_CORETYPE=Haswell``) it wrote every file
+unchanged, and so did the AMD Zen kernel, while the AVX-512, Sandy Bridge and SSE3
+kernels did not. Numpy 2.3.5 and 2.4.5 gave the same differences as 2.4.6, so the numpy
+version is not the cause. The generator now names the AVX2 kernel before numpy loads
+(``tests/cases/README.rst``); the committed vectors did not change, and the bench, which compares
+fix words within the specification's tolerance, is not affected. Commit 1fbba91's function
+checks, which read the committed vectors, all passed.
+
+CI from a fresh clone after the fix
+-----------------------------------
+
+Run ci-fresh-1: ``.ci/run`` from a fresh clone of commit 545dd8a (the generator fix on top of
+the release records) with an empty HOME and an empty ``build/``, on an otherwise idle machine.
+It passed, 23 of 23 steps, in 1,407 s, 1,399 s of them the test command:
+
+=========  ===========================================================  =========
+Track      Steps (s)                                                    Total (s)
+=========  ===========================================================  =========
+prelude    model-tests 2, vectors-current 22, vectors8-current 19,      45
+           microcode-current 0, padmap-current 0, eco1-unit 2,
+           lanes8-unit 0
+release10  gayal-function 1,165, gayal-extra-runs 18                    1,183
+release11  gayal-eco1-function 1,286                                    1,286
+lanes8     gayal8-function 1,336, lanes8-extra-runs 18                  1,354
+layout     corr-placed 24, own-checks 19, corr-early 23,                1,061
+           gayal-early 397, gayal-eco1-early 71, lanes8-floorplan 148,
+           lanes8-padmap 5, corr8-early 21, gayal8-early 58,
+           corr-function 151, corr8-function 144
+=========  ===========================================================  =========
+
+Against run ci-tracks (1,813 s for the test command, 1,955 s with the installs, before the runs
+were shortened) the test command is 414 s shorter and the whole run 548 s. It is still 207 s over
+the 20-minute aim. What sets it is the derivative's function check, 1,336 s, as above nearly all
+of it the mutant check of ``gayal8``.
+

@@ -197,17 +197,22 @@ What is open or not done:
   `corr8`, whose late lead (+0.266 ns at the block, +0.217 ns from the mean
   flop at the top) sets most of the 0.327 ns skew; release 2.0 leaves it as
   it is (`runs/gayal8_clock.rst`).
-- CI is over its 20-minute aim: CI's run of commit c83fe47, whose tests
-  are those of the release commit, took 1,397 s, and each top's function
-  check takes about 21 to 23 minutes, nearly all of it the mutant check
+- CI is over its 20-minute aim: `.ci/run` from a fresh clone with an empty
+  HOME took 1,407 s (run ci-fresh-1, commit 545dd8a; 1,813 s for the test
+  command before the runs were shortened), and each top's function check
+  takes about 19 to 23 minutes, nearly all of it the mutant check
   (`runs/ci.rst`). Each ping run needs at
   least about 1.31 million cycles (history fill, confirmation, program
   bound), and the mutants that no run catches (the two survivors and those
   later proved equivalent) cost every run of the bench. A top's runs take 66
   to 78 s of CPU time against the sign-off tool's guidance of 40 s
-  (`tb/README.rst`, Run lengths). CI's time per track was not measured again
-  from a fresh clone after the runs were shortened: the machine was running
-  the release builds release-4 and release-5 in that time.
+  (`tb/README.rst`, Run lengths).
+- At the release commit 21d5252 the vector checks (`vectors-current`,
+  `vectors8-current`) fail on a host whose BLAS library takes its AVX-512
+  kernel, as CI's run of commit 1fbba91 did: the filter model's float32
+  products then sum in another order. The vectors and the design are not
+  affected; from commit 545dd8a the generator names the AVX2 kernel
+  (`runs/ci.rst`).
 - `make signoff` took 17,832 s (about five hours) in release-5. Its two
   heavy slots go to whichever job asks first, so `gayal8`'s fill, on the
   longest chain, waited about an hour behind two sign-off runs
