@@ -196,8 +196,8 @@ removed. The run recorded here started again from a new clone and an empty build
 Not run or not judged
 ---------------------
 
-- ``gayal8``'s release bars came in a second start on the kept build, not within the one
-  ``make signoff`` session (above).
+- ``gayal8``'s release bars passed in a second start on the kept build after the machine's stop
+  (above), not beside ``make signoff`` like the other four levels' bars.
 - CI was not run from a fresh clone beside this run; its times are in ``runs/ci.rst``.
 - The heavy slots go to whichever job asks first. ``gayal8``'s kit fill, on the longest chain
   (fill, recording run, bars), waited about an hour behind two recording runs, which made the
