@@ -202,6 +202,8 @@ Peak queue
   in which they are taken is free. A peak is discarded and counted in
   ``peak_timeouts`` when the time base is more than ``PEAK_TIMEOUT`` thousand
   cycles past its ``T``, or when no valid entry is stamped at or before ``T``.
+  A peak that is past its timeout when it is examined is discarded, even if it
+  is takeable.
 
 Arithmetic
   Every operation is built from the multiply-add with one rounding:
@@ -213,8 +215,8 @@ Arithmetic
   ``t = fma(-t, y, 1.5)``, ``y = mul(y, t)``. Inputs with exponent 255 give
   the quiet NaN ``0x7FC00000``, overflow gives infinity, and results below
   2^-126 flush to zero. The order of operations inside each program is fixed
-  by the microcode (``microcode/``); the model may order them otherwise,
-  which the tolerance below allows for.
+  by the microcode (``microcode/``). The model may order them otherwise,
+  within the limits given under Numerical model.
 
 Programs
   ======================  ===================================================================
@@ -302,8 +304,14 @@ Fix report
 
 Numerical model
   ``model/`` holds a float32 model of every program. A fix from the RTL
-  matches the model when every FP32 field is within a relative error of
-  1e-3, or an absolute error of 1e-3 m (1e-6 s for the clock bias).
+  matches the model when north, east, down and range are each within
+  1e-3 ``L`` or 1e-3 m, and the clock bias within 1e-3 ``L`` / ``SOUND_SPEED``
+  or 1e-6 s, whichever is larger in each case. ``L`` is the larger of the
+  lengths of the model's position and of the position of the fix's beacon.
+  This holds for any order of operations while the measurements agree with
+  one geometry (ranges and directions that fit one vehicle track). Where they
+  fit none, the filter is ill-conditioned and only a model in the microcode's
+  own order matches the RTL.
 
 Derivative: eight lanes
 -----------------------
