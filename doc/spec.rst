@@ -288,7 +288,10 @@ Kalman filter
   update is skipped and the fix reports range 0. With ``CTRL.filter_enable``
   low the update is skipped and the fix reports the propagated state;
   propagation runs either way. Without a valid time-sync pair the fix reports
-  ``T`` in local time.
+  ``T`` in local time. A fix program takes the time-sync pair, the transmit
+  time of its code and the registers that it reads in the cycle in which it
+  starts, once entries ``k`` and ``k+1`` are found, and uses these values to
+  its end, as the initialization program does with ``P0_*``.
 
   When the position is unset, the first fix sets ``p = p_b - rho_m y`` with
   ``rho_m = c tau`` (or, without a range, leaves it unset) and skips the
