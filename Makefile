@@ -38,6 +38,23 @@ design_of = $(or $($1_DESIGN),$1)
 STAGES := floorplan pdn gplace dplace cts groute droute fill final
 LEVELS := corr
 
+# PATCHED SOURCES
+# A chip other than release 1.0 is built from a copy of rtl/ and tb/ under the build folder with
+# its patches applied, so that rtl/ and tb/ keep building release 1.0.
+PATCHED_FROM := $(wildcard rtl/*.v) $(shell find tb -type f | sort)
+
+# $1 folder of the copy, $2 patches in the order they apply
+define patched_sources
+$1/inputs.sha256: $2 $(PATCHED_FROM) FORCE
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),)
+
+$1/patched: $1/inputs.sha256
+	@rm -rf $1/rtl $1/tb $$@
+	@cp -r rtl tb $1/
+	@for patch in $2; do patch -s -d $1 -p1 --no-backup-if-mismatch < $$$$patch; done
+	@touch $$@
+endef
+
 include tools/tools.mk
 include flow/corr/corr.mk
 -include flow/gayal/gayal.mk
@@ -260,8 +277,8 @@ corr-picture: $(BUILD)/corr/dplace/corr.def
 	$(call draw_layout,$<,doc/figures/corr_placed.png,800,corr,false)
 
 # SIGN-OFF
-# Every level from its sources to GDS: release 1.0's corr and top, release 1.1's ECO on that top's
-# routed database, and the eight-lane derivative's corr8 and top. Then the sign-off command on each
+# Every level from its sources to GDS: release 1.0's corr and top, the six-lane chip's corr_eco1
+# and gayal_eco1, and the eight-lane chip's corr8 and gayal8. Then the sign-off command on each
 # level, a top after its correlator because its run reads that verdict, the project's own checks
 # on the three routed chips, and the comparison of the released layouts with their recorded
 # digests. Make orders the steps by what each reads and runs the rest side by side; the kit's fill
@@ -270,12 +287,12 @@ corr-picture: $(BUILD)/corr/dplace/corr.def
 # kept the ECO's fill waiting for an hour in release-4. The steps after the build run even when one fails,
 # and only SIGNOFF PASS counts as passed. Each run records its figures in runs/signoff.csv. The
 # release bars compare with that record, so they run after it on the same build, for example
-# make signoff-corr signoff-gayal signoff-gayal_eco1 signoff-corr8 signoff-gayal8 SIGNOFF_ARGS=--release.
+# make signoff-corr signoff-gayal signoff-corr_eco1 signoff-gayal_eco1 signoff-corr8 signoff-gayal8 SIGNOFF_ARGS=--release.
 # A level's bars may also start while make signoff goes on, once its recording run has ended, with
 # HEAVY= and an output folder of their own: SIGNOFF_OUT=build/signoff_release and
 # SIGNOFF_ARGS="--release --out build/signoff_release/LEVEL" (runs/release2.rst).
 SIGNOFF_ARGS ?= --record
-SIGNOFF_LEVELS := corr gayal gayal_eco1 corr8 gayal8
+SIGNOFF_LEVELS := corr gayal corr_eco1 gayal_eco1 corr8 gayal8
 HEAVY = bash flow/lib/heavy.sh $(BUILD)/heavy 2
 
 # The top benches have ten runs, which stay inside sign-off's 40 s for all runs only with at most
@@ -286,11 +303,12 @@ gayal8_SIGNOFF_JOBS := -j 4
 # What each run reads, and the run whose verdict it needs.
 signoff_reads_corr := corr-views
 signoff_reads_gayal := $(BUILD)/gayal/final/gayal.gds
-signoff_reads_gayal_eco1 := eco1-views
+signoff_reads_corr_eco1 := corr_eco1-views
+signoff_reads_gayal_eco1 := $(BUILD)/gayal_eco1/final/gayal.gds
 signoff_reads_corr8 := corr8-views
 signoff_reads_gayal8 := $(BUILD)/gayal8/final/gayal.gds
 signoff_after_gayal := corr
-signoff_after_gayal_eco1 := corr
+signoff_after_gayal_eco1 := corr_eco1
 signoff_after_gayal8 := corr8
 
 # A run leaves its exit status in NAME.status, so that a failed run stops nothing after it.
@@ -324,8 +342,8 @@ signoff-step-checks-lanes8: signoff-step-gayal8
 signoff-step-antennas: $(BUILD)/corr/final/corr.gds $(BUILD)/gayal/final/gayal.gds
 	$(record_status) $(MAKE) -k $(CHECKS)/antenna_corr.lyrdb $(CHECKS)/antenna_gayal.lyrdb $(call record_end,antennas)
 
-signoff-step-antenna-eco1: $(ECO1)/final/gayal.gds
-	$(record_status) $(MAKE) -k $(BUILD)/checks/gayal_eco1/antenna_gayal.lyrdb $(ECO1_CHECK_SETTINGS) $(call record_end,antenna-eco1)
+signoff-step-antenna-eco1: $(BUILD)/corr_eco1/final/corr.gds $(ECO1)/final/gayal.gds
+	$(record_status) $(MAKE) -k checks-antenna-eco1 $(call record_end,antenna-eco1)
 
 signoff-step-antennas-lanes8: $(BUILD)/corr8/final/corr.gds $(BUILD)/gayal8/final/gayal.gds
 	$(record_status) $(MAKE) -k checks-antenna-lanes8 $(call record_end,antennas-lanes8)

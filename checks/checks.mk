@@ -286,7 +286,7 @@ selftest-mutant-proofs:
 # rebuild with them, since a change in a shared flow script could otherwise move a released
 # layout unseen. The record names the build that it was taken from.
 RELEASE_DEFS := runs/release_defs.txt
-RELEASED_LEVELS := corr gayal gayal_eco1 corr8 gayal8
+RELEASED_LEVELS := corr gayal corr_eco1 gayal_eco1 corr8 gayal8
 RELEASE_DEFS_SOURCE ?= $(shell git rev-parse HEAD)
 released_def = $(BUILD)/$1/final/$(call design_of,$1).def
 
@@ -318,8 +318,7 @@ check-floorplan-final:
 
 # SELF-TESTS
 # Each check runs once on a bad input and must fail there with every expected FAIL line.
-SELFTESTS := floorplan outline reset-x hold clock flat ir gds antenna scan-flush handoff handoff-source eco-frozen \
-    release-defs
+SELFTESTS := floorplan outline reset-x hold clock flat ir gds antenna scan-flush handoff handoff-source release-defs
 
 .PHONY: checks-selftest $(addprefix selftest-,$(SELFTESTS))
 checks-selftest: $(addprefix selftest-,$(SELFTESTS))

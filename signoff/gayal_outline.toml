@@ -1,11 +1,5 @@
 # RELEASE 1.0 OUTLINE
-# Release 1.0's correlator and the supply points of its die, which release 1.1 keeps.
-[[macro]]
-name = "corr"
-lef = "build/corr/final/corr.lef"
-gds = "build/corr/final/corr.gds"
-lib = { slow = "build/corr/final/corr_slow.lib", typical = "build/corr/final/corr_typ.lib", fast = "build/corr/final/corr_fast.lib" }
-
+# The supply points of release 1.0's die, which the six-lane chip keeps.
 # POWER
 # Each core supply pad feeds the core ring through its own link; the points
 # sit on those links next to the pads (die coordinates, um).

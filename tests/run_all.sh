@@ -51,32 +51,34 @@ track_release10() {
     step gayal-extra-runs make -j 4 bench-extra
 }
 
-# FUNCTION OF RELEASE 1.1
+# FUNCTION OF THE SIX-LANE CHIP
 track_release11() {
     step gayal-eco1-function signoff run signoff/gayal_eco1.toml --only lock,design,bench,mutants,coverage -j 4
 }
 
-# FUNCTION OF THE EIGHT-LANE DERIVATIVE
+# FUNCTION OF THE EIGHT-LANE CHIP
 track_lanes8() {
     step gayal8-function signoff run signoff/gayal8.toml --only lock,design,bench,mutants,coverage -j 4
     step lanes8-extra-runs make -j 4 lanes8-bench-extra
 }
 
 # LAYOUT: corr through global placement with its checks and equivalence, the own checks, early
-# sign-off of every level; corr8 is routed for the views that the top reads, and the eight-lane
-# top is checked at global placement. The layout steps end well before the top-level function
-# checks, so the two correlator function checks follow them here.
+# sign-off of every level; corr_eco1 and corr8 are routed for the views that their tops read, and
+# the eight-lane top is checked at global placement. The layout steps end well before the
+# top-level function checks, so the three correlator function checks follow them here.
 track_layout() {
     step corr-placed make ci-corr
     step own-checks make checks-ci
     step corr-early make corr-early
     step gayal-early make gayal-early
+    step corr-eco1-early make corr_eco1-early
     step gayal-eco1-early make eco1-early
     step lanes8-floorplan make check-floorplan-lanes8
     step lanes8-padmap make check-padmap8 PADMAP8_DEF=$BUILD/gayal8/gplace/gayal.def
     step corr8-early make corr8-early
     step gayal8-early make gayal8-early
     step corr-function signoff run signoff/corr.toml --only lock,design,bench,mutants,coverage -j 4
+    step corr-eco1-function signoff run signoff/corr_eco1.toml --only lock,design,bench,mutants,coverage -j 4
     step corr8-function signoff run signoff/corr8.toml --only lock,design,bench,mutants,coverage -j 4
 }
 

@@ -352,6 +352,38 @@ foreach inst [scan_flops] {
 puts "chain steps between clock domains: $steps"
 detailed_placement
 
+# DATA STEPS BETWEEN CLOCK DOMAINS
+# A receive register that feeds a core register directly, or the reverse, is a false path in the
+# functional mode, the only mode that the hold repair sees, but shift clocks both from core_clk.
+# Where a level's settings set crossing_steps to 1, the data input of each such pair gets a delay
+# cell, as a chain step does.
+if {[info exists crossing_steps] && $crossing_steps} {
+    set steps 0
+    foreach inst [scan_flops] {
+        set data [$inst findITerm D]
+        set net [$data getNet]
+        set driver ""
+        while {$net ne "NULL"} {
+            set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+            if {$driver eq "" || ![string match *_buf_* [[$driver getMaster] getName]]} {
+                break
+            }
+            set net [[lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+        }
+        if {$driver eq "" || [$driver findITerm SCD] eq "NULL"} {
+            continue
+        }
+        set here [expr {[clock_domain_root [[$inst findITerm CLK] getNet]] in $receive_roots}]
+        set there [expr {[clock_domain_root [[$driver findITerm CLK] getNet]] in $receive_roots}]
+        if {$here != $there} {
+            delay_scan_input $data $chain_step_delay chain_step_data_$steps
+            incr steps
+        }
+    }
+    puts "data steps between clock domains: $steps"
+    detailed_placement
+}
+
 set_dont_touch [get_cells {clock_lead_* sram_clock_trim_* sram_clock_parked_* clock_trunk_* clock_tap_* clock_balance_* clock_gate_drive_* chain_step_*}]
 estimate_parasitics -placement
 set report [open [report_file sram_clocks.rpt] w]

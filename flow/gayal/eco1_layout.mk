@@ -1,4 +1,6 @@
 # ECO 1: STATISTICS CLEAR
+# The Makefile no longer includes this file. It made release 1.1's layout, and runs as
+# flow/gayal/eco1.mk from a checkout of commit 21d5252 (tag v2.0) or of release 1.1's commit.
 # Release 1.1 is release 1.0's routed top with the change in eco/ made as a functional ECO. The
 # patches apply to a copy of the sources under the build folder, so that rtl/ and tb/ keep
 # building release 1.0.

@@ -8,3 +8,8 @@ set corr_level corr8
 # that reaches its pin. The mean of its own tree, as the block's final stage measures it, came out
 # 0.08 ns short of sign-off's parasitics and left corr8's registers 0.135 ns behind the top's.
 set corr_balance_latency liberty
+
+# In shift, the receive FIFO's Gray pointers reached their first synchronizer stages in the core
+# domain 0.013 ns short of hold at the fast corner, since the flow repairs hold in the functional
+# mode only, where those paths are false.
+set crossing_steps 1

@@ -1,10 +1,10 @@
 # EIGHT-LANE DERIVATIVE
-# Release 2.0 is release 1.1's function at eight Doppler lanes. Its sources are a copy of rtl/ and
-# tb/ with ECO 1's patches and then the lane patches in lanes8/ applied, so that rtl/ and tb/ keep
-# building releases 1.0 and 1.1.
+# The eight-lane chip is the six-lane chip's function at eight Doppler lanes. Its sources are a
+# copy of rtl/ and tb/ with the six-lane chip's patches and then the lane patches in lanes8/
+# applied.
 LANES8 := $(BUILD)/lanes8
 LANES8_SRC := $(LANES8)/src
-LANES8_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard lanes8/*.patch))
+LANES8_PATCHES := $(SIX_PATCHES) $(sort $(wildcard lanes8/*.patch))
 
 $(eval $(call patched_sources,$(LANES8_SRC),$(LANES8_PATCHES)))
 
