@@ -62,6 +62,7 @@ include flow/gayal/eco1.mk
 include flow/lanes8/lanes8.mk
 include eco/bench.mk
 include lanes8/bench.mk
+include mend/bench.mk
 include checks/checks.mk
 include tb/bench.mk
 

@@ -19,7 +19,10 @@ def main():
     with open(log_file, "w") as handle:
         handle.write(output)
     lines = output.splitlines()
-    missing = [label for label in expected if not any(line.startswith(f"FAIL {label}:") for line in lines)]
+    # A label that begins "ERROR: " is the start of a testbench's error line; any other names the
+    # check's own "FAIL label:" line.
+    prefixes = {label: label if label.startswith("ERROR: ") else f"FAIL {label}:" for label in expected}
+    missing = [label for label in expected if not any(line.startswith(prefixes[label]) for line in lines)]
     if result.returncode == 0 or missing or not expected:
         reason = "the check passed a bad input" if result.returncode == 0 else \
             f"no FAIL line for {', '.join(missing)}" if missing else "no FAIL line is expected"

@@ -37,7 +37,8 @@
       "+test=partial",
       "+test=replica",
       "+test=reset",
-      "+test=stop"
+      "+test=stop",
+      "+test=replica_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -65,7 +65,8 @@ track_lanes8() {
 # LAYOUT: corr through global placement with its checks and equivalence, the own checks, early
 # sign-off of every level; corr_eco1 and corr8 are routed for the views that their tops read, and
 # the eight-lane top is checked at global placement. The layout steps end well before the
-# top-level function checks, so the three correlator function checks follow them here.
+# top-level function checks, so the mends' new runs on the unmended sources and the three
+# correlator function checks follow them here.
 track_layout() {
     step corr-placed make ci-corr
     step own-checks make checks-ci
@@ -78,6 +79,7 @@ track_layout() {
     step corr8-early make corr8-early
     step gayal8-early make gayal8-early
     step corr-function signoff run signoff/corr.toml --only lock,design,bench,mutants,coverage -j 4
+    step mend-before-fails make -j 4 mend-before-fails
     step corr-eco1-function signoff run signoff/corr_eco1.toml --only lock,design,bench,mutants,coverage -j 4
     step corr8-function signoff run signoff/corr8.toml --only lock,design,bench,mutants,coverage -j 4
 }
