@@ -30,9 +30,9 @@ DONT_USE_CELLS := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13
 # Scan flops come in by swap after the floorplan, so synthesis maps to plain flops only.
 SYNTH_DONT_USE := $(DONT_USE_CELLS) sg13g2_sdf*
 
-# Files inside a level are named after its design, which an ECO level or a derivative shares with
-# the level it comes from. The hand-off names each folder after the design too.
-gayal_eco1_DESIGN := gayal
+# Files inside a level are named after its design, corr or gayal, which a level built from a copy
+# of the sources shares with the level it comes from. The hand-off names each folder after the
+# design too.
 design_of = $(or $($1_DESIGN),$1)
 
 STAGES := floorplan pdn gplace dplace cts groute droute fill final
@@ -53,6 +53,46 @@ $1/patched: $1/inputs.sha256
 	@cp -r rtl tb $1/
 	@for patch in $2; do patch -s -d $1 -p1 --no-backup-if-mismatch < $$$$patch; done
 	@touch $$@
+endef
+
+# LEVELS FROM A COPY
+# A correlator level from a copy of the sources, with corr's outline, pins, scripts and settings,
+# and a top level around it with the top's flow, each with its own settings file where it has one.
+# $1 level, $2 copy, $3 settings
+define corr_from_copy
+LEVELS += $1
+$1_DESIGN := corr
+$1_SETUP := $3
+$1_VERILOG_FILES := $$(patsubst rtl/%,$2/rtl/%,$$(corr_VERILOG_FILES))
+$1_MACROS := $$(corr_MACROS)
+$1_SDC := $$(corr_SDC)
+$1_SYNTH_KEEP := $$(corr_SYNTH_KEEP)
+$$(foreach stage,floorplan gplace check cts final,$$(eval $1_$$(stage)_SCRIPTS := $$(corr_$$(stage)_SCRIPTS)))
+$1_FINISH := $$(corr_FINISH)
+$1_METALFILL_ARGS := $$(corr_METALFILL_ARGS)
+
+$$(BUILD)/$1/floorplan/corr.outline.tcl: $$(BUILD)/$1/floorplan/corr.odb
+$$(BUILD)/$1/final/corr.clock.tcl: $$(BUILD)/$1/final/corr.odb
+endef
+
+# $1 level, $2 copy, $3 its correlator level, $4 settings
+define top_from_copy
+LEVELS += $1
+$1_DESIGN := gayal
+$1_SETUP := $4
+$1_VERILOG_FILES := $$(patsubst rtl/%,$2/rtl/%,$$(gayal_VERILOG_FILES))
+$1_MACROS := $$(gayal_MACROS)
+$1_SDC := $$(gayal_SDC)
+$1_SYNTH_KEEP := $$(gayal_SYNTH_KEEP)
+$1_LEFS := $$(patsubst $$(CORR_VIEWS)/%,$$(BUILD)/$3/final/%,$$(gayal_LEFS))
+$$(foreach corner,slow typ fast,$$(eval $1_LIBS_$$(corner) := $$(patsubst $$(CORR_VIEWS)/%,$$(BUILD)/$3/final/%,$$(gayal_LIBS_$$(corner)))))
+$1_GDS := $$(patsubst $$(CORR_VIEWS)/%,$$(BUILD)/$3/final/%,$$(gayal_GDS))
+$1_FINISH := $$(gayal_FINISH)
+$1_FINISH_SKIP := $$(gayal_FINISH_SKIP)
+$1_METALFILL_ARGS := $$(gayal_METALFILL_ARGS)
+$1_floorplan_SCRIPTS := $$(patsubst $$(BUILD)/corr/%,$$(BUILD)/$3/%,$$(gayal_floorplan_SCRIPTS))
+$1_gplace_SCRIPTS := $$(gayal_gplace_SCRIPTS)
+$$(foreach stage,cts final,$$(eval $1_$$(stage)_SCRIPTS := $$(patsubst $$(BUILD)/corr/%,$$(BUILD)/$3/%,$$(gayal_$$(stage)_SCRIPTS))))
 endef
 
 include tools/tools.mk

@@ -328,11 +328,14 @@ foreach inst [$block getInsts] {
         lappend receive_roots [[$inst findITerm X] getNet]
     }
 }
-set steps 0
-foreach inst [scan_flops] {
-    set scd [$inst findITerm SCD]
-    set net [$scd getNet]
-    while 1 {
+
+# Puts a delay cell on a pin of a scan flop that a scan flop of the other domain drives through
+# buffers alone, and returns 1 where it did
+proc step_across_domains {inst pin name receive_roots delay_cell} {
+    set input [$inst findITerm $pin]
+    set net [$input getNet]
+    set driver ""
+    while {$net ne "NULL"} {
         set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
         if {$driver eq "" || ![string match *_buf_* [[$driver getMaster] getName]]} {
             break
@@ -340,14 +343,20 @@ foreach inst [scan_flops] {
         set net [[lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
     }
     if {$driver eq "" || [$driver findITerm SCD] eq "NULL"} {
-        continue
+        return 0
     }
     set here [expr {[clock_domain_root [[$inst findITerm CLK] getNet]] in $receive_roots}]
     set there [expr {[clock_domain_root [[$driver findITerm CLK] getNet]] in $receive_roots}]
-    if {$here != $there} {
-        delay_scan_input $scd $chain_step_delay chain_step_$steps
-        incr steps
+    if {$here == $there} {
+        return 0
     }
+    delay_scan_input $input $delay_cell $name
+    return 1
+}
+
+set steps 0
+foreach inst [scan_flops] {
+    incr steps [step_across_domains $inst SCD chain_step_$steps $receive_roots $chain_step_delay]
 }
 puts "chain steps between clock domains: $steps"
 detailed_placement
@@ -360,25 +369,7 @@ detailed_placement
 if {[info exists crossing_steps] && $crossing_steps} {
     set steps 0
     foreach inst [scan_flops] {
-        set data [$inst findITerm D]
-        set net [$data getNet]
-        set driver ""
-        while {$net ne "NULL"} {
-            set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-            if {$driver eq "" || ![string match *_buf_* [[$driver getMaster] getName]]} {
-                break
-            }
-            set net [[lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
-        }
-        if {$driver eq "" || [$driver findITerm SCD] eq "NULL"} {
-            continue
-        }
-        set here [expr {[clock_domain_root [[$inst findITerm CLK] getNet]] in $receive_roots}]
-        set there [expr {[clock_domain_root [[$driver findITerm CLK] getNet]] in $receive_roots}]
-        if {$here != $there} {
-            delay_scan_input $data $chain_step_delay chain_step_data_$steps
-            incr steps
-        }
+        incr steps [step_across_domains $inst D chain_step_data_$steps $receive_roots $chain_step_delay]
     }
     puts "data steps between clock domains: $steps"
     detailed_placement

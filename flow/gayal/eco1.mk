@@ -16,39 +16,12 @@ eco1-src: $(ECO1_SRC)/patched
 
 $(ECO1_SRC)/rtl/%.v: $(ECO1_SRC)/patched ;
 
-# CORRELATOR
-# corr_eco1 keeps corr's outline, pins, scripts and settings.
-LEVELS += corr_eco1
-corr_eco1_DESIGN := corr
-corr_eco1_VERILOG_FILES := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(corr_VERILOG_FILES))
-corr_eco1_MACROS := $(corr_MACROS)
-corr_eco1_SDC := $(corr_SDC)
-corr_eco1_SYNTH_KEEP := $(corr_SYNTH_KEEP)
-$(foreach stage,floorplan gplace check cts final,$(eval corr_eco1_$(stage)_SCRIPTS := $(corr_$(stage)_SCRIPTS)))
-corr_eco1_FINISH := $(corr_FINISH)
-corr_eco1_METALFILL_ARGS := $(corr_METALFILL_ARGS)
+# LEVELS
+# corr_eco1 keeps corr's outline, pins, scripts and settings, and gayal_eco1 is the top's flow and
+# outline around it, with the settings in flow/gayal/eco1.tcl.
 CORR_ECO1_VIEWS := $(BUILD)/corr_eco1/final
-
-$(BUILD)/corr_eco1/floorplan/corr.outline.tcl: $(BUILD)/corr_eco1/floorplan/corr.odb
-$(BUILD)/corr_eco1/final/corr.clock.tcl: $(BUILD)/corr_eco1/final/corr.odb
-
-# TOP LEVEL
-# The top's flow and outline around corr_eco1, with the settings in flow/gayal/eco1.tcl.
-LEVELS += gayal_eco1
-gayal_eco1_SETUP := flow/gayal/eco1.tcl
-gayal_eco1_VERILOG_FILES := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(gayal_VERILOG_FILES))
-gayal_eco1_MACROS := $(gayal_MACROS)
-gayal_eco1_SDC := $(gayal_SDC)
-gayal_eco1_SYNTH_KEEP := $(gayal_SYNTH_KEEP)
-gayal_eco1_LEFS := $(patsubst $(CORR_VIEWS)/%,$(CORR_ECO1_VIEWS)/%,$(gayal_LEFS))
-$(foreach corner,slow typ fast,$(eval gayal_eco1_LIBS_$(corner) := $(patsubst $(CORR_VIEWS)/%,$(CORR_ECO1_VIEWS)/%,$(gayal_LIBS_$(corner)))))
-gayal_eco1_GDS := $(patsubst $(CORR_VIEWS)/%,$(CORR_ECO1_VIEWS)/%,$(gayal_GDS))
-gayal_eco1_FINISH := $(gayal_FINISH)
-gayal_eco1_FINISH_SKIP := $(gayal_FINISH_SKIP)
-gayal_eco1_METALFILL_ARGS := $(gayal_METALFILL_ARGS)
-gayal_eco1_floorplan_SCRIPTS := $(patsubst $(BUILD)/corr/%,$(BUILD)/corr_eco1/%,$(gayal_floorplan_SCRIPTS))
-gayal_eco1_gplace_SCRIPTS := $(gayal_gplace_SCRIPTS)
-$(foreach stage,cts final,$(eval gayal_eco1_$(stage)_SCRIPTS := $(patsubst $(BUILD)/corr/%,$(BUILD)/corr_eco1/%,$(gayal_$(stage)_SCRIPTS))))
+$(eval $(call corr_from_copy,corr_eco1,$(ECO1_SRC),))
+$(eval $(call top_from_copy,gayal_eco1,$(ECO1_SRC),corr_eco1,flow/gayal/eco1.tcl))
 
 .PHONY: eco1-synth
 eco1-synth: corr_eco1-synth gayal_eco1-synth

@@ -1,26 +1,12 @@
 # ECO 1: STATISTICS CLEAR
-# The Makefile no longer includes this file. It made release 1.1's layout, and runs as
-# flow/gayal/eco1.mk from a checkout of commit 21d5252 (tag v2.0) or of release 1.1's commit.
+# The Makefile no longer includes this file. It made release 1.1's layout as flow/gayal/eco1.mk at
+# release 1.1's commit and at commit 21d5252 (tag v2.0), where it also defined patched_sources.
 # Release 1.1 is release 1.0's routed top with the change in eco/ made as a functional ECO. The
 # patches apply to a copy of the sources under the build folder, so that rtl/ and tb/ keep
 # building release 1.0.
 ECO1 := $(BUILD)/gayal_eco1
 ECO1_SRC := $(ECO1)/src
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO1_SOURCES := $(wildcard rtl/*.v) $(shell find tb -type f | sort)
-
-# $1 folder of the copy, $2 patches in the order they apply
-define patched_sources
-$1/inputs.sha256: $2 $(ECO1_SOURCES) FORCE
-	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),)
-
-$1/patched: $1/inputs.sha256
-	@rm -rf $1/rtl $1/tb $$@
-	@cp -r rtl tb $1/
-	@for patch in $2; do patch -s -d $1 -p1 --no-backup-if-mismatch < $$$$patch; done
-	@touch $$@
-endef
-
 $(eval $(call patched_sources,$(ECO1_SRC),$(ECO1_PATCHES)))
 
 .PHONY: eco1-src

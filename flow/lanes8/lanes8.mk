@@ -13,41 +13,12 @@ lanes8-src: $(LANES8_SRC)/patched
 
 $(LANES8_SRC)/rtl/%.v: $(LANES8_SRC)/patched ;
 
-# CORRELATOR
-# corr8 keeps corr's outline, pins, scripts and settings.
-LEVELS += corr8
-corr8_DESIGN := corr
-corr8_SETUP := flow/lanes8/corr8.tcl
-corr8_VERILOG_FILES := $(patsubst rtl/%,$(LANES8_SRC)/rtl/%,$(corr_VERILOG_FILES))
-corr8_MACROS := $(corr_MACROS)
-corr8_SDC := $(corr_SDC)
-corr8_SYNTH_KEEP := $(corr_SYNTH_KEEP)
-$(foreach stage,floorplan gplace check cts final,$(eval corr8_$(stage)_SCRIPTS := $(corr_$(stage)_SCRIPTS)))
-corr8_FINISH := $(corr_FINISH)
-corr8_METALFILL_ARGS := $(corr_METALFILL_ARGS)
+# LEVELS
+# corr8 keeps corr's outline, pins and scripts, and gayal8 is the top's flow around it with its own
+# outline. Both have settings of their own in flow/lanes8/.
 CORR8_VIEWS := $(BUILD)/corr8/final
-
-$(BUILD)/corr8/floorplan/corr.outline.tcl: $(BUILD)/corr8/floorplan/corr.odb
-$(BUILD)/corr8/final/corr.clock.tcl: $(BUILD)/corr8/final/corr.odb
-
-# TOP LEVEL
-# gayal8 is the top's flow around corr8, with its own outline in flow/lanes8/gayal8.tcl.
-LEVELS += gayal8
-gayal8_DESIGN := gayal
-gayal8_SETUP := flow/lanes8/gayal8.tcl
-gayal8_VERILOG_FILES := $(patsubst rtl/%,$(LANES8_SRC)/rtl/%,$(gayal_VERILOG_FILES))
-gayal8_MACROS := $(gayal_MACROS)
-gayal8_SDC := $(gayal_SDC)
-gayal8_SYNTH_KEEP := $(gayal_SYNTH_KEEP)
-gayal8_LEFS := $(patsubst $(CORR_VIEWS)/%,$(CORR8_VIEWS)/%,$(gayal_LEFS))
-$(foreach corner,slow typ fast,$(eval gayal8_LIBS_$(corner) := $(patsubst $(CORR_VIEWS)/%,$(CORR8_VIEWS)/%,$(gayal_LIBS_$(corner)))))
-gayal8_GDS := $(patsubst $(CORR_VIEWS)/%,$(CORR8_VIEWS)/%,$(gayal_GDS))
-gayal8_FINISH := $(gayal_FINISH)
-gayal8_FINISH_SKIP := $(gayal_FINISH_SKIP)
-gayal8_METALFILL_ARGS := $(gayal_METALFILL_ARGS)
-gayal8_floorplan_SCRIPTS := $(patsubst $(BUILD)/corr/%,$(BUILD)/corr8/%,$(gayal_floorplan_SCRIPTS))
-gayal8_gplace_SCRIPTS := $(gayal_gplace_SCRIPTS)
-$(foreach stage,cts final,$(eval gayal8_$(stage)_SCRIPTS := $(patsubst $(BUILD)/corr/%,$(BUILD)/corr8/%,$(gayal_$(stage)_SCRIPTS))))
+$(eval $(call corr_from_copy,corr8,$(LANES8_SRC),flow/lanes8/corr8.tcl))
+$(eval $(call top_from_copy,gayal8,$(LANES8_SRC),corr8,flow/lanes8/gayal8.tcl))
 
 .PHONY: lanes8-synth
 lanes8-synth: corr8-synth gayal8-synth
