@@ -6,10 +6,11 @@ ECO1_UNIT_SEEDS := 1 2 3
 ECO1_RUNS := clear_counts clear_resets
 ECO1_EXPECTED := tests/cases/eco1
 
-# Netlists of the top and of corr. Release 1.0's come from the build of the frozen design.
+# Netlists of the six-lane chip's top and corr, and of release 1.0's.
 NETLIST ?= $(BUILD)/gayal_eco1/final/gayal.v
-CORR_NETLIST ?= $(BUILD)/corr/final/corr.v
+CORR_NETLIST ?= $(BUILD)/corr_eco1/final/corr.v
 RELEASE1_NETLIST ?= $(BUILD)/gayal/final/gayal.v
+RELEASE1_CORR_NETLIST ?= $(BUILD)/corr/final/corr.v
 
 eco1_run_args = $$($(PYTHON) -c "import json; print(next(a for a in json.load(open('designs/gayal_eco1.json'))['bench']['plusargs'] if a.split()[0] == '+test=$1'))") +period_ns=7.142
 eco1_bench_files = $(addprefix $(ECO1_SRC)/tb/,gayal_tb_pkg.sv adc_model.sv host_driver.sv tx_monitor.sv gayal_tb.sv)
@@ -49,17 +50,17 @@ $(addprefix eco1-bench-,$(ECO1_RUNS)): eco1-bench-%: $(ECO1_BENCH_OUT)/rtl.f
 
 # TOP-LEVEL RUNS ON A ROUTED NETLIST
 # The netlist holds scan flops and the bond pads; the bench ties scan_en and test_mode low.
-# $1 list, $2 top netlist; the list is rewritten only when it changes
+# $1 list, $2 top netlist, $3 corr's netlist; the list is rewritten only when it changes
 define eco1_netlist_list
-$(call file_list,$1.new,$(KIT_VERILOG) checks/bondpad_70x70.v $(CORR_NETLIST) $2 $(eco1_bench_files))
+$(call file_list,$1.new,$(KIT_VERILOG) checks/bondpad_70x70.v $3 $2 $(eco1_bench_files))
 @if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
 endef
 
 $(ECO1_BENCH_OUT)/netlist_eco1.f: $(ECO1_SRC)/patched FORCE
-	$(call eco1_netlist_list,$@,$(NETLIST))
+	$(call eco1_netlist_list,$@,$(NETLIST),$(CORR_NETLIST))
 
 $(ECO1_BENCH_OUT)/netlist_release1.f: $(ECO1_SRC)/patched FORCE
-	$(call eco1_netlist_list,$@,$(RELEASE1_NETLIST))
+	$(call eco1_netlist_list,$@,$(RELEASE1_NETLIST),$(RELEASE1_CORR_NETLIST))
 
 .PHONY: eco1-netlist-bench $(addprefix eco1-netlist-bench-,$(ECO1_RUNS))
 eco1-netlist-bench: $(addprefix eco1-netlist-bench-,$(ECO1_RUNS))
@@ -91,6 +92,6 @@ eco1-release1-unit: $(ECO1_SRC)/patched
 
 $(addprefix eco1-release1-,$(ECO1_RUNS)): eco1-release1-%: $(ECO1_BENCH_OUT)/netlist_release1.f
 	$(check_simulator)
-	$(call eco1_need,$(RELEASE1_NETLIST) $(CORR_NETLIST))
+	$(call eco1_need,$(RELEASE1_NETLIST) $(RELEASE1_CORR_NETLIST))
 	$(call expect_failure,eco1-$*,$(ECO1_EXPECTED)/release1_$*.expected) \
 	    $(call simulate_netlist,$<,gayal_tb,1) $(call eco1_run_args,$*) $(ECO1_STOP_$*)

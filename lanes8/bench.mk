@@ -43,9 +43,9 @@ $(addprefix lanes8-bench-extra-,$(LANES8_EXTRA_RUNS)): lanes8-bench-extra-%: $(L
 	$(call simulate,$<,gayal_tb,1) +test=$* +period_ns=7.142 > $(LANES8_BENCH_OUT)/extra_$*.log 2>&1 || true
 	$(call lanes8_judge,$(LANES8_BENCH_OUT)/extra_$*.log)
 
-# RELEASE 1.1 MUST FAIL
-# The eight-lane benches on release 1.1's six-lane RTL must fail, each with every line of its file
-# in tests/cases/lanes8/release11. corr's RTL is the same in releases 1.0 and 1.1.
+# SIX LANES MUST FAIL
+# The eight-lane benches on six-lane RTL must fail, each with every line of its file in
+# tests/cases/lanes8/release11: corr_tb on release 1.0's corr, and gayal_tb on the six-lane chip.
 LANES8_EXPECTED := tests/cases/lanes8/release11
 LANES8_RELEASE11_CHECKS := corr_model gayal_stamp
 
@@ -58,7 +58,7 @@ $(LANES8_BENCH_OUT)/release11_gayal.f: $(LANES8_SRC)/patched $(ECO1_SRC)/patched
 # $1 check, $2 log; the run must not pass, and must print each expected line
 define lanes8_expect_failure
 @test -s $(LANES8_EXPECTED)/$1.expected || { echo "FAIL self-test lanes8-$1: $(LANES8_EXPECTED)/$1.expected is missing"; exit 1; }
-@! grep -v '^[a-z]*: warning: ' $2 | tail -n 1 | grep -qx "BENCH PASS" || { echo "FAIL self-test lanes8-$1: the bench passed release 1.1"; exit 1; }
+@! grep -v '^[a-z]*: warning: ' $2 | tail -n 1 | grep -qx "BENCH PASS" || { echo "FAIL self-test lanes8-$1: the bench passed six-lane RTL"; exit 1; }
 @while read -r line; do grep -qF -- "$$line" $2 || { echo "FAIL self-test lanes8-$1: no line '$$line' in $2"; exit 1; }; done < <(grep -v '^#' $(LANES8_EXPECTED)/$1.expected)
 @echo "PASS self-test lanes8-$1: $$(grep -c '^ERROR' $2) errors, $$(grep -vc '^#' $(LANES8_EXPECTED)/$1.expected) expected lines"
 endef

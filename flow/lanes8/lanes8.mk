@@ -116,12 +116,12 @@ corr8-history-fanout: $(BUILD)/corr8/final/corr.odb
 	    $(STA) flow/lanes8/history_fanout.tcl | tee $(BUILD)/checks/gayal8/history_fanout.log
 
 # SIZE AT EIGHT LANES
-# Cells and registers of both levels at their first synthesis, against release 1.1's.
+# Cells and registers of both levels at their first synthesis, against the six-lane chip's.
 .PHONY: lanes8-units
 lanes8-units: $(BUILD)/corr/synth/corr.v $(BUILD)/corr8/synth/corr.v $(ECO1)/synth/gayal.v $(BUILD)/gayal8/synth/gayal.v
 	@mkdir -p $(BUILD)/checks/gayal8
 	$(PYTHON) flow/lib/unit_cells.py corr=$(BUILD)/corr/synth/corr.v:corr corr8=$(BUILD)/corr8/synth/corr.v:corr \
-	    "release 1.1"=$(ECO1)/synth/gayal.v:gayal gayal8=$(BUILD)/gayal8/synth/gayal.v:gayal \
+	    "six lanes"=$(ECO1)/synth/gayal.v:gayal gayal8=$(BUILD)/gayal8/synth/gayal.v:gayal \
 	    | tee $(BUILD)/checks/gayal8/units.txt
 
 # PICTURES
