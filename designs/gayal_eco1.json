@@ -79,9 +79,7 @@
       "+test=resets +rx_phase_ns=14.1",
       "+test=clear_counts +rx_phase_ns=3.8",
       "+test=clear_resets +rx_phase_ns=12.9",
-      "+test=queue_turns +rx_phase_ns=3.0",
-      "+test=fix_inputs +rx_phase_ns=14.1",
-      "+test=replica_reset +rx_phase_ns=5.2"
+      "+test=mends +rx_phase_ns=3.0"
     ]
   },
   "spec": "doc/spec.rst",

@@ -21,8 +21,8 @@ The manifest names the full commit of the checkout and lists every file that
 differs from it, untracked files included, with its sha256. ``make
 check-handoff`` fails when the checkout differs from that commit in a file that
 the manifest does not list with the same digest. Another release takes its own level
-set and folder, as in ``make handoff HANDOFF_LEVELS="corr gayal_eco1"
-RELEASE=1.1 HANDOFF=build/handoff_1.1``, and each level's folder and files are
+set and folder, as in ``make handoff HANDOFF_LEVELS="corr_eco1 gayal_eco1"
+RELEASE=1.2 HANDOFF=build/handoff_1.2``, and each level's folder and files are
 named after its design.
 
 Release 1.0 was built by the run ``release-1`` of commit 2ad10ee (tag ``v1.0``):
@@ -38,9 +38,9 @@ in the checkout. The manifest now gives the full commit and that file with its
 digest instead.
 
 Release 1.1 is release 1.0 with ECO 1, the statistics clear (interface note,
-Statistics clear), made on release 1.0's routed top (``runs/eco1.rst``). Its
-top is the level ``gayal_eco1``, whose files keep the design's name
-(``gayal/gayal.gds`` and so on), and ``corr`` is release 1.0's. It was built
+Statistics clear), made on release 1.0's routed top (``runs/eco1.rst``). At
+its commit its top is the level ``gayal_eco1``, whose files keep the design's
+name (``gayal/gayal.gds`` and so on), and ``corr`` is release 1.0's. It was built
 by the run ``release-2`` of commit 79f41cdee9e4e6da6392fbc69bddb6bac4114b8d
 (tag ``v1.1``), one ``make signoff`` in a clean checkout that also rebuilt
 release 1.0's levels. Its hand-off was built on that build by ``make handoff

@@ -463,13 +463,12 @@ its wire to the synchronizer is bounded (one period, no hold check).
 Derivative: eight lanes
 -----------------------
 
-Release 2.0 builds release 1.1's RTL at ``LANES`` = 8 as two levels of its
-own, ``corr8`` and ``gayal8``, beside the three released levels. Their
-sources are a copy of ``rtl/`` and ``tb/`` with ECO 1's patches and then the
-lane patches in ``lanes8/``; their settings are release 1.0's with the
-few lines in ``flow/lanes8/``. The released levels build from unchanged
-sources, and ``make signoff`` compares their final DEFs with the digests
-recorded from a clean build of release 1.1's commit (``runs/release_defs.txt``).
+The eight-lane chip builds the six-lane chip's RTL at ``LANES`` = 8 as two
+levels of its own, ``corr8`` and ``gayal8``. Their sources are a copy of
+``rtl/`` and ``tb/`` with ECO 1's patches, the function mends of ``mend/``
+and then the lane patches in ``lanes8/``; their settings are release 1.0's
+with the few lines in ``flow/lanes8/``. ``make signoff`` compares the final
+DEFs of every level with the digests in ``runs/release_defs.txt``.
 
 Sizes
 ~~~~~

@@ -1,10 +1,10 @@
 # MEND BENCHES
 # The mends' new runs on the six- and eight-lane sources, and on copies of the same sources
 # without mend_rtl.patch, where each run must fail with the error lines of its file in
-# tests/cases/mend. The top-level runs take their plusargs from the six-lane design file, as
-# sign-off does.
+# tests/cases/mend. Sign-off takes at most twelve runs a level, so it plays the three top-level
+# runs in one, mends; here they run one at a time too, all with that run's rx_clk phase.
 MEND_BENCH_OUT := $(BUILD)/mend_bench
-MEND_RUNS := queue_turns fix_inputs replica_reset
+MEND_RUNS := queue_turns fix_inputs replica_reset mends
 MEND_EXPECTED := tests/cases/mend
 MEND_BEFORE := $(BUILD)/mend_before
 MEND_TREES := six eight
@@ -17,7 +17,8 @@ mend_before_eight := $(MEND_BEFORE)/eight
 $(eval $(call patched_sources,$(mend_before_six),$(ECO1_PATCHES) $(filter-out %_rtl.patch,$(MEND_PATCHES))))
 $(eval $(call patched_sources,$(mend_before_eight),$(ECO1_PATCHES) $(filter-out %_rtl.patch,$(MEND_PATCHES)) $(sort $(wildcard lanes8/*.patch))))
 
-mend_run_args = $$($(PYTHON) -c "import json; print(next(a for a in json.load(open('designs/gayal_eco1.json'))['bench']['plusargs'] if a.split()[0] == '+test=$1'))") +period_ns=7.142
+MEND_PHASE := 3.0
+mend_run_args = +test=$1 +rx_phase_ns=$(MEND_PHASE) +period_ns=7.142
 
 # $1 file list of tb/, $2 the copy of the sources, $3 the new list
 define mend_list

@@ -7,8 +7,12 @@ global_placement -timing_driven -routability_driven -density $place_density
 
 # SCAN CHAINS
 # Chain k leaves the correlator on scan_out[k], runs through the top's flops and ends at the
-# scan_out[k] pad.
+# scan_out[k] pad. A chain that ended on a synchronizer's first stage would have that stage drive
+# the pad too, so a level's settings may name such stages in scan_not_last.
 source flow/lib/scan.tcl
+if {![info exists scan_not_last]} {
+    set scan_not_last {}
+}
 set corr [$block findInst $corr_pattern]
 set starts {}
 set ends {}
@@ -16,7 +20,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend starts [[[$corr findITerm "scan_out\[$chain\]"] getNet] getName]
     lappend ends u_pad_scan_out$chain/c2p
 }
-stitch_scan_chains $scan_chains $scan_stripe $starts $ends
+stitch_scan_chains $scan_chains $scan_stripe $starts $ends $scan_not_last
 
 # RESET TREES
 source flow/lib/fanout.tcl

@@ -3,6 +3,11 @@ set core_side 1753.92               ;# 58 steps of 30.24 um, the step nearest 53
 set die_side 2439.36                ;# core and two margins
 set corr_level corr8
 
+# SCAN CHAINS
+# The flop nearest a scan output pad was a receive FIFO synchronizer's first stage, which then
+# drove the pad as well as its second stage.
+set scan_not_last {*.stage1*}
+
 # CLOCK
 # corr8's registers enter the balance at the clock tree latency of its Liberty, taken at the slew
 # that reaches its pin. The mean of its own tree, as the block's final stage measures it, came out
