@@ -9,7 +9,7 @@ added CL-1 to CL-5. The statistics clear of release 1.1 was reviewed
 before its patch was final, with its cases worked through the interface and
 the RTL in two small simulations (SC-1 to SC-7), and a reading of release 1.0
 as delivered added RR-1 to RR-4. The plan of the eight-lane derivative was read in the same way
-(DV-01 to DV-04), a reading of release 1.1 as delivered added R4-1, and a reading of the derivative's first pass added R5-1 and R5-2. Each row gives the failing case, its severity, the fix now in the
+(DV-01 to DV-04), a reading of release 1.1 as delivered added R4-1, and a reading of the derivative's first pass added R5-1 and R5-2. Three function defects seen at the pins of releases 1.1 and 2.0 added FM-1 to FM-3, and the runs of the mended layouts added FM-4 to FM-6. Each row gives the failing case, its severity, the fix now in the
 plan and the specification, and the test or run that covers it. The last
 column says where the covering test or run stands, from the runs named in
 ``runs/``.
@@ -431,6 +431,75 @@ column says where the covering test or run stands, from the runs named in
      - ``make gayal-picture`` and ``make lanes8-picture``;
        ``doc/figures/gayal_routed.png`` redrawn from release-3's ``gayal``
        layout (its DEF digest matches).
-     - done for both; ``doc/figures/gayal8_routed.png`` is drawn from
-       lanes8-dev-4's ``gayal8`` layout, which release-4 and release-5
-       rebuilt with the same DEF digest
+     - done for both; ``doc/figures/gayal8_routed.png`` and
+       ``corr8_placed.png`` are now drawn from run mend-1's layouts
+   * - FM-1
+     - The peak queue's pointer steps past a slot whose new peak is still
+       being written, and after a poll that found the sequencer busy, so
+       with several codes busy one code waits through up to 18 fixes of the
+       others and its peaks are replaced uncounted.
+     - high
+     - The pointer leaves a slot only when the slot is empty or a poll with
+       the sequencer idle has judged it (``mend/``).
+     - ``queue_turns`` in ``gayal_tb`` at both lane counts, also played in
+       the sign-off run ``mends``; fails without the mend (``make
+       mend-before-fails``).
+     - passes (``make mend-bench``; gayal_eco1-signoff-7 and
+       gayal8-signoff-5 of run mend-1)
+   * - FM-2
+     - A fix program reads the range condition, the transmit time and the
+       time-sync pair live: a transmit packet during the program gives a
+       position update with a range of 0, and a ``pps`` latch between the
+       report's two reads tears the pair.
+     - high
+     - The program copies the pair, its code's transmit time and beacon and
+       every register it reads when the ring search hands the peak over; a
+       transmit time is written whole in one step (specification, Kalman
+       filter).
+     - ``fix_inputs`` in ``gayal_tb``; fails without the mend.
+     - passes, as FM-1
+   * - FM-3
+     - A replica write that reaches ``corr`` while its own reset
+       synchronizer still holds it in reset is lost without a drop pulse,
+       so ``rpl_drops`` misses it (a case left open by SR-4).
+     - medium
+     - ``corr``'s replica strobe and drop pulse have no reset, and its
+       internal reset counts as busy.
+     - ``replica_reset`` in ``gayal_tb`` and in ``corr_tb``; fail without
+       the mend.
+     - passes, as FM-1, and in corr_eco1-signoff-1 and corr8-signoff-4
+   * - FM-4
+     - In shift, where both clock domains run on ``core_clk``, the receive
+       FIFO's Gray pointers reach their first synchronizer stages 0.013 ns
+       short of hold at the fast corner in the mended ``gayal8``, since the
+       flow repairs hold in the functional mode only, where those paths are
+       false.
+     - medium
+     - The clock tree stage of ``gayal8`` puts a delay cell on each direct
+       data crossing between the two domains, as it does for chain steps.
+     - Partial sign-off run (slack, electrical) of the new layout: hold
+       +0.078 ns.
+     - done: hold +0.089 ns in gayal8-signoff-5; ``gayal_eco1`` takes the
+       same cells (+0.077 ns in gayal_eco1-signoff-7)
+   * - FM-5
+     - The first full sign-off runs of both mended tops failed crossings:
+       each scan chain that ends at its ``scan_out`` pad ended on a receive
+       FIFO synchronizer's first stage, which then drove the pad.
+     - medium
+     - A top's settings name the stages that no chain may end on
+       (``scan_not_last``); both mended tops name every first stage.
+     - Crossings in the partial and full sign-off runs of run mend-1;
+       the floorplan check's chain ends.
+     - done: crossings pass in gayal_eco1-signoff-7 and gayal8-signoff-5, and the floorplan check's chain ends pass
+   * - FM-6
+     - The mends add 449 flops to the sequencer, about one point of start
+       utilization. With ``gayal8``'s outline locked by its die area goal,
+       its start utilization is 54.2% against the specification's 53%, one
+       point being the floorplan check's tolerance.
+     - low
+     - None in this change: the outline stays, and the miss is listed with
+       its figure. Holding fewer of the registers that a program reads, or
+       holding them in the filter memory, would recover the area.
+     - The floorplan check of ``gayal8`` (``checks-lanes8``).
+     - open: 54.2% (``gayal_eco1`` 53.8% in release 1.0's outline)
+

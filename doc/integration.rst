@@ -519,3 +519,148 @@ skew, SRAMs counted with L (limit 0.600)   0.327 PASS  0.189 PASS
 =========================================  ==========  ==========
 
 .. END OF SRAM CLOCK TABLE 2.0
+
+Releases 1.2 and 2.1: function mends
+------------------------------------
+
+Release 1.2 is release 1.1's six-lane chip and release 2.1 release 2.0's
+eight-lane chip, each with the three mends of ``mend/``: the peak queue takes
+waiting codes in turn, a fix program holds every input that it reads from its
+start to its end, and the correlator counts a replica write that reaches it
+while its reset is released. Pins, pad cells, supplies, registers, packets and
+the timing at the pins are those of releases 1.1 and 2.0, and the correlator
+keeps its 200 signal pins. The host sees the mends only where the interface
+note (Transmit) and the functional specification (Peak queue, Kalman filter)
+say so.
+
+Both chips were laid out again from their sources. The six-lane chip is the
+levels ``corr_eco1`` and ``gayal_eco1`` in release 1.0's outline, with
+release 1.0's pad ring and bond pads (``doc/padmap.rst``), but with cells and
+a clock tree of its own, since it is no longer an ECO of release 1.0's routed
+top. The eight-lane chip is ``corr8`` and ``gayal8`` in release 2.0's outline,
+whose pad map (``doc/padmap8.rst``) holds for the new DEF. The figures below
+are those of run mend-1 (``runs/mend.rst``), a build of the work tree made
+stage by stage, not one ``make signoff`` from a clean checkout.
+
+=================================  =========================  =========================
+Figure (run mend-1)                Release 1.2                Release 2.1
+=================================  =========================  =========================
+chip core, die                     1723.68, 2409.12 um        1753.92, 2439.36 um
+                                   square                     square
+power at the workload, chip        86.5 mW                    94.4 mW
+correlator                         36.6 mW                    44.5 mW
+static IR drop summed, VDD / VSS   0.35% / 0.33%              0.41% / 0.37%
+scan chains                        3,164, 3,164, 3,165        3,415, 3,416, 3,416
+                                   flops                      flops
+clock insertion, slow / fast       2.910 / 1.283 ns           2.983 / 1.324 ns
+skew with SRAM latency             0.428 / 0.197 ns           0.388 / 0.226 ns
+=================================  =========================  =========================
+
+Every supply pad must be bonded, as before. The scan chains keep their pins
+and segment order; their lengths grow by the mends' registers.
+
+``make signoff`` builds and signs off both chips with release 1.0's levels.
+The hand-offs are then collected from that build and read back by::
+
+    make handoff check-handoff HANDOFF_LEVELS="corr_eco1 gayal_eco1" RELEASE=1.2 HANDOFF=build/handoff_1.2
+    make handoff check-handoff HANDOFF_LEVELS="corr8 gayal8" RELEASE=2.1 HANDOFF=build/handoff_2.1
+
+As before, folders and files are named after the designs, so ``corr/`` holds
+the views of ``corr_eco1`` or ``corr8`` and ``gayal/`` those of the top.
+
+The commands ran on mend-1's build. Each wrote the three timing views of its
+top from the final database, one corner a session, rebuilt no layout, and
+passed 49 of 49 items on 26 views. The manifests name commit dc777e7 and list
+the files that differed from it, the documents and run records then being
+written, ``runs/signoff.csv`` among them.
+
+SRAM clock insertion and skew of releases 1.2 and 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each hand-off carries its own table, written from the sign-off outputs of its
+top and correlator. ``make integration-table RELEASE=1.2
+HANDOFF=build/handoff_1.2`` and the same for 2.1 copy them below.
+
+.. SRAM CLOCK TABLE 1.2
+
+Arrivals of core_clk count from the CLK pad's input (the ``clk`` port) with nominal delays,
+on sign-off's routed netlists and parasitics of both levels. L is the SRAM's internal clock
+latency, counted is the arrival plus L, and the offset is counted less the mean flop arrival.
+
+Written by ``make handoff`` of release 1.2 at commit dc777e74a787e5da7e263f9ee93249ab1a746f41
+(with the changes listed in the manifest) from the clock check on sign-off's netlists and
+parasitics (sign-off 1.6d, verdict PASS, top GDS sha256 a59254e396916267).
+
+==========================================  ======  =======  =====  =======  ======  =======  =====  =======  ======
+SRAM clock pin                                      slow (ns)                        fast (ns)
+--------------------------------------------------  -------------------------------  -------------------------------
+Pin                                         Macro   arrival  L      counted  offset  arrival  L      counted  offset
+==========================================  ======  =======  =====  =======  ======  =======  =====  =======  ======
+``u_attitude.u_ram_a.u_macro/A_CLK``        256x48  1.693    1.076  2.769    -0.024  0.803    0.407  1.210    -0.021
+``u_attitude.u_ram_b.u_macro/A_CLK``        256x48  1.663    1.076  2.739    -0.055  0.752    0.407  1.159    -0.072
+``u_corr/u_history0.u_macro/A_CLK``         256x32  2.203    0.905  3.108    +0.314  0.980    0.344  1.324    +0.092
+``u_corr/u_history1.u_macro/A_CLK``         256x32  2.064    0.905  2.969    +0.175  0.901    0.344  1.245    +0.013
+``u_corr/u_history2.u_macro/A_CLK``         256x32  1.902    0.905  2.807    +0.014  0.820    0.344  1.164    -0.067
+``u_corr/u_history3.u_macro/A_CLK``         256x32  1.870    0.905  2.775    -0.019  0.804    0.344  1.148    -0.084
+``u_corr/u_replica0.u_macro/A_CLK``         256x64  2.015    1.044  3.059    +0.266  0.890    0.397  1.287    +0.055
+``u_corr/u_replica1.u_macro/A_CLK``         256x64  1.911    1.044  2.956    +0.162  0.842    0.397  1.239    +0.008
+``u_corr/u_replica2.u_macro/A_CLK``         256x64  1.819    1.044  2.864    +0.070  0.789    0.397  1.186    -0.046
+``u_corr/u_replica3.u_macro/A_CLK``         256x64  1.718    1.044  2.763    -0.031  0.730    0.397  1.127    -0.105
+``u_sequencer.u_filter_ram.u_macro/A_CLK``  256x32  1.894    0.905  2.800    +0.006  0.875    0.344  1.220    -0.012
+==========================================  ======  =======  =====  =======  ======  =======  =====  =======  ======
+
+=========================================  ==========  ==========
+Reference and targets (ns)                 slow        fast
+=========================================  ==========  ==========
+``clk``, the CLK pad's input               0.000       0.000
+``u_pad_clk/p2c`` (sg13g2_IOPadIn output)  0.125       0.051
+flop arrival, minimum                      2.680       1.179
+flop arrival, mean                         2.794       1.232
+flop arrival, maximum                      2.910       1.283
+insertion (limit 3.500)                    2.910 PASS  1.283 PASS
+skew, SRAMs counted with L (limit 0.600)   0.428 PASS  0.197 PASS
+=========================================  ==========  ==========
+
+.. END OF SRAM CLOCK TABLE 1.2
+
+.. SRAM CLOCK TABLE 2.1
+
+Arrivals of core_clk count from the CLK pad's input (the ``clk`` port) with nominal delays,
+on sign-off's routed netlists and parasitics of both levels. L is the SRAM's internal clock
+latency, counted is the arrival plus L, and the offset is counted less the mean flop arrival.
+
+Written by ``make handoff`` of release 2.1 at commit dc777e74a787e5da7e263f9ee93249ab1a746f41
+(with the changes listed in the manifest) from the clock check on sign-off's netlists and
+parasitics (sign-off 1.6d, verdict PASS, top GDS sha256 c3d9936c4505bb63).
+
+==========================================  ======  =======  =====  =======  ======  =======  =====  =======  ======
+SRAM clock pin                                      slow (ns)                        fast (ns)
+--------------------------------------------------  -------------------------------  -------------------------------
+Pin                                         Macro   arrival  L      counted  offset  arrival  L      counted  offset
+==========================================  ======  =======  =====  =======  ======  =======  =====  =======  ======
+``u_attitude.u_ram_a.u_macro/A_CLK``        256x48  1.775    1.076  2.851    +0.010  0.840    0.407  1.247    +0.003
+``u_attitude.u_ram_b.u_macro/A_CLK``        256x48  1.777    1.076  2.853    +0.012  0.798    0.407  1.205    -0.040
+``u_corr/u_history0.u_macro/A_CLK``         256x32  2.096    0.905  3.001    +0.160  0.906    0.344  1.251    +0.006
+``u_corr/u_history1.u_macro/A_CLK``         256x32  2.098    0.905  3.003    +0.162  0.905    0.344  1.249    +0.004
+``u_corr/u_history2.u_macro/A_CLK``         256x32  1.933    0.905  2.838    -0.003  0.828    0.344  1.172    -0.072
+``u_corr/u_history3.u_macro/A_CLK``         256x32  1.946    0.905  2.851    +0.010  0.836    0.344  1.180    -0.064
+``u_corr/u_replica0.u_macro/A_CLK``         256x64  2.044    1.044  3.089    +0.248  0.893    0.397  1.290    +0.045
+``u_corr/u_replica1.u_macro/A_CLK``         256x64  1.804    1.044  2.848    +0.007  0.768    0.397  1.165    -0.080
+``u_corr/u_replica2.u_macro/A_CLK``         256x64  1.656    1.044  2.701    -0.140  0.701    0.397  1.098    -0.147
+``u_corr/u_replica3.u_macro/A_CLK``         256x64  1.957    1.044  3.001    +0.160  0.872    0.397  1.269    +0.024
+``u_sequencer.u_filter_ram.u_macro/A_CLK``  256x32  1.833    0.905  2.738    -0.103  0.829    0.344  1.174    -0.071
+==========================================  ======  =======  =====  =======  ======  =======  =====  =======  ======
+
+=========================================  ==========  ==========
+Reference and targets (ns)                 slow        fast
+=========================================  ==========  ==========
+``clk``, the CLK pad's input               0.000       0.000
+``u_pad_clk/p2c`` (sg13g2_IOPadIn output)  0.125       0.051
+flop arrival, minimum                      2.725       1.167
+flop arrival, mean                         2.841       1.245
+flop arrival, maximum                      2.983       1.324
+insertion (limit 3.500)                    2.983 PASS  1.324 PASS
+skew, SRAMs counted with L (limit 0.600)   0.388 PASS  0.226 PASS
+=========================================  ==========  ==========
+
+.. END OF SRAM CLOCK TABLE 2.1

@@ -476,17 +476,17 @@ Sizes
 First synthesis of both levels (``make lanes8-units``), pads and macros left
 out of the cells:
 
-==========================  ============  ============
-Figure                      Six lanes     Eight lanes
-==========================  ============  ============
-``corr`` cells              12,436        16,217
-``corr`` registers          2,122         2,684
-cells of the lane copies    9,349         12,482
-registers of ``u_readout``  467           595
-top cells                   35,605        35,889
-top registers               6,922         7,114
-registers of ``u_detector`` 1,964         2,156
-==========================  ============  ============
+============================  ============  ============
+Figure                        Six lanes     Eight lanes
+============================  ============  ============
+``corr`` cells                12,436        16,217
+``corr`` registers            2,122         2,684
+cells of the lane copies      9,349         12,482
+registers of ``u_readout``    467           595
+top cells                     35,605        35,889
+top registers                 6,922         7,114
+registers of ``u_detector``   1,964         2,156
+============================  ============  ============
 
 The detector grows by exactly 3 x 2 x 32 = 192 registers, the narrowed hold
 of channels 0 to 2 for two more lanes. Every other unit of the top is

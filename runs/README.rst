@@ -41,17 +41,24 @@ release-5        gayal   final   +0.14     0.00      +0.10      0         0    2
 release-5        eco1    final   +0.14     0.00      +0.10      0         0    2,269,847   ``release2.rst``
 release-5        corr8   final   +0.88     0.00      +0.11      33        0    916,873     ``release2.rst``
 release-5        gayal8  final   +0.51     0.00      +0.10      0         0    2,282,972   ``release2.rst``
+mend-1           corr    final   +0.82     0.00      +0.10      0         0    838,384     ``mend.rst``
+mend-1           gayal   final   +0.14     0.00      +0.10      0         0    2,268,578   ``mend.rst``
+mend-1           corr_e  final   +1.04     0.00      +0.12      0         0    839,697     ``mend.rst``
+mend-1           eco1    final   +0.20     0.00      +0.10      0         0    2,311,620   ``mend.rst``
+mend-1           corr8   final   +0.78     0.00      +0.10      0         0    916,474     ``mend.rst``
+mend-1           gayal8  final   +0.12     0.00      +0.10      0         0    2,325,385   ``mend.rst``
 ===============  ======  ======  ========  ========  =========  ========  ===  ==========  ===================
 
-The hold figures of th e placed top are those of the transmit outputs before the tree, which the
-constraints model with  the slow corner's pad delay (see ``gayal_place.rst``). Overflow counts
-global-routing edges o ver their real capacity, not over the adjusted one. The layouts of release-4
-and release-5 are thos e of the rows they equal by DEF digest (release-1 and release-2 for corr,
-gayal and eco1, releas e-3 for corr8, lanes8-dev-4 for gayal8), so their flow figures are taken
-from those rows, not r ead again.
-The derivative's overf low column counts gcell edges with more wires than free tracks after repair
-(GRT-9014; lanes8-dev- 1 stopped with 363 short of free tracks). The level ``eco1`` is ``gayal_eco1``, release 1.0's top with ECO 1; its stages add no global
-route of their own bey ond the incremental one of the touched nets.
-The flow's hold figure  of gayal-final-2 is on scan enable paths that only the flow times (it leaves
-scan_en free in functi onal mode). Sign-off's hold slack on that layout is +0.053 ns in every mode
+The hold figures of the placed top are those of the transmit outputs before the tree, which the
+constraints model with the slow corner's pad delay (see ``gayal_place.rst``). Overflow counts
+global-routing edges over their real capacity, not over the adjusted one. The layouts of release-4
+and release-5, and mend-1's corr and gayal, are those of the rows they equal by DEF digest
+(release-1 and release-2 for corr, gayal and eco1, release-3 for corr8, lanes8-dev-4 for gayal8),
+so their flow figures are taken from those rows, not read again.
+The derivative's overflow column counts gcell edges with more wires than free tracks after repair
+(GRT-9014; lanes8-dev-1 stopped with 363 short of free tracks). Up to release-5 the level ``eco1`` is ``gayal_eco1``, release 1.0's top with ECO 1, whose stages
+add no global route of their own beyond the incremental one of the touched nets. In mend-1,
+``eco1`` is ``gayal_eco1`` laid out from its sources and ``corr_e`` is ``corr_eco1``.
+The flow's hold figure of gayal-final-2 is on scan enable paths that only the flow times (it leaves
+scan_en free in functional mode). Sign-off's hold slack on that layout is +0.053 ns in every mode
 and corner.

@@ -169,9 +169,8 @@ Layout picture
 --------------
 
 ``doc/figures/gayal8_routed.png`` (routed top) and ``doc/figures/corr8_placed.png`` (placed
-corr8), from ``make lanes8-picture``. The top's picture was drawn from release-3's layout at first
-and is now a placement view of lanes8-dev-4's, which release-4 and release-5 rebuilt (R5-2 of
-``doc/design_review.rst``).
+corr8), from ``make lanes8-picture``. Both now show run mend-1's layouts (``runs/mend.rst``), as
+placement views (R5-2 of ``doc/design_review.rst``).
 
 What failed, by class
 ---------------------

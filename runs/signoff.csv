@@ -14,19 +14,33 @@ corr,synth_cells,12436
 corr,timed_endpoints,13839
 corr,wire_length_um,1.15366e+06
 corr8,bench_sweep_cycles,4115
-corr8,cell_area_um2,346197
+corr8,cell_area_um2,345797
 corr8,core_area_um2,1.28363e+06
 corr8,die_area_um2,1.30301e+06
-corr8,excepted_endpoints,5374
+corr8,excepted_endpoints,5370
 corr8,exceptions,8
-corr8,hold_slack_ns,0.074146
+corr8,hold_slack_ns,0.094385
 corr8,max_delays_ns,47.142
 corr8,period_ns,7.142
-corr8,power_mw,44.3587
-corr8,setup_slack_ns,0.793256
-corr8,synth_cells,16217
-corr8,timed_endpoints,17211
-corr8,wire_length_um,1.37747e+06
+corr8,power_mw,44.5366
+corr8,setup_slack_ns,0.658214
+corr8,synth_cells,16232
+corr8,timed_endpoints,17207
+corr8,wire_length_um,1.36034e+06
+corr_eco1,bench_sweep_cycles,4113
+corr_eco1,cell_area_um2,269021
+corr_eco1,core_area_um2,1.28363e+06
+corr_eco1,die_area_um2,1.30301e+06
+corr_eco1,excepted_endpoints,4246
+corr_eco1,exceptions,8
+corr_eco1,hold_slack_ns,0.105375
+corr_eco1,max_delays_ns,47.142
+corr_eco1,period_ns,7.142
+corr_eco1,power_mw,36.559
+corr_eco1,setup_slack_ns,0.930919
+corr_eco1,synth_cells,12437
+corr_eco1,timed_endpoints,13835
+corr_eco1,wire_length_um,1.13126e+06
 gayal,bench_sweep_cycles,4113
 gayal,cell_area_um2,774379
 gayal,core_area_um2,2.97107e+06
@@ -43,32 +57,32 @@ gayal,synth_cells,35366
 gayal,timed_endpoints,41644
 gayal,wire_length_um,2.21519e+06
 gayal8,bench_sweep_cycles,4115
-gayal8,cell_area_um2,788772
+gayal8,cell_area_um2,831186
 gayal8,core_area_um2,3.07624e+06
 gayal8,die_area_um2,5.95048e+06
-gayal8,excepted_endpoints,13962
+gayal8,excepted_endpoints,14856
 gayal8,exceptions,24
-gayal8,hold_slack_ns,0.077904
+gayal8,hold_slack_ns,0.088692
 gayal8,max_delays_ns,81.426
 gayal8,multicycles,12
 gayal8,period_ns,7.142
-gayal8,power_mw,93.526
-gayal8,setup_slack_ns,0.543708
-gayal8,synth_cells,35929
-gayal8,timed_endpoints,42790
-gayal8,wire_length_um,2.35654e+06
+gayal8,power_mw,94.3896
+gayal8,setup_slack_ns,0.170948
+gayal8,synth_cells,37382
+gayal8,timed_endpoints,45484
+gayal8,wire_length_um,2.31287e+06
 gayal_eco1,bench_sweep_cycles,4113
-gayal_eco1,cell_area_um2,775647
+gayal_eco1,cell_area_um2,817420
 gayal_eco1,core_area_um2,2.97107e+06
 gayal_eco1,die_area_um2,5.80386e+06
-gayal_eco1,excepted_endpoints,13604
+gayal_eco1,excepted_endpoints,14466
 gayal_eco1,exceptions,24
-gayal_eco1,hold_slack_ns,0.076688
+gayal_eco1,hold_slack_ns,0.077366
 gayal_eco1,max_delays_ns,81.426
 gayal_eco1,multicycles,12
 gayal_eco1,period_ns,7.142
-gayal_eco1,power_mw,86.4988
-gayal_eco1,setup_slack_ns,0.316109
-gayal_eco1,synth_cells,35645
-gayal_eco1,timed_endpoints,41644
-gayal_eco1,wire_length_um,2.2431e+06
+gayal_eco1,power_mw,86.5087
+gayal_eco1,setup_slack_ns,0.675409
+gayal_eco1,synth_cells,36951
+gayal_eco1,timed_endpoints,44332
+gayal_eco1,wire_length_um,2.2521e+06

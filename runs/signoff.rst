@@ -109,6 +109,31 @@ gayal8-release-2       gayal8      the same build, --release             no verd
                                                                          after LVS had passed
 gayal8-release-3       gayal8      the same build, kept, --release       SIGNOFF PASS, 31 checks, goals with the
                                                                          die area among them
+corr-signoff-13        corr        mend-1, the work tree's build of      SIGNOFF PASS, 28 checks, --record
+                                   commit bb78fd2, stage by stage
+gayal-signoff-13       gayal       the same                              SIGNOFF PASS, 30 checks, --record
+corr_eco1-signoff-1    corr_eco1   the same                              SIGNOFF PASS, 28 checks, --record
+corr8-signoff-4        corr8       the same                              SIGNOFF PASS, 28 checks, --record
+gayal_eco1-partial-1   gayal_eco1  mend-1's first layout, slack and      PASS: setup +0.626 ns, hold +0.063 ns
+                                   electrical only
+gayal8-partial-1       gayal8      mend-1's first layout, slack and      FAIL: hold in shift, fast corner,
+                                   electrical only                       -0.013 ns on two FIFO pointer bits
+gayal8-partial-2       gayal8      with the data steps between clock     PASS: setup +0.355 ns, hold +0.078 ns
+                                   domains
+gayal_eco1-signoff-6   gayal_eco1  mend-1's first layout, thirteen       FAIL: design (13 runs, at most 12),
+                                   bench runs                            crossings (scan chain end on a
+                                                                         synchronizer's first stage); 28 passed
+gayal8-signoff-4       gayal8      the layout of gayal8-partial-2,       FAIL: design and crossings, as
+                                   thirteen bench runs                   gayal_eco1-signoff-6; 28 passed
+gayal_eco1-partial-2   gayal_eco1  chains ending clear of first stages   PASS: setup +0.496 ns, hold +0.016 ns
+gayal8-partial-3       gayal8      the same                              PASS: setup +0.171 ns, hold +0.089 ns
+gayal_eco1-partial-3   gayal_eco1  with the data steps between clock     FAIL: electrical, an attitude SRAM
+                                   domains                               output at 67.9 fF (limit 64 fF)
+gayal_eco1-partial-4   gayal_eco1  with slew and load repaired to 60%    PASS: setup +0.675 ns, hold +0.077 ns
+                                   of their limits
+gayal_eco1-signoff-7   gayal_eco1  mend-1's final layout, eleven         SIGNOFF PASS, 30 checks, --record
+                                   bench runs
+gayal8-signoff-5       gayal8      the same                              SIGNOFF PASS, 30 checks, --record
 =====================  ==========  ====================================  ==========================================
 
 gayal-signoff-1

@@ -3,8 +3,8 @@
 Gayal-USBL is a vehicle-side inverted-USBL positioning processor for AUV
 navigation transceivers. It samples four hydrophones through an external
 16-bit ADC, brings each channel to complex baseband, correlates it against
-four 127-chip beacon codes at six Doppler offsets (eight in the release 2.0
-derivative), finds each ping's arrival
+four 127-chip beacon codes at six Doppler offsets (eight in the eight-lane
+chip), finds each ping's arrival
 instant and direction, and combines them with the host's attitude stream in a
 12-state error-state Kalman filter. Fixes go back to the host over a
 byte-wide link. The chip is built in IHP SG13G2 at 140 MHz inside a 64-pad
@@ -17,6 +17,24 @@ Routed top level with its routing, TopMetal grid and filler cells hidden (run `g
 whose layout release-1, release-3, release-4 and release-5 rebuilt line for line); the floorplan and placement are in
 `doc/figures/`.
 
+**Releases 1.2 and 2.1: signed off on a work-tree build, one own check missed.** Release 1.2 is the six-lane chip of
+release 1.1 and release 2.1 the eight-lane chip of release 2.0, each with
+three mends of the function: the peak queue takes waiting codes in turn, a
+fix program holds every input that it reads from its start to its end, and
+`corr` counts a replica write that reaches it while its reset is released
+(`mend/`, design review FM-1 to FM-6, `runs/mend.rst`). Both chips were laid
+out again from their sources, the six-lane chip as the levels `corr_eco1` and
+`gayal_eco1` in release 1.0's outline (no longer an ECO on release 1.0's
+routed top) and the eight-lane chip as `corr8` and `gayal8`. Run `mend-1`, a
+build of commit bb78fd2 made stage by stage in the work tree, gave SIGNOFF
+PASS at all six levels (`corr_eco1`, `gayal_eco1`, `corr8`, `gayal8`, `corr`,
+`gayal`). Every own check of the three chips passed but one: `gayal8`'s start
+utilization is 54.2% against 53% +- 1 point, since the mends add 449 flops and
+its outline is locked (FM-6). Both hand-offs read back 49 of 49 items.
+Release 1.0's `corr` and `gayal` were rebuilt on the same build with their
+recorded DEFs. This build was not one `make signoff` from a clean checkout,
+and the release bars were not run on it.
+
 **Release 2.0: signed off.** Release 2.0 is release 1.1's function at eight
 Doppler lanes (span +-87.5 Hz), in levels of its own, `corr8` in `corr`'s
 outline and `gayal8` with a core of 1753.92 um and a die of 2439.36 um
@@ -25,9 +43,9 @@ lanes; `runs/lanes8.rst`). One `make signoff` from a clean checkout of commit
 21d5252b90d65eb05e76e3df1a13adc33385d6e4 (run `release-5`) built all five
 levels and gave SIGNOFF PASS at `corr`, `gayal`, `gayal_eco1`, `corr8` and
 `gayal8`, with every own check of the three chips passing and the DEFs of
-all five levels equal to their recorded digests (`runs/release_defs.txt`;
-those of `corr8` and `gayal8` recorded from the build of an earlier run of
-the same layouts, release-4). On the same
+all five levels equal to their recorded digests (`runs/release_defs.txt` at
+that commit; those of `corr8` and `gayal8` recorded from the build of an
+earlier run of the same layouts, release-4). On the same
 build the release bars gave SIGNOFF PASS at all five levels, `gayal8`'s with
 its outline goal (die_area_um2 5,949,600 to 5,951,300); `gayal8`'s bars
 passed in a second start on the kept build, after the machine's stop had
@@ -57,9 +75,18 @@ with the same figures.
 
 | Release | Commit | Tag | Run | Levels |
 |---|---|---|---|---|
+| 2.1 | bb78fd23b402adfb796a822713e0ceaaf86e3ffd | none | mend-1 | `corr8`, `gayal8` (eight lanes, mended) |
+| 1.2 | bb78fd23b402adfb796a822713e0ceaaf86e3ffd | none | mend-1 | `corr_eco1`, `gayal_eco1` (six lanes, mended) |
 | 2.0 | 21d5252b90d65eb05e76e3df1a13adc33385d6e4 | `v2.0` | release-5 | `corr8`, `gayal8` (eight lanes) |
 | 1.1 | 79f41cdee9e4e6da6392fbc69bddb6bac4114b8d | `v1.1` | release-2 | `corr`, `gayal_eco1` (release 1.0's top with ECO 1) |
 | 1.0 | 2ad10ee9cde4bda08a29303a41ffeaddb6568eac | `v1.0` | release-1 | `corr`, `gayal` |
+
+To build and sign off releases 1.2 and 2.1 (and release 1.0's levels with
+them) from a checkout of this commit, with `build/` empty:
+
+    make signoff
+    make handoff check-handoff HANDOFF_LEVELS="corr_eco1 gayal_eco1" RELEASE=1.2 HANDOFF=build/handoff_1.2
+    make handoff check-handoff HANDOFF_LEVELS="corr8 gayal8" RELEASE=2.1 HANDOFF=build/handoff_2.1
 
 To build and sign off release 2.0 (and the levels of releases 1.0 and 1.1
 with it) from a clean checkout of its commit, with `build/` empty:
@@ -81,67 +108,44 @@ Release 1.0's own commit builds only `corr` and `gayal`: `make signoff`, then
 
 RTL freeze was declared at commit 8b518e2, with the outline that 53%
 utilization gives: die 2409.12 um square (die_area_um2 5,803,860) and a core
-side of 1723.68 um, now fixed numbers in the top's settings. The ECO keeps
-that outline, the pins, the clock tree and the place of every cell of
-release 1.0. LANES is 6.
+side of 1723.68 um, now fixed numbers in the top's settings. The six-lane
+chip keeps that outline, the pins and the pad ring, with LANES = 6.
 
 ## Targets and results
 
-Runs: in release-2, `corr-signoff-9`, `gayal-signoff-9` and `gayal_eco1-signoff-2` are the
-sign-off runs of `corr`, release 1.0's top and release 1.1's top; "own check" rows are the
-project's checks in the same run. Release 1.0's figures are those of release-1, which release-2
-repeated.
+Figures of run mend-1: the sign-off runs `corr_eco1-signoff-1` and `gayal_eco1-signoff-7`
+(release 1.2), `corr8-signoff-4` and `gayal8-signoff-5` (release 2.1), `corr-signoff-13` and
+`gayal-signoff-13` (release 1.0), and the project's own checks on the same build ("own check"
+rows). Release 1.1's and release 2.0's figures are in `runs/eco1.rst` and `runs/release2.rst`.
 
-| Target (specification) | Limit | Release 1.1 (`gayal_eco1`) | Release 1.0 (`gayal`) |
-|---|---|---|---|
-| core_clk | 140 MHz (7.142 ns) | met, both modes, every corner | met, both modes, every corner |
-| setup slack, slow 1.08 V 125 C, 5% OCV, 0.2 ns | >= 0 | +0.316 ns (an ECO path, parser to `rx_errors`) | +0.530 ns (corr +0.741 ns) |
-| hold slack, all corners | >= 0 | +0.077 ns | +0.077 ns (corr +0.092 ns) |
-| flat timing across both levels, slow and fast, both modes (own check) | >= 0 | setup +0.316 ns, hold +0.077 ns | setup +0.530 ns, hold +0.077 ns |
-| core_clk insertion, CLK pad to flops and SRAMs (own check) | <= 3.5 ns | 2.885 ns slow, 1.289 ns fast | 2.885 ns slow, 1.289 ns fast |
-| skew, counting SRAM latency L (own check) | <= 0.6 ns | 0.318 ns slow, 0.209 ns fast | 0.318 ns slow, 0.209 ns fast |
-| hold buffers (own check) | < 10% of cell area | 0.3% | 0.3% |
-| utilization at start, square core (own check) | 53% | 52.8% (patched RTL), same core and die | 52.6% of the fixed 1723.68 um core, die 2409.12 um |
-| signal layers | Metal1 to Metal5 | met | met |
-| static IR drop per rail (top 1.5%, corr 1.0%, summed 2.5%) | <= 2.5% | top 0.29% / 0.26%, summed 0.36% / 0.33% | top 0.29% / 0.26%, summed 0.36% / 0.33% (VDD / VSS) |
-| current density (own check) | DC limits of the LEF | at most 22% of a limit | at most 22% of a limit |
-| antennas across `corr`'s edge (own check, strict deck) | kit's ratios | 0 markers (corr unchanged) | 0 markers at both levels |
-| seal ring and fill (own check) | present, density rules | 97% of each edge on 8 layers, fill on every layer | 97% of each edge on 8 layers, fill on every layer |
-| scan (own check) | three balanced chains | 3,014, 3,014 and 3,016 flops (unchanged) | 3,014, 3,014 and 3,016 flops |
-| sweep_cycles (throughput) | <= 4,480 | 4,113 | 4,113 |
-| cells (estimate) | about 32,000 | 12,436 (corr) + 35,645 (top) after synthesis | 12,436 + 35,366 |
-| power at the workload | none | 86.3 mW with corr | 86.3 mW with corr (corr 36.9 mW) |
-| ECO: cells of release 1.0 moved | 0 | 0 (`[frozen]` placement passes, 266 removed cells listed) | |
-| ECO: cells added, removed, resized; nets rerouted | recorded | 387 added, 266 removed, 0 resized; 883 nets rerouted | |
-
-Release 2.0, from release-5 (`corr8-signoff-3` and `gayal8-signoff-3`, with the own checks of the
-same run). Its targets are the specification's, with the derivative's own outline:
-
-| Target (specification) | Limit | Release 2.0 (`gayal8` with `corr8`) |
-|---|---|---|
-| core_clk | 140 MHz (7.142 ns) | met, both modes, every corner |
-| setup slack, slow, 5% OCV, 0.2 ns; flat over both levels (own check) | >= 0 | +0.544 ns (corr8 +0.793 ns); flat +0.544 ns |
-| hold slack, all corners; flat (own check) | >= 0 | +0.078 ns (corr8 +0.074 ns); flat +0.074 ns |
-| core_clk insertion (own check) | <= 3.5 ns | 2.845 ns slow, 1.261 ns fast |
-| skew, counting SRAM latency L (own check) | <= 0.6 ns | 0.327 ns slow, 0.189 ns fast |
-| hold buffers (own check) | < 10% of cell area | 0.3% |
-| utilization at start, square core (own check) | 53% | 53.2% of a 1753.92 um core |
-| die area (goal of the derivative's limits) | 5,949,600 to 5,951,300 um2 | 5,950,477 um2 (2439.36 um square) |
-| static IR drop (top 1.5%, corr 1.0%) | <= 2.5% summed | top 0.34% / 0.30%, summed 0.42% / 0.37% (VDD / VSS) |
-| current density (own check) | DC limits of the LEF | at most 18% of a limit |
-| antennas across `corr8`'s edge (own check, strict deck) | kit's ratios | 0 markers at both levels |
-| seal ring and fill (own check) | present, density rules | 97% of each edge on 8 layers, fill on every layer |
-| scan (own check) | three balanced chains | 3,265, 3,266 and 3,267 flops |
-| sweep_cycles (throughput) | <= 4,480 | 4,115 |
-| cells after synthesis | about 32,000 | 16,217 (corr8) + 35,929 (top) |
-| power at the workload | none | 93.5 mW with corr8 (corr8 44.4 mW) |
-| DRC, LVS | clean | clean at both levels |
+| Target (specification) | Limit | Release 1.2 (`gayal_eco1`, `corr_eco1`) | Release 2.1 (`gayal8`, `corr8`) | Release 1.0 (`gayal`, `corr`) |
+|---|---|---|---|---|
+| core_clk | 140 MHz (7.142 ns) | met, both modes, every corner | met, both modes, every corner | met, both modes, every corner |
+| setup slack, slow 1.08 V 125 C, 5% OCV, 0.2 ns | >= 0 | +0.675 ns (corr_eco1 +0.931 ns) | +0.171 ns (corr8 +0.658 ns) | +0.530 ns (corr +0.741 ns) |
+| hold slack, all corners | >= 0 | +0.077 ns (corr_eco1 +0.105 ns) | +0.089 ns (corr8 +0.094 ns) | +0.077 ns (corr +0.092 ns) |
+| flat timing across both levels, both modes (own check) | >= 0 | setup +0.675 ns, hold +0.077 ns | setup +0.171 ns, hold +0.089 ns | setup +0.530 ns, hold +0.077 ns |
+| core_clk insertion, CLK pad to flops and SRAMs (own check) | <= 3.5 ns | 2.910 ns slow, 1.283 ns fast | 2.983 ns slow, 1.324 ns fast | 2.885 ns slow, 1.289 ns fast |
+| skew, counting SRAM latency L (own check) | <= 0.6 ns | 0.428 ns slow, 0.197 ns fast | 0.388 ns slow, 0.226 ns fast | 0.318 ns slow, 0.209 ns fast |
+| hold buffers (own check) | < 10% of cell area | 0.5% | 0.4% | 0.3% |
+| utilization at start, square core (own check) | 53% | 53.8% of the 1723.68 um core | 54.2% of the 1753.92 um core (missed, FM-6) | 52.6% of a 1723.68 um core |
+| die area | release 1.0's outline; the eight-lane goal 5,949,600 to 5,951,300 um2 | 2409.12 um square (5,803,860 um2) | 2439.36 um square (5,950,477 um2) | 2409.12 um square |
+| signal layers | Metal1 to Metal5 | met | met | met |
+| static IR drop per rail (top 1.5%, corr 1.0%, summed 2.5%) | <= 2.5% | top 0.29% / 0.26%, summed 0.35% / 0.33% | top 0.35% / 0.31%, summed 0.41% / 0.37% | summed 0.36% / 0.34% (VDD / VSS) |
+| current density (own check) | DC limits of the LEF | at most 28% of a limit | at most 24% of a limit | at most 22% of a limit |
+| antennas across the correlator's edge (own check, strict deck) | kit's ratios | 0 markers at both levels | 0 markers at both levels | 0 markers at both levels |
+| seal ring and fill (own check) | present, density rules | 97% of each edge on 8 layers, fill on every layer | 97% of each edge on 8 layers, fill on every layer | 97% of each edge on 8 layers, fill on every layer |
+| scan (own check) | three balanced chains | 3,164, 3,164 and 3,165 flops | 3,415, 3,416 and 3,416 flops | 3,014, 3,014 and 3,016 flops |
+| sweep_cycles (throughput) | <= 4,480 | 4,113 | 4,115 | 4,113 |
+| cells after synthesis | about 32,000 | 12,437 + 36,951 | 16,232 + 37,382 | 12,436 + 35,366 |
+| power at the workload | none | 86.5 mW with corr_eco1 (corr_eco1 36.6 mW) | 94.4 mW with corr8 (corr8 44.5 mW) | 86.5 mW with corr (corr 36.9 mW) |
+| DRC, LVS | clean | clean at both levels | clean at both levels | clean at both levels |
 
 What is closed: the specification, model and RTL of every unit; the
 testbenches (all runs pass on RTL and on both levels' netlists from random
 starts); mutants and coverage at both levels, in CI; the whole sign-off of
-both levels in both modes at the slow, typical and fast corners, from a clean
-checkout and with the release bars; the project's own checks on the routed
+both levels in both modes at the slow, typical and fast corners, for releases
+1.0, 1.1 and 2.0 from a clean checkout and with the release bars; the
+project's own checks on the routed
 layouts (the four-state reset run, flat timing across both levels, clock
 insertion and skew with each SRAM's latency, hold buffers, IR drop and
 current density, scan flush of the three chains, seal ring and fill,
@@ -155,9 +159,53 @@ tests, which fail on release 1.0's netlist and pass on the ECO's. For release
 2.0: the lane-count patches in `lanes8/`, both derivative levels from RTL to
 GDS, their whole sign-off from a clean checkout with `gayal8`'s outline
 goal, the release bars but `gayal8`'s on the release build, the same own checks on `gayal8` with `corr8`, its
-pad map on the 110 um pitch, and its hand-off read back.
+pad map on the 110 um pitch, and its hand-off read back. For releases 1.2
+and 2.1: the three mends in `mend/`, each with a test that fails on the
+sources without them (`make mend-before-fails`, in CI) and passes with them;
+both chips laid out again from their sources; the whole sign-off of all six
+levels on run mend-1's build; the own checks of the three chips on that
+build, but `gayal8`'s start utilization; both hand-offs read back.
 
 What is open or not done:
+
+- Releases 1.2 and 2.1 were signed off on run mend-1, a build of the work
+  tree made stage by stage, not by one `make signoff` from a clean checkout;
+  their release bars were not run, and the DEF digests recorded from that
+  build (`runs/release_defs.txt`) have not been rebuilt by a second build.
+- CI was not timed after the mends. It now routes `corr_eco1` for the early
+  run of `gayal_eco1`, runs `corr_eco1`'s function check and the mends'
+  failure check, and each top's function check has one more run of 767,000
+  cycles; all new steps passed one by one in a fresh clone.
+- `gayal8`'s start utilization is 54.2%, over the floorplan check's 53% +- 1
+  point: the mends add 449 flops to the sequencer (about one point), and the
+  die area goal of its locked limits fixes the outline (FM-6). `gayal_eco1`
+  is at 53.8%.
+- Three mutants of the mends survive at both tops (28 of 30 and 18 of 20
+  control, against 29 of 30 and 19 of 20 before): bit 10 of the held
+  `sync_local` inverted, whose cause in the runs has not been analysed, and
+  the hold condition of `q_accel_held` and `r_range_held` inverted, which by
+  reading shows only when those registers are written during a program, as
+  no run does. They need a better test, which has not been written yet;
+  `sweep_max[6]` stuck at 0 survives as before.
+- Sign-off takes at most twelve bench runs a level, so the three new
+  top-level runs are one sign-off run, `mends`; `make mend-bench` and
+  `make mend-before-fails` also run them one by one.
+- `corr_tb`'s `replica_reset` looks at the last cycle with `rst_n` low only;
+  a write earlier in the reset pulses while `rst_n` is still low, where the
+  bench does not look.
+- The specification's Peak queue examines a waiting slot "one every 16
+  cycles"; a poll takes 5 cycles to decide and the next starts 16 cycles
+  after it, so the design examines one every 21 cycles. The mends leave this
+  as it was.
+- The testbench compares fix fields by the per-field rule of
+  `tests/cases/README.rst`, which is tighter than the specification's
+  Numerical model bound for the position and the clock bias and up to twice
+  as loose for the range.
+- The six-lane chip no longer keeps release 1.0's cells and clock tree.
+  Release 1.1's ECO scripts stay in the tree outside the build and CI
+  (`flow/gayal/eco1_layout.mk`, `flow/gayal/eco1_patch.tcl`,
+  `flow/gayal/eco1_route.tcl`, `flow/lib/eco_cones.py`, `eco_frozen.py`,
+  `added_cells.py`); they run at commit 21d5252 (tag `v2.0`).
 
 - Global Metal4 and Metal5 density is 57.5%, 2.5 points under the kit's 60%
   bound, since the pad ring and bond pads carry 40% of those layers.
@@ -182,8 +230,9 @@ What is open or not done:
   read-and-clear in one step would need a new register in the frozen layout.
 - A fix whose checksum byte leaves on the edge that starts a datapath reset
   reaches the host but is not counted, in both releases (SC-1).
-- At the top, the rtl check leaves 617 (release 1.0) and 616 (release 1.1)
-  of 21,525 compare points to sign-off's random runs, unproved.
+- At the top, the rtl check leaves 617 compare points to sign-off's random
+  runs, unproved: of 21,525 at release 1.0, 22,872 at release 1.2 and 23,448
+  at release 2.1.
 - The router's extraction does not take the kit's rules file nor the
   technology LEF's via resistance that sign-off uses, and reads clock leaf
   slews and long weakly driven nets as faster. `corr8` therefore keeps
@@ -193,10 +242,11 @@ What is open or not done:
   with the phase of a result, while neighbouring 25 Hz lanes differ by a few
   percent in Doppler loss; at eight lanes the reported lane is therefore a
   coarse Doppler estimate (the model and the RTL agree bit for bit).
-- At `gayal8` the latest clock sink is `u_history0`'s clock pin inside
-  `corr8`, whose late lead (+0.266 ns at the block, +0.217 ns from the mean
-  flop at the top) sets most of the 0.327 ns skew; release 2.0 leaves it as
-  it is (`runs/gayal8_clock.rst`).
+- At `gayal8` the latest clock sinks are SRAM clock pins inside `corr8`
+  (release 2.0: `u_history0`, +0.217 ns from the mean flop, skew 0.327 ns;
+  release 2.1: `u_replica0`, +0.248 ns, skew 0.388 ns at slow), whose leads
+  the top does not trim (`runs/gayal8_clock.rst`). At `gayal_eco1` the skew
+  is 0.428 ns at slow, against release 1.1's 0.318 ns on release 1.0's tree.
 - CI is over its 20-minute aim: `.ci/run` from a fresh clone with an empty
   HOME took 1,407 s (run ci-fresh-1, commit 545dd8a; 1,813 s for the test
   command before the runs were shortened), and each top's function check
@@ -243,15 +293,15 @@ zeroes `rpl_drops`, `rx_errors`, `peak_timeouts`, the fix count and
 outcome wherever the clear meets another request is in `doc/interface.rst`.
 `rtl/`, `tb/`, the constraints and the layout scripts of release 1.0 stay as
 they were, so `make` still rebuilds release 1.0's databases; the RTL and test
-change is in `eco/`, applied to a copy under `build/`. The ECO synthesizes the
+change is in `eco/`, applied to a copy under `build/`. At release 1.1's commit the ECO synthesizes the
 patched RTL, copies the 80 changed registers' cones into release 1.0's routed
 top, removes the 266 cells that become dead, places the new cells with every
 other cell locked, reroutes only the touched nets and writes the GDS with seal
 ring and fill (`runs/eco1.rst`, `doc/figures/gayal_eco1_cells.png`). `corr`
 and its views are release 1.0's. Its hand-off is built by
 `make handoff check-handoff HANDOFF_LEVELS="corr gayal_eco1" RELEASE=1.1
-HANDOFF=build/handoff_1.1` (`doc/integration.rst`). Its figures are those of
-the table above, from release-2 at commit
+HANDOFF=build/handoff_1.1` at that commit (`doc/integration.rst`). Its figures
+are in `runs/eco1.rst`, from release-2 at commit
 79f41cdee9e4e6da6392fbc69bddb6bac4114b8d.
 
 ## Release 2.0
@@ -265,22 +315,37 @@ releases 1.0 and 1.1 are rebuilt unchanged beside them. What differs at the
 pins and registers (lane fields, Doppler span, `sweep_cycles`), the outline,
 the power at the workload and the SRAM clock table are in
 `doc/integration.rst` (Release 2.0: eight lanes), and the pad and bond pad
-positions in `doc/padmap8.rst`. Its figures are those of the release 2.0
-table above, from release-5 (`runs/release2.rst`).
+positions in `doc/padmap8.rst`. Its figures are in `runs/release2.rst`, from
+release-5.
+
+## Releases 1.2 and 2.1
+
+Releases 1.2 and 2.1 are releases 1.1 and 2.0 with the function mends of
+`mend/`, applied after ECO 1's patches and before the lane patches. The
+six-lane chip is laid out from its sources as `corr_eco1` and `gayal_eco1`,
+with release 1.0's outline, pads and flow and the settings in
+`flow/gayal/eco1.tcl`; the eight-lane chip as `corr8` and `gayal8` with the
+settings in `flow/lanes8/`. Both tops now put a delay cell on each direct data
+crossing between the receive and core domains, which shift clocks alike, and
+end no scan chain on a synchronizer's first stage. What changes for
+integration, and the hand-offs, are in `doc/integration.rst` (Releases 1.2
+and 2.1). Their figures are those of the table above, from run mend-1
+(`runs/mend.rst`).
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `doc/` | specification (`spec.rst`), interface (`interface.rst`), plan with floorplan and clocking (`plan.rst`), pad map, design review table, integration notes |
-| `rtl/` | Verilog, one module per file; SRAMs, clock gates, clock muxes and synchronizers behind wrappers |
+| `rtl/` | release 1.0's Verilog, one module per file; SRAMs, clock gates, clock muxes and synchronizers behind wrappers |
 | `microcode/` | sequencer programs and their assembler, which writes `rtl/seq_microcode.v` |
 | `model/` | reference model and the generator of the test vectors in `tests/cases/` |
 | `tb/` | testbenches: the chip, `corr`, and unit benches |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | layout scripts: shared library in `flow/lib/`, one folder per level |
 | `eco/` | release 1.1: the RTL and test patches of ECO 1, its bench rules and notes |
-| `lanes8/` | release 2.0: the lane-count patches of the RTL and testbench, applied after ECO 1's, and the derivative's bench rules |
+| `mend/` | releases 1.2 and 2.1: the function mends of the RTL and their tests, applied after ECO 1's patches, with their bench rules and notes |
+| `lanes8/` | release 2.0 and on: the lane-count patches of the RTL and testbench, applied last, and the eight-lane bench rules |
 | `tools/` | everything that names a particular tool: make include, synthesis and equivalence scripts, versions |
 | `checks/` | the project's own checks of targets that sign-off does not measure |
 | `signoff/` | sign-off configurations and locked limits of every level, open items in `signoff/pending` |
@@ -298,13 +363,14 @@ sign-off. Only its verdict SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command of CI: model self-tests, generated files up to date (six and eight lanes), the function checks of `corr`, `gayal`, `gayal_eco1`, `corr8` and `gayal8` with mutants and coverage, extra top-level runs, the unit benches of the ECO and the derivative, `corr` through global placement with its checks and equivalence, the own checks and their self-tests, `gayal8`'s floorplan at global placement, early sign-off of every level |
+| `make test` | the test command of CI: model self-tests, generated files up to date (six and eight lanes), the function checks of `corr`, `gayal`, `corr_eco1`, `gayal_eco1`, `corr8` and `gayal8` with mutants and coverage, extra top-level runs, the unit benches of the statistics clear and the eight-lane detector, the mends' runs on the unmended sources, `corr` through global placement with its checks and equivalence, the own checks and their self-tests, `gayal8`'s floorplan at global placement, early sign-off of every level |
 | `make corr-views` | `corr` from RTL to GDS and its timing views |
 | `make gayal-final` | the top from RTL to GDS, on `corr`'s views |
-| `make signoff` | all five levels (`corr`, `gayal`, the ECO `gayal_eco1`, `corr8`, `gayal8`) from a clean checkout to GDS, `signoff run --record` on each, the strict antenna checks, the own checks on the three chips and the released DEFs against their digests, ending with a verdict per step |
-| `make signoff-corr signoff-gayal signoff-gayal_eco1 signoff-corr8 signoff-gayal8 SIGNOFF_ARGS=--release` | the release bars on the same build, after `make signoff` |
-| `make eco1-views` | release 1.1: the ECO on release 1.0's routed top, to GDS and timing views |
-| `make eco1-unit eco1-bench` | release 1.1's unit bench and new top-level runs on the patched RTL |
-| `make gayal8-final`, `make lanes8-unit lanes8-bench-extra` | release 2.0: both derivative levels to routed databases; its unit bench and extra top-level runs |
+| `make signoff` | all six levels (`corr`, `gayal`, `corr_eco1`, `gayal_eco1`, `corr8`, `gayal8`) from a clean checkout to GDS, `signoff run --record` on each, the strict antenna checks, the own checks on the three chips and the DEFs against their digests, ending with a verdict per step |
+| `make signoff-corr signoff-gayal signoff-corr_eco1 signoff-gayal_eco1 signoff-corr8 signoff-gayal8 SIGNOFF_ARGS=--release` | the release bars on the same build, after `make signoff` |
+| `make corr_eco1-views gayal_eco1-views` | the six-lane chip's levels to GDS and timing views |
+| `make eco1-unit eco1-bench` | the statistics clear's unit bench and top-level runs on the six-lane sources |
+| `make mend-bench mend-before-fails` | the mends' new runs on both chips' sources, and on the same sources without the RTL mends, where each must fail as listed |
+| `make gayal8-final`, `make lanes8-unit lanes8-bench-extra` | the eight-lane chip's levels to routed databases; its detector bench and extra top-level runs |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC for chip integration, with a manifest (`doc/integration.rst`) |
 | `make check-handoff` | reads every hand-off view back with the tools' own readers |
