@@ -155,3 +155,38 @@ were shortened) the test command is 414 s shorter and the whole run 548 s. It is
 the 20-minute aim. What sets it is the derivative's function check, 1,336 s, as above nearly all
 of it the mutant check of ``gayal8``.
 
+
+CI after the function mends
+---------------------------
+
+Run ci-fresh-2: ``.ci/run`` from a fresh clone of commit 1972d06 (the records of run mend-1) with
+an empty HOME and an empty ``build/``, on an otherwise idle machine. The test command ran 26 steps
+in 992 s (999 s with the installs): 25 passed and one failed, ``lanes8-floorplan``, on the
+eight-lane top's start utilization at global placement::
+
+    FAIL utilization: start utilization 54.2% (904301 um2 of cells, 761864 um2 of SRAM) in a core
+      of 1753.92 um square, target 53% +- 1 point
+
+That is the miss FM-6 of ``doc/design_review.rst``: the mends add 449 flops to the sequencer,
+and the eight-lane outline is locked. The check stays as it is, and the step fails until the
+area is recovered.
+
+=========  ===========================================================  =========
+Track      Steps (s)                                                    Total (s)
+=========  ===========================================================  =========
+prelude    model-tests 2, vectors-current 8, vectors8-current 9,        21
+           microcode-current 1, padmap-current 0, eco1-unit 1,
+           lanes8-unit 0
+release10  gayal-function 960, gayal-extra-runs 11                      971
+release11  gayal-eco1-function 870                                      870
+lanes8     gayal8-function 891, lanes8-extra-runs 11                    902
+layout     corr-placed 20, own-checks 15, corr-early 14, gayal-early    907
+           264, corr-eco1-early 16, gayal-eco1-early 85,
+           lanes8-floorplan 80 (FAIL), lanes8-padmap 3, corr8-early
+           17, gayal8-early 34, corr-function 122, mend-before-fails
+           14, corr-eco1-function 110, corr8-function 113
+=========  ===========================================================  =========
+
+The function checks of the tops took 870 to 960 s each, with one more run each, against 1,165 to
+1,336 s in ci-fresh-1. The two runs were made on different sessions' machines, which may differ;
+the figures were not repeated on one machine.

@@ -172,10 +172,11 @@ What is open or not done:
   tree made stage by stage, not by one `make signoff` from a clean checkout;
   their release bars were not run, and the DEF digests recorded from that
   build (`runs/release_defs.txt`) have not been rebuilt by a second build.
-- CI was not timed after the mends. It now routes `corr_eco1` for the early
-  run of `gayal_eco1`, runs `corr_eco1`'s function check and the mends'
-  failure check, and each top's function check has one more run of 767,000
-  cycles; all new steps passed one by one in a fresh clone.
+- CI fails one step: `.ci/run` from a fresh clone of commit 1972d06 with an
+  empty HOME (run ci-fresh-2) passed 25 of 26 steps in 999 s, and
+  `lanes8-floorplan` failed on `gayal8`'s start utilization at global
+  placement, 54.2% (FM-6). The check stays as it is until the area is
+  recovered (`runs/ci.rst`).
 - `gayal8`'s start utilization is 54.2%, over the floorplan check's 53% +- 1
   point: the mends add 449 flops to the sequencer (about one point), and the
   die area goal of its locked limits fixes the outline (FM-6). `gayal_eco1`
@@ -247,11 +248,11 @@ What is open or not done:
   release 2.1: `u_replica0`, +0.248 ns, skew 0.388 ns at slow), whose leads
   the top does not trim (`runs/gayal8_clock.rst`). At `gayal_eco1` the skew
   is 0.428 ns at slow, against release 1.1's 0.318 ns on release 1.0's tree.
-- CI is over its 20-minute aim: `.ci/run` from a fresh clone with an empty
-  HOME took 1,407 s (run ci-fresh-1, commit 545dd8a; 1,813 s for the test
-  command before the runs were shortened), and each top's function check
-  takes about 19 to 23 minutes, nearly all of it the mutant check
-  (`runs/ci.rst`). Each ping run needs at
+- CI's time is near its 20-minute aim and depends on the machine: 999 s in
+  ci-fresh-2 and 1,407 s in ci-fresh-1 (commit 545dd8a, one run fewer a top),
+  on two sessions' machines that may differ. Each top's function check takes
+  about 15 to 23 minutes, nearly all of it the mutant check (`runs/ci.rst`).
+  Each ping run needs at
   least about 1.31 million cycles (history fill, confirmation, program
   bound), and the mutants that no run catches (the two survivors and those
   later proved equivalent) cost every run of the bench. A top's runs take 66
