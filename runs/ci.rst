@@ -188,5 +188,5 @@ layout     corr-placed 20, own-checks 15, corr-early 14, gayal-early    907
 =========  ===========================================================  =========
 
 The function checks of the tops took 870 to 960 s each, with one more run each, against 1,165 to
-1,336 s in ci-fresh-1. The two runs were made on different sessions' machines, which may differ;
+1,336 s in ci-fresh-1. The two runs were made on different machines, which may differ;
 the figures were not repeated on one machine.

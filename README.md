@@ -250,7 +250,7 @@ What is open or not done:
   is 0.428 ns at slow, against release 1.1's 0.318 ns on release 1.0's tree.
 - CI's time is near its 20-minute aim and depends on the machine: 999 s in
   ci-fresh-2 and 1,407 s in ci-fresh-1 (commit 545dd8a, one run fewer a top),
-  on two sessions' machines that may differ. Each top's function check takes
+  on two machines that may differ. Each top's function check takes
   about 15 to 23 minutes, nearly all of it the mutant check (`runs/ci.rst`).
   Each ping run needs at
   least about 1.31 million cycles (history fill, confirmation, program
