@@ -13,6 +13,9 @@ source flow/lib/scan.tcl
 if {![info exists scan_not_last]} {
     set scan_not_last {}
 }
+if {![info exists scan_ends_from_all]} {
+    set scan_ends_from_all 0
+}
 set corr [$block findInst $corr_pattern]
 set starts {}
 set ends {}
@@ -20,7 +23,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend starts [[[$corr findITerm "scan_out\[$chain\]"] getNet] getName]
     lappend ends u_pad_scan_out$chain/c2p
 }
-stitch_scan_chains $scan_chains $scan_stripe $starts $ends $scan_not_last
+stitch_scan_chains $scan_chains $scan_stripe $starts $ends $scan_not_last $scan_ends_from_all
 
 # RESET TREES
 source flow/lib/fanout.tcl

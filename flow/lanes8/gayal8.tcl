@@ -8,6 +8,11 @@ set corr_level corr8
 # drove the pad as well as its second stage.
 set scan_not_last {*.stage1*}
 
+# The three scan output pads sit together at the east end of the south side, so the flop nearest
+# to the first two within their own west and middle slices was 2 mm away, and the functional
+# bound of two core periods to scan_out[0] failed by 0.04 ns after routing.
+set scan_ends_from_all 1
+
 # CLOCK
 # corr8's registers enter the balance at the clock tree latency of its Liberty, taken at the slew
 # that reaches its pin. The mean of its own tree, as the block's final stage measures it, came out

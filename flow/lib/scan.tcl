@@ -145,7 +145,9 @@ proc remove_idle_ties {} {
 # k-th of starts (a port or net, scan_in[k] by default) and ends at the k-th of ends (a port or
 # INSTANCE/PIN, scan_out[k] by default). A flop whose name matches not_last (the first stage of a
 # synchronizer) never ends a chain, because the crossing check fails a chain that ends there.
-proc stitch_scan_chains {count stripe_height {starts {}} {ends {}} {not_last {}}} {
+# With ends_from_all set, a chain that ends at a pad's pin ends at the flop nearest that pad among
+# all the flops, taken out of its slice, since the pads of all chains may sit beside one slice.
+proc stitch_scan_chains {count stripe_height {starts {}} {ends {}} {not_last {}} {ends_from_all 0}} {
     for {set chain [llength $starts]} {$chain < $count} {incr chain} {
         lappend starts "scan_in\[$chain\]"
     }
@@ -156,6 +158,18 @@ proc stitch_scan_chains {count stripe_height {starts {}} {ends {}} {not_last {}}
     foreach inst [scan_flops] {
         lassign [$inst getLocation] x y
         lappend flops [list [microns $x] [microns $y] $inst]
+    }
+    set chosen_ends [dict create]
+    if {$ends_from_all} {
+        for {set chain 0} {$chain < $count} {incr chain} {
+            set end_pin [[ord::get_db_block] findITerm [lindex $ends $chain]]
+            if {$end_pin eq "NULL"} {
+                continue
+            }
+            set nearest [nearest_allowed_flop $flops [$end_pin getInst] $not_last]
+            dict set chosen_ends $chain [lindex $flops $nearest]
+            set flops [lreplace $flops $nearest $nearest]
+        }
     }
     set flops [lsort -real -index 0 $flops]
     set total [llength $flops]
@@ -181,26 +195,10 @@ proc stitch_scan_chains {count stripe_height {starts {}} {ends {}} {not_last {}}
         # A chain that ends at a pad's pin ends at the flop nearest to that pad, so that the
         # output path does not cross the die.
         set end_pin [[ord::get_db_block] findITerm [lindex $ends $chain]]
-        if {$end_pin ne "NULL"} {
-            lassign [[$end_pin getInst] getLocation] end_x end_y
-            set end_x [microns $end_x]
-            set end_y [microns $end_y]
-            set nearest 0
-            set best ""
-            for {set i 0} {$i < [llength $order]} {incr i} {
-                lassign [lindex $order $i] x y inst
-                set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
-                set allowed 1
-                foreach pattern $not_last {
-                    if {[string match $pattern [$inst getName]]} {
-                        set allowed 0
-                    }
-                }
-                if {$allowed && ($best eq "" || $distance < $best)} {
-                    set best $distance
-                    set nearest $i
-                }
-            }
+        if {[dict exists $chosen_ends $chain]} {
+            lappend order [dict get $chosen_ends $chain]
+        } elseif {$end_pin ne "NULL"} {
+            set nearest [nearest_allowed_flop $order [$end_pin getInst] $not_last]
             set order [concat [lreplace $order $nearest $nearest] [list [lindex $order $nearest]]]
         }
         foreach pattern $not_last {
@@ -222,6 +220,31 @@ proc stitch_scan_chains {count stripe_height {starts {}} {ends {}} {not_last {}}
     remove_idle_ties
     puts "scan: chains of [join $lengths {, }] flops"
     return $lengths
+}
+
+# The index in flops, a list of {x y instance}, of the flop nearest to an instance that no
+# pattern of not_last names.
+proc nearest_allowed_flop {flops target not_last} {
+    lassign [$target getLocation] end_x end_y
+    set end_x [microns $end_x]
+    set end_y [microns $end_y]
+    set nearest 0
+    set best ""
+    for {set i 0} {$i < [llength $flops]} {incr i} {
+        lassign [lindex $flops $i] x y inst
+        set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+        set allowed 1
+        foreach pattern $not_last {
+            if {[string match $pattern [$inst getName]]} {
+                set allowed 0
+            }
+        }
+        if {$allowed && ($best eq "" || $distance < $best)} {
+            set best $distance
+            set nearest $i
+        }
+    }
+    return $nearest
 }
 
 # A delay cell in front of one scan data pin, beside it.
