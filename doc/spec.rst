@@ -197,9 +197,10 @@ Peak queue
   a waiting one). A peak is taken only when the attitude ring holds an entry
   stamped at or after ``T`` (a wrapping difference of 0 or more), so that two
   entries bracket it; an entry stamped exactly at ``T`` is used alone
-  (``f = 0``). Waiting slots are examined in turn, one every 16 cycles while
-  the sequencer is idle, so when two peaks become takeable together the order
-  in which they are taken is free. A peak is discarded and counted in
+  (``f = 0``). Waiting slots are examined in turn while the sequencer is idle. A
+  poll decides in 5 cycles and the next starts 16 cycles after that, so one
+  slot is examined every 21 cycles, and when two peaks become takeable
+  together the order in which they are taken is free. A peak is discarded and counted in
   ``peak_timeouts`` when the time base is more than ``PEAK_TIMEOUT`` thousand
   cycles past its ``T``, or when no valid entry is stamped at or before ``T``.
   A peak that is past its timeout when it is examined is discarded, even if it
