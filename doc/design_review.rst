@@ -9,7 +9,7 @@ added CL-1 to CL-5. The statistics clear of release 1.1 was reviewed
 before its patch was final, with its cases worked through the interface and
 the RTL in two small simulations (SC-1 to SC-7), and a reading of release 1.0
 as delivered added RR-1 to RR-4. The plan of the eight-lane derivative was read in the same way
-(DV-01 to DV-04), a reading of release 1.1 as delivered added R4-1, and a reading of the derivative's first pass added R5-1 and R5-2. Three function defects seen at the pins of releases 1.1 and 2.0 added FM-1 to FM-3, and the runs of the mended layouts added FM-4 to FM-6. Each row gives the failing case, its severity, the fix now in the
+(DV-01 to DV-04), a reading of release 1.1 as delivered added R4-1, and a reading of the derivative's first pass added R5-1 and R5-2. Three function defects seen at the pins of releases 1.1 and 2.0 added FM-1 to FM-3, and the runs of the mended layouts added FM-4 to FM-8. Each row gives the failing case, its severity, the fix now in the
 plan and the specification, and the test or run that covers it. The last
 column says where the covering test or run stands, from the runs named in
 ``runs/``.
@@ -444,8 +444,8 @@ column says where the covering test or run stands, from the runs named in
      - ``queue_turns`` in ``gayal_tb`` at both lane counts, also played in
        the sign-off run ``mends``; fails without the mend (``make
        mend-before-fails``).
-     - passes (``make mend-bench``; gayal_eco1-signoff-7 and
-       gayal8-signoff-5 of run mend-1)
+     - passes (``make mend-bench``; gayal_eco1-signoff-8 and
+       gayal8-signoff-6 of run mend-2)
    * - FM-2
      - A fix program reads the range condition, the transmit time and the
        time-sync pair live: a transmit packet during the program gives a
@@ -492,14 +492,44 @@ column says where the covering test or run stands, from the runs named in
        the floorplan check's chain ends.
      - done: crossings pass in gayal_eco1-signoff-7 and gayal8-signoff-5, and the floorplan check's chain ends pass
    * - FM-6
-     - The mends add 449 flops to the sequencer, about one point of start
-       utilization. With ``gayal8``'s outline locked by its die area goal,
-       its start utilization is 54.2% against the specification's 53%, one
-       point being the floorplan check's tolerance.
+     - The mends add 449 flops to the sequencer, each copy with a hold
+       multiplexer, about one point of start utilization. With ``gayal8``'s
+       outline locked by its die area goal, its start utilization was 54.2%
+       against the specification's 53%, one point being the floorplan
+       check's tolerance.
      - low
-     - None in this change: the outline stays, and the miss is listed with
-       its figure. Holding fewer of the registers that a program reads, or
-       holding them in the filter memory, would recover the area.
-     - The floorplan check of ``gayal8`` (``checks-lanes8``).
-     - open: 54.2% (``gayal_eco1`` 53.8% in release 1.0's outline)
+     - The copies and the microcode's three registered conditions (451
+       flops) load on two clock gates of their own beside the sequencer's
+       unit gate, opened by the ring search's hand-over and by the first
+       cycle after reset, and need no hold multiplexers (7,087 um2 less
+       after synthesis).
+     - The floorplan check of ``gayal8`` (``checks-lanes8``, and CI's
+       ``lanes8-floorplan``).
+     - done: 53.9% in run mend-2 (``gayal_eco1`` 53.5%)
+   * - FM-7
+     - In the first layout of ``gayal8`` in run mend-2, the flow's routed
+       timing missed the functional bound of two core periods to
+       ``scan_out[0]`` by 0.04 ns: each chain ended on its own slice's flop
+       nearest its pad, and all three pads sit at the east end of the south
+       side, so the west slice's nearest flop was 2 mm away.
+     - low
+     - A top's settings may take each chain's last flop from all the flops,
+       nearest its pad; ``gayal8``'s do.
+     - The flow's final timing and the flat timing check of ``gayal8``.
+     - done: flow +0.26 ns, flat timing setup +0.529 ns in run mend-2
+   * - FM-8
+     - Three mutants of the mends survived sign-off at both tops in run
+       mend-1: bit 10 of the held local time of the time-sync pair
+       inverted, and the hold condition of ``q_accel_held`` and
+       ``r_range_held`` inverted. No run checked an arrival time absolutely
+       or wrote those registers during a program.
+     - medium
+     - ``fix_inputs`` checks every fix's arrival time against the host time
+       of its ping by the pair, and runs three pings twice, the second time
+       with the held registers rewritten during each program, requiring
+       equal fixes.
+     - The three mutants made by hand, and the program gate's enable
+       inverted, each fail ``fix_inputs`` (``runs/mend.rst``).
+     - done: 28, 1, 2 and 13 errors; sign-off's mutants 29 of 30 and 19 of
+       20 control at both tops in run mend-2
 

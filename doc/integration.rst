@@ -587,26 +587,26 @@ Arrivals of core_clk count from the CLK pad's input (the ``clk`` port) with nomi
 on sign-off's routed netlists and parasitics of both levels. L is the SRAM's internal clock
 latency, counted is the arrival plus L, and the offset is counted less the mean flop arrival.
 
-Written by ``make handoff`` of release 1.2 at commit dc777e74a787e5da7e263f9ee93249ab1a746f41
+Written by ``make handoff`` of release 1.2 at commit 2559a3b0b6be71a44d2c4b3cee46822d026c29ae
 (with the changes listed in the manifest) from the clock check on sign-off's netlists and
-parasitics (sign-off 1.6d, verdict PASS, top GDS sha256 a59254e396916267).
+parasitics (sign-off 1.6d, verdict PASS, top GDS sha256 8d206799f0dce04d).
 
 ==========================================  ======  =======  =====  =======  ======  =======  =====  =======  ======
 SRAM clock pin                                      slow (ns)                        fast (ns)
 --------------------------------------------------  -------------------------------  -------------------------------
 Pin                                         Macro   arrival  L      counted  offset  arrival  L      counted  offset
 ==========================================  ======  =======  =====  =======  ======  =======  =====  =======  ======
-``u_attitude.u_ram_a.u_macro/A_CLK``        256x48  1.693    1.076  2.769    -0.024  0.803    0.407  1.210    -0.021
-``u_attitude.u_ram_b.u_macro/A_CLK``        256x48  1.663    1.076  2.739    -0.055  0.752    0.407  1.159    -0.072
-``u_corr/u_history0.u_macro/A_CLK``         256x32  2.203    0.905  3.108    +0.314  0.980    0.344  1.324    +0.092
-``u_corr/u_history1.u_macro/A_CLK``         256x32  2.064    0.905  2.969    +0.175  0.901    0.344  1.245    +0.013
-``u_corr/u_history2.u_macro/A_CLK``         256x32  1.902    0.905  2.807    +0.014  0.820    0.344  1.164    -0.067
-``u_corr/u_history3.u_macro/A_CLK``         256x32  1.870    0.905  2.775    -0.019  0.804    0.344  1.148    -0.084
-``u_corr/u_replica0.u_macro/A_CLK``         256x64  2.015    1.044  3.059    +0.266  0.890    0.397  1.287    +0.055
-``u_corr/u_replica1.u_macro/A_CLK``         256x64  1.911    1.044  2.956    +0.162  0.842    0.397  1.239    +0.008
-``u_corr/u_replica2.u_macro/A_CLK``         256x64  1.819    1.044  2.864    +0.070  0.789    0.397  1.186    -0.046
-``u_corr/u_replica3.u_macro/A_CLK``         256x64  1.718    1.044  2.763    -0.031  0.730    0.397  1.127    -0.105
-``u_sequencer.u_filter_ram.u_macro/A_CLK``  256x32  1.894    0.905  2.800    +0.006  0.875    0.344  1.220    -0.012
+``u_attitude.u_ram_a.u_macro/A_CLK``        256x48  1.724    1.076  2.800    -0.108  0.780    0.407  1.187    -0.089
+``u_attitude.u_ram_b.u_macro/A_CLK``        256x48  1.717    1.076  2.793    -0.115  0.776    0.407  1.184    -0.093
+``u_corr/u_history0.u_macro/A_CLK``         256x32  2.329    0.905  3.234    +0.326  1.033    0.344  1.377    +0.100
+``u_corr/u_history1.u_macro/A_CLK``         256x32  2.190    0.905  3.095    +0.187  0.954    0.344  1.298    +0.022
+``u_corr/u_history2.u_macro/A_CLK``         256x32  2.028    0.905  2.934    +0.025  0.873    0.344  1.217    -0.059
+``u_corr/u_history3.u_macro/A_CLK``         256x32  1.996    0.905  2.901    -0.007  0.857    0.344  1.201    -0.075
+``u_corr/u_replica0.u_macro/A_CLK``         256x64  2.141    1.044  3.186    +0.277  0.943    0.397  1.340    +0.064
+``u_corr/u_replica1.u_macro/A_CLK``         256x64  2.038    1.044  3.082    +0.174  0.896    0.397  1.292    +0.016
+``u_corr/u_replica2.u_macro/A_CLK``         256x64  1.946    1.044  2.990    +0.082  0.842    0.397  1.239    -0.038
+``u_corr/u_replica3.u_macro/A_CLK``         256x64  1.844    1.044  2.889    -0.019  0.783    0.397  1.180    -0.097
+``u_sequencer.u_filter_ram.u_macro/A_CLK``  256x32  1.884    0.905  2.789    -0.119  0.839    0.344  1.184    -0.093
 ==========================================  ======  =======  =====  =======  ======  =======  =====  =======  ======
 
 =========================================  ==========  ==========
@@ -614,11 +614,11 @@ Reference and targets (ns)                 slow        fast
 =========================================  ==========  ==========
 ``clk``, the CLK pad's input               0.000       0.000
 ``u_pad_clk/p2c`` (sg13g2_IOPadIn output)  0.125       0.051
-flop arrival, minimum                      2.680       1.179
-flop arrival, mean                         2.794       1.232
-flop arrival, maximum                      2.910       1.283
-insertion (limit 3.500)                    2.910 PASS  1.283 PASS
-skew, SRAMs counted with L (limit 0.600)   0.428 PASS  0.197 PASS
+flop arrival, minimum                      2.794       1.226
+flop arrival, mean                         2.908       1.277
+flop arrival, maximum                      3.014       1.336
+insertion (limit 3.500)                    3.014 PASS  1.336 PASS
+skew, SRAMs counted with L (limit 0.600)   0.445 PASS  0.197 PASS
 =========================================  ==========  ==========
 
 .. END OF SRAM CLOCK TABLE 1.2
@@ -629,26 +629,26 @@ Arrivals of core_clk count from the CLK pad's input (the ``clk`` port) with nomi
 on sign-off's routed netlists and parasitics of both levels. L is the SRAM's internal clock
 latency, counted is the arrival plus L, and the offset is counted less the mean flop arrival.
 
-Written by ``make handoff`` of release 2.1 at commit dc777e74a787e5da7e263f9ee93249ab1a746f41
+Written by ``make handoff`` of release 2.1 at commit 2559a3b0b6be71a44d2c4b3cee46822d026c29ae
 (with the changes listed in the manifest) from the clock check on sign-off's netlists and
-parasitics (sign-off 1.6d, verdict PASS, top GDS sha256 c3d9936c4505bb63).
+parasitics (sign-off 1.6d, verdict PASS, top GDS sha256 c5a03595899b0d79).
 
 ==========================================  ======  =======  =====  =======  ======  =======  =====  =======  ======
 SRAM clock pin                                      slow (ns)                        fast (ns)
 --------------------------------------------------  -------------------------------  -------------------------------
 Pin                                         Macro   arrival  L      counted  offset  arrival  L      counted  offset
 ==========================================  ======  =======  =====  =======  ======  =======  =====  =======  ======
-``u_attitude.u_ram_a.u_macro/A_CLK``        256x48  1.775    1.076  2.851    +0.010  0.840    0.407  1.247    +0.003
-``u_attitude.u_ram_b.u_macro/A_CLK``        256x48  1.777    1.076  2.853    +0.012  0.798    0.407  1.205    -0.040
-``u_corr/u_history0.u_macro/A_CLK``         256x32  2.096    0.905  3.001    +0.160  0.906    0.344  1.251    +0.006
-``u_corr/u_history1.u_macro/A_CLK``         256x32  2.098    0.905  3.003    +0.162  0.905    0.344  1.249    +0.004
-``u_corr/u_history2.u_macro/A_CLK``         256x32  1.933    0.905  2.838    -0.003  0.828    0.344  1.172    -0.072
-``u_corr/u_history3.u_macro/A_CLK``         256x32  1.946    0.905  2.851    +0.010  0.836    0.344  1.180    -0.064
-``u_corr/u_replica0.u_macro/A_CLK``         256x64  2.044    1.044  3.089    +0.248  0.893    0.397  1.290    +0.045
-``u_corr/u_replica1.u_macro/A_CLK``         256x64  1.804    1.044  2.848    +0.007  0.768    0.397  1.165    -0.080
-``u_corr/u_replica2.u_macro/A_CLK``         256x64  1.656    1.044  2.701    -0.140  0.701    0.397  1.098    -0.147
-``u_corr/u_replica3.u_macro/A_CLK``         256x64  1.957    1.044  3.001    +0.160  0.872    0.397  1.269    +0.024
-``u_sequencer.u_filter_ram.u_macro/A_CLK``  256x32  1.833    0.905  2.738    -0.103  0.829    0.344  1.174    -0.071
+``u_attitude.u_ram_a.u_macro/A_CLK``        256x48  1.746    1.076  2.822    -0.012  0.788    0.407  1.195    -0.048
+``u_attitude.u_ram_b.u_macro/A_CLK``        256x48  1.721    1.076  2.797    -0.037  0.776    0.407  1.183    -0.060
+``u_corr/u_history0.u_macro/A_CLK``         256x32  2.115    0.905  3.021    +0.186  0.914    0.344  1.258    +0.015
+``u_corr/u_history1.u_macro/A_CLK``         256x32  2.117    0.905  3.022    +0.188  0.912    0.344  1.256    +0.013
+``u_corr/u_history2.u_macro/A_CLK``         256x32  1.952    0.905  2.857    +0.023  0.835    0.344  1.180    -0.063
+``u_corr/u_history3.u_macro/A_CLK``         256x32  1.966    0.905  2.871    +0.037  0.843    0.344  1.188    -0.055
+``u_corr/u_replica0.u_macro/A_CLK``         256x64  2.064    1.044  3.108    +0.274  0.900    0.397  1.297    +0.054
+``u_corr/u_replica1.u_macro/A_CLK``         256x64  1.823    1.044  2.867    +0.033  0.775    0.397  1.172    -0.071
+``u_corr/u_replica2.u_macro/A_CLK``         256x64  1.675    1.044  2.720    -0.114  0.708    0.397  1.105    -0.138
+``u_corr/u_replica3.u_macro/A_CLK``         256x64  1.976    1.044  3.021    +0.186  0.879    0.397  1.276    +0.033
+``u_sequencer.u_filter_ram.u_macro/A_CLK``  256x32  1.838    0.905  2.744    -0.091  0.835    0.344  1.180    -0.063
 ==========================================  ======  =======  =====  =======  ======  =======  =====  =======  ======
 
 =========================================  ==========  ==========
@@ -656,11 +656,11 @@ Reference and targets (ns)                 slow        fast
 =========================================  ==========  ==========
 ``clk``, the CLK pad's input               0.000       0.000
 ``u_pad_clk/p2c`` (sg13g2_IOPadIn output)  0.125       0.051
-flop arrival, minimum                      2.725       1.167
-flop arrival, mean                         2.841       1.245
-flop arrival, maximum                      2.983       1.324
-insertion (limit 3.500)                    2.983 PASS  1.324 PASS
-skew, SRAMs counted with L (limit 0.600)   0.388 PASS  0.226 PASS
+flop arrival, minimum                      2.737       1.174
+flop arrival, mean                         2.834       1.243
+flop arrival, maximum                      2.955       1.315
+insertion (limit 3.500)                    2.955 PASS  1.315 PASS
+skew, SRAMs counted with L (limit 0.600)   0.388 PASS  0.210 PASS
 =========================================  ==========  ==========
 
 .. END OF SRAM CLOCK TABLE 2.1

@@ -47,6 +47,9 @@ mend-1           corr_e  final   +1.04     0.00      +0.12      0         0    8
 mend-1           eco1    final   +0.20     0.00      +0.10      0         0    2,311,620   ``mend.rst``
 mend-1           corr8   final   +0.78     0.00      +0.10      0         0    916,474     ``mend.rst``
 mend-1           gayal8  final   +0.12     0.00      +0.10      0         0    2,325,385   ``mend.rst``
+mend-2           eco1    final   +0.10     0.00      +0.10      0         0    2,311,095   ``mend.rst``
+mend-2-first     gayal8  final   -0.04     -0.04     +0.10      0         0    2,326,679   ``mend.rst``
+mend-2           gayal8  final   +0.26     0.00      +0.10      0         0    2,328,219   ``mend.rst``
 ===============  ======  ======  ========  ========  =========  ========  ===  ==========  ===================
 
 The hold figures of the placed top are those of the transmit outputs before the tree, which the
@@ -58,7 +61,8 @@ so their flow figures are taken from those rows, not read again.
 The derivative's overflow column counts gcell edges with more wires than free tracks after repair
 (GRT-9014; lanes8-dev-1 stopped with 363 short of free tracks). Up to release-5 the level ``eco1`` is ``gayal_eco1``, release 1.0's top with ECO 1, whose stages
 add no global route of their own beyond the incremental one of the touched nets. In mend-1,
-``eco1`` is ``gayal_eco1`` laid out from its sources and ``corr_e`` is ``corr_eco1``.
+``eco1`` is ``gayal_eco1`` laid out from its sources and ``corr_e`` is ``corr_eco1``. Run mend-2
+laid out only the two tops again, and kept mend-1's correlator levels and release 1.0's levels.
 The flow's hold figure of gayal-final-2 is on scan enable paths that only the flow times (it leaves
 scan_en free in functional mode). Sign-off's hold slack on that layout is +0.053 ns in every mode
 and corner.

@@ -219,4 +219,151 @@ Not run or not judged
 - The fresh-clone CI run was not made after the mends; its new steps (the early runs of
   ``corr_eco1`` and ``gayal_eco1``, ``mend-before-fails``, ``checks-ci``) passed one by one in a
   fresh clone.
-- The three mutants above have no better test yet.
+- The three mutants above had no better test in this run; run mend-2 below adds it.
+
+
+Run mend-2: the held inputs behind clock gates
+==============================================
+
+Run mend-1 left ``gayal8``'s start utilization at 54.2% and three mutants of the mends alive at
+both tops. Run mend-2 is the build of commit 2559a3b, made stage by stage in the work tree, with
+the two tops laid out again. ``corr_eco1``, ``corr8`` and release 1.0's levels did not change
+(their sources, settings and DEFs are those of mend-1), so their layouts and mend-1's sign-off
+runs stand.
+
+Area of the held inputs (FM-6)
+------------------------------
+
+Synthesis had put a hold multiplexer (an ``a22oi`` and an inverter, 16.3 um2) on every flop that
+the sequencer copies for a program. The copies and the three registered conditions of the
+microcode (451 flops) now load on two clock gates of their own, beside the sequencer's unit gate
+in ``clock_reset``: one opens in the cycle in which the ring search hands a peak over, the other
+in the first cycle after reset, for ``P0_*``. Each enable is the unit gate's enable and the load
+strobe, so the flops see exactly the edges they loaded on before, and the test enable holds both
+open in shift. The tree stage gives each gate copy its drive buffer and balances the groups as it
+does the unit gates' groups.
+
+=====================================  ==================  ==================
+``gayal8`` after synthesis             mend-1              mend-2
+=====================================  ==================  ==================
+cells (synthesis report)               37,410              36,599
+cell area with pads and macros (um2)   2,933,485           2,926,398
+start utilization (floorplan check)    54.2%, FAIL         53.9%, PASS
+=====================================  ==================  ==================
+
+``gayal_eco1`` went from 53.8% to 53.5%.
+
+Scan chain ends of ``gayal8`` (FM-7)
+------------------------------------
+
+The first layout of ``gayal8`` in this run routed clean, but the flow's final timing missed the
+functional bound of two core periods to ``scan_out[0]`` by 0.04 ns::
+
+    Startpoint: u_regs.shift[3]$_DFFE_PN1P_ ...
+    Endpoint: scan_out[0] (output port)
+        2.98 clock network delay, 0.33 clock to Q, six inverters to the pad (0.81),
+        10.21 u_pad_scan_out0/pad (sg13g2_IOPadOut4mA, 11.6 pF)
+        -0.04 slack (VIOLATED)
+
+Chain k takes the k-th slice of the flops from west to east and ends on the slice's flop nearest
+its ``scan_out`` pad. All three pads sit at the east end of the south side, so the nearest flop of
+the west slice stood at (977, 1402) um, 2 mm from its pad at (1670, 140) um. In mend-1 the same
+path had passed by a small margin. A top's settings may now take each chain's last flop from all
+the flops, nearest its pad, before the slices are cut, and ``gayal8``'s settings do. The default
+is unchanged: ``gayal_eco1``'s placed and final DEFs were the same bytes with the new script.
+
+==================  ========  =========  ==========  ===========================
+Layout (mend-2)     WNS (ns)  Hold (ns)  Area (um2)  Partial sign-off run
+==================  ========  =========  ==========  ===========================
+gayal_eco1, final   +0.10     +0.10      2,311,095   gayal_eco1-partial-5: setup
+                                                     +0.410, hold +0.081 ns
+gayal8, first       -0.04     +0.10      2,326,679   not run
+gayal8, final       +0.26     +0.10      2,328,219   gayal8-partial-4: setup
+                                                     +0.529, hold +0.085 ns
+==================  ========  =========  ==========  ===========================
+
+Global routing of both tops left no gcell edge over its free tracks, and the router reported no
+DRC marker. ``gayal_eco1``'s setup slack fell from +0.675 to +0.410 ns against mend-1, on a
+sequencer path from the engine's index register to the microcode's data register.
+
+Better tests for the surviving mutants (FM-8)
+---------------------------------------------
+
+``fix_inputs`` now checks the arrival time of every fix against the host time of its ping by the
+known time-sync pair (3 or 4 cycles earlier, from the stamp offsets of the interface note), and
+runs three pings of code 0 twice, the second time with ``SOUND_SPEED``, ``R_RANGE``,
+``R_BEARING``, ``Q_ACCEL``, ``Q_CLOCK`` and beacon 0 rewritten during each program, and requires
+equal fixes. Each mutant, made by hand in a copy of the eight-lane sources, now fails the run:
+
+===================================================  ================================================
+Mutant                                               ``fix_inputs`` at eight lanes
+===================================================  ================================================
+bit 10 of the held ``sync_local`` inverted           28 errors, before and with the gates ("an
+                                                     arrival time -1027 cycles from the host time of
+                                                     its ping by the pair, expected -4 to -3")
+``q_accel_held`` loaded when the hand-over is low    1 error, "held inputs: ping 2 gives another fix"
+(before the gates)
+``r_range_held`` loaded when the hand-over is low    2 errors, pings 1 and 2
+(before the gates)
+program gate's enable with the hand-over inverted    13 errors (a first fix with range 0 sets the
+(``clock_reset``, with the gates)                    position, fixes with range 0 move it, and the
+                                                     held inputs differ)
+===================================================  ================================================
+
+The run takes 635,236 cycles at eight lanes (182,000 more), and ``mends`` 949,423.
+
+Sign-off
+--------
+
+======================  ====================================================  ================
+Run                     Verdict                                               Setup/hold (ns)
+======================  ====================================================  ================
+gayal_eco1-signoff-8    SIGNOFF PASS, 30 checks, goals 3 of 3, --record       +0.410 / +0.081
+gayal8-signoff-6        SIGNOFF PASS, 30 checks, goals 3 of 3 (the die area   +0.529 / +0.085
+                        among them), --record
+======================  ====================================================  ================
+
+Mutants: 29 of 30 and 19 of 20 control at both tops, the two survivors being those of release
+1.0 (``sweep_max[6]`` stuck at 0, and a constant bit of ``detector_interp``'s count), whose
+reasons are in ``tb/README.rst``. Sign-off draws its mutants from the sources, and this run's
+draw held none of the mends' registers. Power at the workload is 94.8 mW at ``gayal8`` (94.4 mW
+in mend-1) and 86.1 mW at ``gayal_eco1`` (86.5 mW).
+
+The project's own checks, on the same build (``runs/signoff/mend2_*``):
+
+=====================================  ==============================  ==============================
+Own check                              ``gayal_eco1`` with             ``gayal8`` with ``corr8``
+                                       ``corr_eco1``
+=====================================  ==============================  ==============================
+reset unknowns, four states            PASS                            PASS
+hold buffers                           0.5% of the cell area           0.4%
+clock insertion (slow, fast)           3.014, 1.336 ns                 2.955, 1.315 ns
+skew with SRAM latency (slow, fast)    0.445, 0.197 ns                 0.388, 0.210 ns
+flat timing, both modes                setup +0.410, hold +0.081 ns    setup +0.529, hold +0.085 ns
+IR drop summed (VDD, VSS)              0.35%, 0.33%                    0.41%, 0.37%
+current density                        at most 28% of a limit          at most 31% of a limit
+seal ring and fill                     PASS                            PASS
+strict antennas                        0 markers at both levels        0 markers at both levels
+scan flush                             3,164, 3,164, 3,165 flops       3,415, 3,416, 3,416 flops
+floorplans, start utilization          PASS, 53.5%                     PASS, 53.9%
+statistics clear runs on release       PASS (fail as listed)
+1.0's netlist
+=====================================  ==============================  ==============================
+
+``runs/release_defs.txt`` holds the DEF digests of this build, and ``make check-release-defs``
+passed on it. ``make handoff check-handoff`` for releases 1.2 and 2.1 each wrote 26 views and
+passed 49 of 49 items, and their SRAM clock tables in ``doc/integration.rst`` are this build's.
+
+The release bars (``--release``, with an output folder for each level) then
+passed at all four mended levels on the same build: corr_eco1-release-1 and corr8-release-3 with
+29 checks each, gayal_eco1-release-4 and gayal8-release-4 with 31, ``gayal8``'s goals with its die
+area among them, every recorded figure within its bar (``runs/signoff/mend2_bars.txt``).
+
+Not run or not judged
+---------------------
+
+- mend-2 is a build of the work tree made stage by stage, not one ``make signoff`` from a clean
+  checkout.
+- The copy of ``P0_*`` at the start of the initialization program has no test that writes
+  ``P0_*`` at that moment.
+

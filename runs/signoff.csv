@@ -57,32 +57,32 @@ gayal,synth_cells,35366
 gayal,timed_endpoints,41644
 gayal,wire_length_um,2.21519e+06
 gayal8,bench_sweep_cycles,4115
-gayal8,cell_area_um2,831186
+gayal8,cell_area_um2,834020
 gayal8,core_area_um2,3.07624e+06
 gayal8,die_area_um2,5.95048e+06
-gayal8,excepted_endpoints,14856
+gayal8,excepted_endpoints,14898
 gayal8,exceptions,24
-gayal8,hold_slack_ns,0.088692
+gayal8,hold_slack_ns,0.085227
 gayal8,max_delays_ns,81.426
 gayal8,multicycles,12
 gayal8,period_ns,7.142
-gayal8,power_mw,94.3896
-gayal8,setup_slack_ns,0.170948
-gayal8,synth_cells,37382
-gayal8,timed_endpoints,45484
-gayal8,wire_length_um,2.31287e+06
+gayal8,power_mw,94.8097
+gayal8,setup_slack_ns,0.529232
+gayal8,synth_cells,36571
+gayal8,timed_endpoints,45494
+gayal8,wire_length_um,2.35601e+06
 gayal_eco1,bench_sweep_cycles,4113
-gayal_eco1,cell_area_um2,817420
+gayal_eco1,cell_area_um2,816895
 gayal_eco1,core_area_um2,2.97107e+06
 gayal_eco1,die_area_um2,5.80386e+06
-gayal_eco1,excepted_endpoints,14466
+gayal_eco1,excepted_endpoints,14492
 gayal_eco1,exceptions,24
-gayal_eco1,hold_slack_ns,0.077366
+gayal_eco1,hold_slack_ns,0.080716
 gayal_eco1,max_delays_ns,81.426
 gayal_eco1,multicycles,12
 gayal_eco1,period_ns,7.142
-gayal_eco1,power_mw,86.5087
-gayal_eco1,setup_slack_ns,0.675409
-gayal_eco1,synth_cells,36951
-gayal_eco1,timed_endpoints,44332
-gayal_eco1,wire_length_um,2.2521e+06
+gayal_eco1,power_mw,86.0974
+gayal_eco1,setup_slack_ns,0.410327
+gayal_eco1,synth_cells,36051
+gayal_eco1,timed_endpoints,44340
+gayal_eco1,wire_length_um,2.19146e+06

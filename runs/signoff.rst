@@ -134,6 +134,18 @@ gayal_eco1-partial-4   gayal_eco1  with slew and load repaired to 60%    PASS: s
 gayal_eco1-signoff-7   gayal_eco1  mend-1's final layout, eleven         SIGNOFF PASS, 30 checks, --record
                                    bench runs
 gayal8-signoff-5       gayal8      the same                              SIGNOFF PASS, 30 checks, --record
+gayal_eco1-partial-5   gayal_eco1  mend-2, the work tree's build of      PASS: setup +0.410 ns, hold +0.081 ns
+                                   commit 2559a3b, slack, electrical
+                                   and crossings only
+gayal8-partial-4       gayal8      the same                              PASS: setup +0.529 ns, hold +0.085 ns
+gayal_eco1-signoff-8   gayal_eco1  mend-2                                SIGNOFF PASS, 30 checks, --record
+gayal8-signoff-6       gayal8      the same                              SIGNOFF PASS, 30 checks, --record
+corr_eco1-release-1    corr_eco1   mend-1's layout in mend-2's build,    SIGNOFF PASS, 29 checks
+                                   --release
+corr8-release-3        corr8       the same                              SIGNOFF PASS, 29 checks
+gayal_eco1-release-4   gayal_eco1  mend-2, --release                     SIGNOFF PASS, 31 checks
+gayal8-release-4       gayal8      the same                              SIGNOFF PASS, 31 checks, goals with the
+                                                                         die area among them
 =====================  ==========  ====================================  ==========================================
 
 gayal-signoff-1

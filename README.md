@@ -17,7 +17,7 @@ Routed top level with its routing, TopMetal grid and filler cells hidden (run `g
 whose layout release-1, release-3, release-4 and release-5 rebuilt line for line); the floorplan and placement are in
 `doc/figures/`.
 
-**Releases 1.2 and 2.1: signed off on a work-tree build, one own check missed.** Release 1.2 is the six-lane chip of
+**Releases 1.2 and 2.1: signed off on a work-tree build.** Release 1.2 is the six-lane chip of
 release 1.1 and release 2.1 the eight-lane chip of release 2.0, each with
 three mends of the function: the peak queue takes waiting codes in turn, a
 fix program holds every input that it reads from its start to its end, and
@@ -25,15 +25,17 @@ fix program holds every input that it reads from its start to its end, and
 (`mend/`, design review FM-1 to FM-6, `runs/mend.rst`). Both chips were laid
 out again from their sources, the six-lane chip as the levels `corr_eco1` and
 `gayal_eco1` in release 1.0's outline (no longer an ECO on release 1.0's
-routed top) and the eight-lane chip as `corr8` and `gayal8`. Run `mend-1`, a
-build of commit bb78fd2 made stage by stage in the work tree, gave SIGNOFF
-PASS at all six levels (`corr_eco1`, `gayal_eco1`, `corr8`, `gayal8`, `corr`,
-`gayal`). Every own check of the three chips passed but one: `gayal8`'s start
-utilization is 54.2% against 53% +- 1 point, since the mends add 449 flops and
-its outline is locked (FM-6). Both hand-offs read back 49 of 49 items.
-Release 1.0's `corr` and `gayal` were rebuilt on the same build with their
-recorded DEFs. This build was not one `make signoff` from a clean checkout,
-and the release bars were not run on it.
+routed top) and the eight-lane chip as `corr8` and `gayal8`. The copies that
+a program holds load on clock gates of their own, which brought `gayal8`'s
+start utilization from 54.2% to 53.9% (FM-6). Run `mend-2`, a build of
+commit 2559a3b made stage by stage in the work tree, laid out both tops again
+and kept run `mend-1`'s correlator levels, whose sources did not change. It
+gave SIGNOFF PASS at `gayal_eco1` and `gayal8`, with `corr_eco1` and `corr8`
+signed off in mend-1 and release 1.0's `corr` and `gayal` rebuilt there with
+their recorded DEFs. Every own check of the three chips passed, and both
+hand-offs read back 49 of 49 items. The release bars passed at all four
+mended levels on the same build. This build was not one `make signoff` from
+a clean checkout.
 
 **Release 2.0: signed off.** Release 2.0 is release 1.1's function at eight
 Doppler lanes (span +-87.5 Hz), in levels of its own, `corr8` in `corr`'s
@@ -75,8 +77,8 @@ with the same figures.
 
 | Release | Commit | Tag | Run | Levels |
 |---|---|---|---|---|
-| 2.1 | bb78fd23b402adfb796a822713e0ceaaf86e3ffd | none | mend-1 | `corr8`, `gayal8` (eight lanes, mended) |
-| 1.2 | bb78fd23b402adfb796a822713e0ceaaf86e3ffd | none | mend-1 | `corr_eco1`, `gayal_eco1` (six lanes, mended) |
+| 2.1 | 2559a3b0b6be71a44d2c4b3cee46822d026c29ae | none | mend-2 | `corr8`, `gayal8` (eight lanes, mended) |
+| 1.2 | 2559a3b0b6be71a44d2c4b3cee46822d026c29ae | none | mend-2 | `corr_eco1`, `gayal_eco1` (six lanes, mended) |
 | 2.0 | 21d5252b90d65eb05e76e3df1a13adc33385d6e4 | `v2.0` | release-5 | `corr8`, `gayal8` (eight lanes) |
 | 1.1 | 79f41cdee9e4e6da6392fbc69bddb6bac4114b8d | `v1.1` | release-2 | `corr`, `gayal_eco1` (release 1.0's top with ECO 1) |
 | 1.0 | 2ad10ee9cde4bda08a29303a41ffeaddb6568eac | `v1.0` | release-1 | `corr`, `gayal` |
@@ -113,31 +115,31 @@ chip keeps that outline, the pins and the pad ring, with LANES = 6.
 
 ## Targets and results
 
-Figures of run mend-1: the sign-off runs `corr_eco1-signoff-1` and `gayal_eco1-signoff-7`
-(release 1.2), `corr8-signoff-4` and `gayal8-signoff-5` (release 2.1), `corr-signoff-13` and
-`gayal-signoff-13` (release 1.0), and the project's own checks on the same build ("own check"
-rows). Release 1.1's and release 2.0's figures are in `runs/eco1.rst` and `runs/release2.rst`.
+Figures of run mend-2: the sign-off runs `gayal_eco1-signoff-8` (release 1.2) and
+`gayal8-signoff-6` (release 2.1), and the project's own checks on the same build ("own check"
+rows). The correlator levels' figures and release 1.0's are those of run mend-1, whose layouts
+mend-2 kept: `corr_eco1-signoff-1`, `corr8-signoff-4`, `corr-signoff-13` and `gayal-signoff-13`. Release 1.1's and release 2.0's figures are in `runs/eco1.rst` and `runs/release2.rst`.
 
 | Target (specification) | Limit | Release 1.2 (`gayal_eco1`, `corr_eco1`) | Release 2.1 (`gayal8`, `corr8`) | Release 1.0 (`gayal`, `corr`) |
 |---|---|---|---|---|
 | core_clk | 140 MHz (7.142 ns) | met, both modes, every corner | met, both modes, every corner | met, both modes, every corner |
-| setup slack, slow 1.08 V 125 C, 5% OCV, 0.2 ns | >= 0 | +0.675 ns (corr_eco1 +0.931 ns) | +0.171 ns (corr8 +0.658 ns) | +0.530 ns (corr +0.741 ns) |
-| hold slack, all corners | >= 0 | +0.077 ns (corr_eco1 +0.105 ns) | +0.089 ns (corr8 +0.094 ns) | +0.077 ns (corr +0.092 ns) |
-| flat timing across both levels, both modes (own check) | >= 0 | setup +0.675 ns, hold +0.077 ns | setup +0.171 ns, hold +0.089 ns | setup +0.530 ns, hold +0.077 ns |
-| core_clk insertion, CLK pad to flops and SRAMs (own check) | <= 3.5 ns | 2.910 ns slow, 1.283 ns fast | 2.983 ns slow, 1.324 ns fast | 2.885 ns slow, 1.289 ns fast |
-| skew, counting SRAM latency L (own check) | <= 0.6 ns | 0.428 ns slow, 0.197 ns fast | 0.388 ns slow, 0.226 ns fast | 0.318 ns slow, 0.209 ns fast |
+| setup slack, slow 1.08 V 125 C, 5% OCV, 0.2 ns | >= 0 | +0.410 ns (corr_eco1 +0.931 ns) | +0.529 ns (corr8 +0.658 ns) | +0.530 ns (corr +0.741 ns) |
+| hold slack, all corners | >= 0 | +0.081 ns (corr_eco1 +0.105 ns) | +0.085 ns (corr8 +0.094 ns) | +0.077 ns (corr +0.092 ns) |
+| flat timing across both levels, both modes (own check) | >= 0 | setup +0.410 ns, hold +0.081 ns | setup +0.529 ns, hold +0.085 ns | setup +0.530 ns, hold +0.077 ns |
+| core_clk insertion, CLK pad to flops and SRAMs (own check) | <= 3.5 ns | 3.014 ns slow, 1.336 ns fast | 2.955 ns slow, 1.315 ns fast | 2.885 ns slow, 1.289 ns fast |
+| skew, counting SRAM latency L (own check) | <= 0.6 ns | 0.445 ns slow, 0.197 ns fast | 0.388 ns slow, 0.210 ns fast | 0.318 ns slow, 0.209 ns fast |
 | hold buffers (own check) | < 10% of cell area | 0.5% | 0.4% | 0.3% |
-| utilization at start, square core (own check) | 53% | 53.8% of the 1723.68 um core | 54.2% of the 1753.92 um core (missed, FM-6) | 52.6% of a 1723.68 um core |
+| utilization at start, square core (own check) | 53% | 53.5% of the 1723.68 um core | 53.9% of the 1753.92 um core | 52.6% of a 1723.68 um core |
 | die area | release 1.0's outline; the eight-lane goal 5,949,600 to 5,951,300 um2 | 2409.12 um square (5,803,860 um2) | 2439.36 um square (5,950,477 um2) | 2409.12 um square |
 | signal layers | Metal1 to Metal5 | met | met | met |
 | static IR drop per rail (top 1.5%, corr 1.0%, summed 2.5%) | <= 2.5% | top 0.29% / 0.26%, summed 0.35% / 0.33% | top 0.35% / 0.31%, summed 0.41% / 0.37% | summed 0.36% / 0.34% (VDD / VSS) |
-| current density (own check) | DC limits of the LEF | at most 28% of a limit | at most 24% of a limit | at most 22% of a limit |
+| current density (own check) | DC limits of the LEF | at most 28% of a limit | at most 31% of a limit | at most 22% of a limit |
 | antennas across the correlator's edge (own check, strict deck) | kit's ratios | 0 markers at both levels | 0 markers at both levels | 0 markers at both levels |
 | seal ring and fill (own check) | present, density rules | 97% of each edge on 8 layers, fill on every layer | 97% of each edge on 8 layers, fill on every layer | 97% of each edge on 8 layers, fill on every layer |
 | scan (own check) | three balanced chains | 3,164, 3,164 and 3,165 flops | 3,415, 3,416 and 3,416 flops | 3,014, 3,014 and 3,016 flops |
 | sweep_cycles (throughput) | <= 4,480 | 4,113 | 4,115 | 4,113 |
-| cells after synthesis | about 32,000 | 12,437 + 36,951 | 16,232 + 37,382 | 12,436 + 35,366 |
-| power at the workload | none | 86.5 mW with corr_eco1 (corr_eco1 36.6 mW) | 94.4 mW with corr8 (corr8 44.5 mW) | 86.5 mW with corr (corr 36.9 mW) |
+| cells after synthesis | about 32,000 | 12,437 + 36,051 | 16,232 + 36,571 | 12,436 + 35,366 |
+| power at the workload | none | 86.1 mW with corr_eco1 (corr_eco1 36.6 mW) | 94.8 mW with corr8 (corr8 44.5 mW) | 86.5 mW with corr (corr 36.9 mW) |
 | DRC, LVS | clean | clean at both levels | clean at both levels | clean at both levels |
 
 What is closed: the specification, model and RTL of every unit; the
@@ -162,42 +164,28 @@ goal, the release bars but `gayal8`'s on the release build, the same own checks 
 pad map on the 110 um pitch, and its hand-off read back. For releases 1.2
 and 2.1: the three mends in `mend/`, each with a test that fails on the
 sources without them (`make mend-before-fails`, in CI) and passes with them;
-both chips laid out again from their sources; the whole sign-off of all six
-levels on run mend-1's build; the own checks of the three chips on that
-build, but `gayal8`'s start utilization; both hand-offs read back.
+better tests for the three mutants of the mends that survived run mend-1
+(FM-8); both chips laid out again from their sources; the whole sign-off of
+both tops on run mend-2's build and of the other four levels on run mend-1's,
+whose layouts mend-2 kept; the release bars of the four mended levels and
+the own checks of the three chips on mend-2's build, `gayal8`'s start
+utilization among them; both hand-offs read back.
 
 What is open or not done:
 
-- Releases 1.2 and 2.1 were signed off on run mend-1, a build of the work
-  tree made stage by stage, not by one `make signoff` from a clean checkout;
-  their release bars were not run, and the DEF digests recorded from that
-  build (`runs/release_defs.txt`) have not been rebuilt by a second build.
-- CI fails one step: `.ci/run` from a fresh clone of commit 1972d06 with an
-  empty HOME (run ci-fresh-2) passed 25 of 26 steps in 999 s, and
-  `lanes8-floorplan` failed on `gayal8`'s start utilization at global
-  placement, 54.2% (FM-6). The check stays as it is until the area is
-  recovered (`runs/ci.rst`).
-- `gayal8`'s start utilization is 54.2%, over the floorplan check's 53% +- 1
-  point: the mends add 449 flops to the sequencer (about one point), and the
-  die area goal of its locked limits fixes the outline (FM-6). `gayal_eco1`
-  is at 53.8%.
-- Three mutants of the mends survive at both tops (28 of 30 and 18 of 20
-  control, against 29 of 30 and 19 of 20 before): bit 10 of the held
-  `sync_local` inverted, whose cause in the runs has not been analysed, and
-  the hold condition of `q_accel_held` and `r_range_held` inverted, which by
-  reading shows only when those registers are written during a program, as
-  no run does. They need a better test, which has not been written yet;
-  `sweep_max[6]` stuck at 0 survives as before.
+- Releases 1.2 and 2.1 were signed off on runs mend-1 and mend-2, builds of
+  the work tree made stage by stage, not by one `make signoff` from a clean
+  checkout, and the DEF digests recorded from mend-2's build
+  (`runs/release_defs.txt`) have not been rebuilt by a second build. The
+  release bars of releases 1.2 and 2.1 ran on mend-2's build.
+- The copy of `P0_*` at the start of the initialization program has no test
+  that writes `P0_*` at that moment.
 - Sign-off takes at most twelve bench runs a level, so the three new
   top-level runs are one sign-off run, `mends`; `make mend-bench` and
   `make mend-before-fails` also run them one by one.
 - `corr_tb`'s `replica_reset` looks at the last cycle with `rst_n` low only;
   a write earlier in the reset pulses while `rst_n` is still low, where the
   bench does not look.
-- The specification's Peak queue examines a waiting slot "one every 16
-  cycles"; a poll takes 5 cycles to decide and the next starts 16 cycles
-  after it, so the design examines one every 21 cycles. The mends leave this
-  as it was.
 - The testbench compares fix fields by the per-field rule of
   `tests/cases/README.rst`, which is tighter than the specification's
   Numerical model bound for the position and the clock bias and up to twice
@@ -245,9 +233,9 @@ What is open or not done:
   coarse Doppler estimate (the model and the RTL agree bit for bit).
 - At `gayal8` the latest clock sinks are SRAM clock pins inside `corr8`
   (release 2.0: `u_history0`, +0.217 ns from the mean flop, skew 0.327 ns;
-  release 2.1: `u_replica0`, +0.248 ns, skew 0.388 ns at slow), whose leads
+  release 2.1: `u_replica0`, +0.274 ns, skew 0.388 ns at slow), whose leads
   the top does not trim (`runs/gayal8_clock.rst`). At `gayal_eco1` the skew
-  is 0.428 ns at slow, against release 1.1's 0.318 ns on release 1.0's tree.
+  is 0.445 ns at slow, against release 1.1's 0.318 ns on release 1.0's tree.
 - CI's time is near its 20-minute aim and depends on the machine: 999 s in
   ci-fresh-2 and 1,407 s in ci-fresh-1 (commit 545dd8a, one run fewer a top),
   on two machines that may differ. Each top's function check takes
@@ -328,10 +316,11 @@ with release 1.0's outline, pads and flow and the settings in
 `flow/gayal/eco1.tcl`; the eight-lane chip as `corr8` and `gayal8` with the
 settings in `flow/lanes8/`. Both tops now put a delay cell on each direct data
 crossing between the receive and core domains, which shift clocks alike, and
-end no scan chain on a synchronizer's first stage. What changes for
+end no scan chain on a synchronizer's first stage; `gayal8` ends each chain on
+the flop nearest its scan output pad among all the flops. What changes for
 integration, and the hand-offs, are in `doc/integration.rst` (Releases 1.2
-and 2.1). Their figures are those of the table above, from run mend-1
-(`runs/mend.rst`).
+and 2.1). Their figures are those of the table above, from runs mend-2 and
+mend-1 (`runs/mend.rst`).
 
 ## Layout of the repository
 
