@@ -243,7 +243,7 @@ help:
 # database, the SRAM clock table and the bond pad list. A view that cannot be found is listed in
 # the manifest as missing, and check-handoff fails on it.
 # Another release takes its own level set and folder, for example
-# make handoff HANDOFF_LEVELS="corr_eco1 gayal_eco1" RELEASE=1.2 HANDOFF=build/handoff_1.2
+# make handoff HANDOFF_LEVELS="corr_eco1 gayal_eco1" RELEASE=1.1.1 HANDOFF=build/handoff_1.1.1
 RELEASE ?= 1.0
 HANDOFF_LEVELS ?= corr gayal
 HANDOFF ?= $(BUILD)/handoff

@@ -22,7 +22,7 @@ differs from it, untracked files included, with its sha256. ``make
 check-handoff`` fails when the checkout differs from that commit in a file that
 the manifest does not list with the same digest. Another release takes its own level
 set and folder, as in ``make handoff HANDOFF_LEVELS="corr_eco1 gayal_eco1"
-RELEASE=1.2 HANDOFF=build/handoff_1.2``, and each level's folder and files are
+RELEASE=1.1.1 HANDOFF=build/handoff_1.1.1``, and each level's folder and files are
 named after its design.
 
 Release 1.0 was built by the run ``release-1`` of commit 2ad10ee (tag ``v1.0``):
@@ -520,10 +520,10 @@ skew, SRAMs counted with L (limit 0.600)   0.327 PASS  0.189 PASS
 
 .. END OF SRAM CLOCK TABLE 2.0
 
-Releases 1.2 and 2.1: function mends
-------------------------------------
+Releases 1.1.1 and 2.0.1: function mends
+----------------------------------------
 
-Release 1.2 is release 1.1's six-lane chip and release 2.1 release 2.0's
+Release 1.1.1 is release 1.1's six-lane chip and release 2.0.1 release 2.0's
 eight-lane chip, each with the three mends of ``mend/``: the peak queue takes
 waiting codes in turn, a fix program holds every input that it reads from its
 start to its end, and the correlator counts a replica write that reaches it
@@ -539,55 +539,57 @@ release 1.0's pad ring and bond pads (``doc/padmap.rst``), but with cells and
 a clock tree of its own, since it is no longer an ECO of release 1.0's routed
 top. The eight-lane chip is ``corr8`` and ``gayal8`` in release 2.0's outline,
 whose pad map (``doc/padmap8.rst``) holds for the new DEF. The figures below
-are those of run mend-1 (``runs/mend.rst``), a build of the work tree made
-stage by stage, not one ``make signoff`` from a clean checkout.
+are those of run mend-2 (``runs/mend.rst``), a build of the work tree made
+stage by stage, not one ``make signoff`` from a clean checkout, in which the
+tops were laid out again and the correlator levels kept from run mend-1.
 
 =================================  =========================  =========================
-Figure (run mend-1)                Release 1.2                Release 2.1
+Figure (run mend-2)                Release 1.1.1              Release 2.0.1
 =================================  =========================  =========================
 chip core, die                     1723.68, 2409.12 um        1753.92, 2439.36 um
                                    square                     square
-power at the workload, chip        86.5 mW                    94.4 mW
+power at the workload, chip        86.1 mW                    94.8 mW
 correlator                         36.6 mW                    44.5 mW
 static IR drop summed, VDD / VSS   0.35% / 0.33%              0.41% / 0.37%
 scan chains                        3,164, 3,164, 3,165        3,415, 3,416, 3,416
                                    flops                      flops
-clock insertion, slow / fast       2.910 / 1.283 ns           2.983 / 1.324 ns
-skew with SRAM latency             0.428 / 0.197 ns           0.388 / 0.226 ns
+clock insertion, slow / fast       3.014 / 1.336 ns           2.955 / 1.315 ns
+skew with SRAM latency             0.445 / 0.197 ns           0.388 / 0.210 ns
 =================================  =========================  =========================
 
 Every supply pad must be bonded, as before. The scan chains keep their pins
-and segment order; their lengths grow by the mends' registers.
+and segment order; their lengths grow by the mends' registers. The
+sequencer's copies of a program's inputs sit behind two clock gates of their
+own, which the scan enable holds open in shift like the unit gates.
 
 ``make signoff`` builds and signs off both chips with release 1.0's levels.
 The hand-offs are then collected from that build and read back by::
 
-    make handoff check-handoff HANDOFF_LEVELS="corr_eco1 gayal_eco1" RELEASE=1.2 HANDOFF=build/handoff_1.2
-    make handoff check-handoff HANDOFF_LEVELS="corr8 gayal8" RELEASE=2.1 HANDOFF=build/handoff_2.1
+    make handoff check-handoff HANDOFF_LEVELS="corr_eco1 gayal_eco1" RELEASE=1.1.1 HANDOFF=build/handoff_1.1.1
+    make handoff check-handoff HANDOFF_LEVELS="corr8 gayal8" RELEASE=2.0.1 HANDOFF=build/handoff_2.0.1
 
 As before, folders and files are named after the designs, so ``corr/`` holds
 the views of ``corr_eco1`` or ``corr8`` and ``gayal/`` those of the top.
 
-The commands ran on mend-1's build. Each wrote the three timing views of its
+The commands ran on mend-2's build. Each wrote the three timing views of its
 top from the final database, one corner a session, rebuilt no layout, and
-passed 49 of 49 items on 26 views. The manifests name commit dc777e7 and list
-the files that differed from it, the documents and run records then being
-written, ``runs/signoff.csv`` among them.
+passed 49 of 49 items on 26 views. The manifests name the commit that they
+were written at and list the files that differed from it.
 
-SRAM clock insertion and skew of releases 1.2 and 2.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+SRAM clock insertion and skew of releases 1.1.1 and 2.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each hand-off carries its own table, written from the sign-off outputs of its
-top and correlator. ``make integration-table RELEASE=1.2
-HANDOFF=build/handoff_1.2`` and the same for 2.1 copy them below.
+top and correlator. ``make integration-table RELEASE=1.1.1
+HANDOFF=build/handoff_1.1.1`` and the same for 2.0.1 copy them below.
 
-.. SRAM CLOCK TABLE 1.2
+.. SRAM CLOCK TABLE 1.1.1
 
 Arrivals of core_clk count from the CLK pad's input (the ``clk`` port) with nominal delays,
 on sign-off's routed netlists and parasitics of both levels. L is the SRAM's internal clock
 latency, counted is the arrival plus L, and the offset is counted less the mean flop arrival.
 
-Written by ``make handoff`` of release 1.2 at commit 2559a3b0b6be71a44d2c4b3cee46822d026c29ae
+Written by ``make handoff`` of release 1.1.1 at commit 2559a3b0b6be71a44d2c4b3cee46822d026c29ae
 (with the changes listed in the manifest) from the clock check on sign-off's netlists and
 parasitics (sign-off 1.6d, verdict PASS, top GDS sha256 8d206799f0dce04d).
 
@@ -621,15 +623,15 @@ insertion (limit 3.500)                    3.014 PASS  1.336 PASS
 skew, SRAMs counted with L (limit 0.600)   0.445 PASS  0.197 PASS
 =========================================  ==========  ==========
 
-.. END OF SRAM CLOCK TABLE 1.2
+.. END OF SRAM CLOCK TABLE 1.1.1
 
-.. SRAM CLOCK TABLE 2.1
+.. SRAM CLOCK TABLE 2.0.1
 
 Arrivals of core_clk count from the CLK pad's input (the ``clk`` port) with nominal delays,
 on sign-off's routed netlists and parasitics of both levels. L is the SRAM's internal clock
 latency, counted is the arrival plus L, and the offset is counted less the mean flop arrival.
 
-Written by ``make handoff`` of release 2.1 at commit 2559a3b0b6be71a44d2c4b3cee46822d026c29ae
+Written by ``make handoff`` of release 2.0.1 at commit 2559a3b0b6be71a44d2c4b3cee46822d026c29ae
 (with the changes listed in the manifest) from the clock check on sign-off's netlists and
 parasitics (sign-off 1.6d, verdict PASS, top GDS sha256 c5a03595899b0d79).
 
@@ -663,4 +665,4 @@ insertion (limit 3.500)                    2.955 PASS  1.315 PASS
 skew, SRAMs counted with L (limit 0.600)   0.388 PASS  0.210 PASS
 =========================================  ==========  ==========
 
-.. END OF SRAM CLOCK TABLE 2.1
+.. END OF SRAM CLOCK TABLE 2.0.1

@@ -198,8 +198,8 @@ statistics clear runs on release       PASS (fail as listed)
 ``gayal8``'s start utilization is the one miss (FM-6): the mends add 449 flops, about one point
 of the fixed core, and its locked die area goal keeps the outline. The DEFs of all six levels are
 recorded in ``runs/release_defs.txt`` from this build, and release 1.0's equal their earlier
-digests. ``make handoff check-handoff`` for release 1.2 (``corr_eco1``, ``gayal_eco1``) and for
-release 2.1 (``corr8``, ``gayal8``) each wrote 26 views and passed 49 of 49 items, and their SRAM
+digests. ``make handoff check-handoff`` for release 1.1.1 (``corr_eco1``, ``gayal_eco1``) and for
+release 2.0.1 (``corr8``, ``gayal8``) each wrote 26 views and passed 49 of 49 items, and their SRAM
 clock tables are in ``doc/integration.rst``.
 
 Wall time
@@ -351,7 +351,7 @@ statistics clear runs on release       PASS (fail as listed)
 =====================================  ==============================  ==============================
 
 ``runs/release_defs.txt`` holds the DEF digests of this build, and ``make check-release-defs``
-passed on it. ``make handoff check-handoff`` for releases 1.2 and 2.1 each wrote 26 views and
+passed on it. ``make handoff check-handoff`` for releases 1.1.1 and 2.0.1 each wrote 26 views and
 passed 49 of 49 items, and their SRAM clock tables in ``doc/integration.rst`` are this build's.
 
 The release bars (``--release``, with an output folder for each level) then

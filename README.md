@@ -17,8 +17,8 @@ Routed top level with its routing, TopMetal grid and filler cells hidden (run `g
 whose layout release-1, release-3, release-4 and release-5 rebuilt line for line); the floorplan and placement are in
 `doc/figures/`.
 
-**Releases 1.2 and 2.1: signed off on a work-tree build.** Release 1.2 is the six-lane chip of
-release 1.1 and release 2.1 the eight-lane chip of release 2.0, each with
+**Releases 1.1.1 and 2.0.1: signed off on a work-tree build.** Release 1.1.1 is the six-lane chip of
+release 1.1 and release 2.0.1 the eight-lane chip of release 2.0, each with
 three mends of the function: the peak queue takes waiting codes in turn, a
 fix program holds every input that it reads from its start to its end, and
 `corr` counts a replica write that reaches it while its reset is released
@@ -77,18 +77,18 @@ with the same figures.
 
 | Release | Commit | Tag | Run | Levels |
 |---|---|---|---|---|
-| 2.1 | 2559a3b0b6be71a44d2c4b3cee46822d026c29ae | none | mend-2 | `corr8`, `gayal8` (eight lanes, mended) |
-| 1.2 | 2559a3b0b6be71a44d2c4b3cee46822d026c29ae | none | mend-2 | `corr_eco1`, `gayal_eco1` (six lanes, mended) |
+| 2.0.1 | 2559a3b0b6be71a44d2c4b3cee46822d026c29ae | none | mend-2 | `corr8`, `gayal8` (eight lanes, mended) |
+| 1.1.1 | 2559a3b0b6be71a44d2c4b3cee46822d026c29ae | none | mend-2 | `corr_eco1`, `gayal_eco1` (six lanes, mended) |
 | 2.0 | 21d5252b90d65eb05e76e3df1a13adc33385d6e4 | `v2.0` | release-5 | `corr8`, `gayal8` (eight lanes) |
 | 1.1 | 79f41cdee9e4e6da6392fbc69bddb6bac4114b8d | `v1.1` | release-2 | `corr`, `gayal_eco1` (release 1.0's top with ECO 1) |
 | 1.0 | 2ad10ee9cde4bda08a29303a41ffeaddb6568eac | `v1.0` | release-1 | `corr`, `gayal` |
 
-To build and sign off releases 1.2 and 2.1 (and release 1.0's levels with
+To build and sign off releases 1.1.1 and 2.0.1 (and release 1.0's levels with
 them) from a checkout of this commit, with `build/` empty:
 
     make signoff
-    make handoff check-handoff HANDOFF_LEVELS="corr_eco1 gayal_eco1" RELEASE=1.2 HANDOFF=build/handoff_1.2
-    make handoff check-handoff HANDOFF_LEVELS="corr8 gayal8" RELEASE=2.1 HANDOFF=build/handoff_2.1
+    make handoff check-handoff HANDOFF_LEVELS="corr_eco1 gayal_eco1" RELEASE=1.1.1 HANDOFF=build/handoff_1.1.1
+    make handoff check-handoff HANDOFF_LEVELS="corr8 gayal8" RELEASE=2.0.1 HANDOFF=build/handoff_2.0.1
 
 To build and sign off release 2.0 (and the levels of releases 1.0 and 1.1
 with it) from a clean checkout of its commit, with `build/` empty:
@@ -115,12 +115,12 @@ chip keeps that outline, the pins and the pad ring, with LANES = 6.
 
 ## Targets and results
 
-Figures of run mend-2: the sign-off runs `gayal_eco1-signoff-8` (release 1.2) and
-`gayal8-signoff-6` (release 2.1), and the project's own checks on the same build ("own check"
+Figures of run mend-2: the sign-off runs `gayal_eco1-signoff-8` (release 1.1.1) and
+`gayal8-signoff-6` (release 2.0.1), and the project's own checks on the same build ("own check"
 rows). The correlator levels' figures and release 1.0's are those of run mend-1, whose layouts
 mend-2 kept: `corr_eco1-signoff-1`, `corr8-signoff-4`, `corr-signoff-13` and `gayal-signoff-13`. Release 1.1's and release 2.0's figures are in `runs/eco1.rst` and `runs/release2.rst`.
 
-| Target (specification) | Limit | Release 1.2 (`gayal_eco1`, `corr_eco1`) | Release 2.1 (`gayal8`, `corr8`) | Release 1.0 (`gayal`, `corr`) |
+| Target (specification) | Limit | Release 1.1.1 (`gayal_eco1`, `corr_eco1`) | Release 2.0.1 (`gayal8`, `corr8`) | Release 1.0 (`gayal`, `corr`) |
 |---|---|---|---|---|
 | core_clk | 140 MHz (7.142 ns) | met, both modes, every corner | met, both modes, every corner | met, both modes, every corner |
 | setup slack, slow 1.08 V 125 C, 5% OCV, 0.2 ns | >= 0 | +0.410 ns (corr_eco1 +0.931 ns) | +0.529 ns (corr8 +0.658 ns) | +0.530 ns (corr +0.741 ns) |
@@ -161,8 +161,8 @@ tests, which fail on release 1.0's netlist and pass on the ECO's. For release
 2.0: the lane-count patches in `lanes8/`, both derivative levels from RTL to
 GDS, their whole sign-off from a clean checkout with `gayal8`'s outline
 goal, the release bars but `gayal8`'s on the release build, the same own checks on `gayal8` with `corr8`, its
-pad map on the 110 um pitch, and its hand-off read back. For releases 1.2
-and 2.1: the three mends in `mend/`, each with a test that fails on the
+pad map on the 110 um pitch, and its hand-off read back. For releases 1.1.1
+and 2.0.1: the three mends in `mend/`, each with a test that fails on the
 sources without them (`make mend-before-fails`, in CI) and passes with them;
 better tests for the three mutants of the mends that survived run mend-1
 (FM-8); both chips laid out again from their sources; the whole sign-off of
@@ -173,11 +173,11 @@ utilization among them; both hand-offs read back.
 
 What is open or not done:
 
-- Releases 1.2 and 2.1 were signed off on runs mend-1 and mend-2, builds of
+- Releases 1.1.1 and 2.0.1 were signed off on runs mend-1 and mend-2, builds of
   the work tree made stage by stage, not by one `make signoff` from a clean
   checkout, and the DEF digests recorded from mend-2's build
   (`runs/release_defs.txt`) have not been rebuilt by a second build. The
-  release bars of releases 1.2 and 2.1 ran on mend-2's build.
+  release bars of releases 1.1.1 and 2.0.1 ran on mend-2's build.
 - The copy of `P0_*` at the start of the initialization program has no test
   that writes `P0_*` at that moment.
 - Sign-off takes at most twelve bench runs a level, so the three new
@@ -220,8 +220,8 @@ What is open or not done:
 - A fix whose checksum byte leaves on the edge that starts a datapath reset
   reaches the host but is not counted, in both releases (SC-1).
 - At the top, the rtl check leaves 617 compare points to sign-off's random
-  runs, unproved: of 21,525 at release 1.0, 22,872 at release 1.2 and 23,448
-  at release 2.1.
+  runs, unproved: of 21,525 at release 1.0, 22,872 at release 1.1.1 and 23,448
+  at release 2.0.1.
 - The router's extraction does not take the kit's rules file nor the
   technology LEF's via resistance that sign-off uses, and reads clock leaf
   slews and long weakly driven nets as faster. `corr8` therefore keeps
@@ -233,7 +233,7 @@ What is open or not done:
   coarse Doppler estimate (the model and the RTL agree bit for bit).
 - At `gayal8` the latest clock sinks are SRAM clock pins inside `corr8`
   (release 2.0: `u_history0`, +0.217 ns from the mean flop, skew 0.327 ns;
-  release 2.1: `u_replica0`, +0.274 ns, skew 0.388 ns at slow), whose leads
+  release 2.0.1: `u_replica0`, +0.274 ns, skew 0.388 ns at slow), whose leads
   the top does not trim (`runs/gayal8_clock.rst`). At `gayal_eco1` the skew
   is 0.445 ns at slow, against release 1.1's 0.318 ns on release 1.0's tree.
 - CI's time is near its 20-minute aim and depends on the machine: 999 s in
@@ -307,9 +307,9 @@ the power at the workload and the SRAM clock table are in
 positions in `doc/padmap8.rst`. Its figures are in `runs/release2.rst`, from
 release-5.
 
-## Releases 1.2 and 2.1
+## Releases 1.1.1 and 2.0.1
 
-Releases 1.2 and 2.1 are releases 1.1 and 2.0 with the function mends of
+Releases 1.1.1 and 2.0.1 are releases 1.1 and 2.0 with the function mends of
 `mend/`, applied after ECO 1's patches and before the lane patches. The
 six-lane chip is laid out from its sources as `corr_eco1` and `gayal_eco1`,
 with release 1.0's outline, pads and flow and the settings in
@@ -318,8 +318,8 @@ settings in `flow/lanes8/`. Both tops now put a delay cell on each direct data
 crossing between the receive and core domains, which shift clocks alike, and
 end no scan chain on a synchronizer's first stage; `gayal8` ends each chain on
 the flop nearest its scan output pad among all the flops. What changes for
-integration, and the hand-offs, are in `doc/integration.rst` (Releases 1.2
-and 2.1). Their figures are those of the table above, from runs mend-2 and
+integration, and the hand-offs, are in `doc/integration.rst` (Releases 1.1.1
+and 2.0.1). Their figures are those of the table above, from runs mend-2 and
 mend-1 (`runs/mend.rst`).
 
 ## Layout of the repository
@@ -334,7 +334,7 @@ mend-1 (`runs/mend.rst`).
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | layout scripts: shared library in `flow/lib/`, one folder per level |
 | `eco/` | release 1.1: the RTL and test patches of ECO 1, its bench rules and notes |
-| `mend/` | releases 1.2 and 2.1: the function mends of the RTL and their tests, applied after ECO 1's patches, with their bench rules and notes |
+| `mend/` | releases 1.1.1 and 2.0.1: the function mends of the RTL and their tests, applied after ECO 1's patches, with their bench rules and notes |
 | `lanes8/` | release 2.0 and on: the lane-count patches of the RTL and testbench, applied last, and the eight-lane bench rules |
 | `tools/` | everything that names a particular tool: make include, synthesis and equivalence scripts, versions |
 | `checks/` | the project's own checks of targets that sign-off does not measure |
