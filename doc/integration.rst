@@ -589,9 +589,9 @@ Arrivals of core_clk count from the CLK pad's input (the ``clk`` port) with nomi
 on sign-off's routed netlists and parasitics of both levels. L is the SRAM's internal clock
 latency, counted is the arrival plus L, and the offset is counted less the mean flop arrival.
 
-Written by ``make handoff`` of release 1.1.1 at commit 2559a3b0b6be71a44d2c4b3cee46822d026c29ae
-(with the changes listed in the manifest) from the clock check on sign-off's netlists and
-parasitics (sign-off 1.6d, verdict PASS, top GDS sha256 8d206799f0dce04d).
+Written by ``make handoff`` of release 1.1.1 at commit 1976c88385d8342d1ef0fe76c4e561a65e3593b2
+from the clock check on sign-off's netlists and parasitics (sign-off 1.6d, verdict PASS, top GDS
+sha256 8d206799f0dce04d).
 
 ==========================================  ======  =======  =====  =======  ======  =======  =====  =======  ======
 SRAM clock pin                                      slow (ns)                        fast (ns)
@@ -631,9 +631,9 @@ Arrivals of core_clk count from the CLK pad's input (the ``clk`` port) with nomi
 on sign-off's routed netlists and parasitics of both levels. L is the SRAM's internal clock
 latency, counted is the arrival plus L, and the offset is counted less the mean flop arrival.
 
-Written by ``make handoff`` of release 2.0.1 at commit 2559a3b0b6be71a44d2c4b3cee46822d026c29ae
-(with the changes listed in the manifest) from the clock check on sign-off's netlists and
-parasitics (sign-off 1.6d, verdict PASS, top GDS sha256 c5a03595899b0d79).
+Written by ``make handoff`` of release 2.0.1 at commit 1976c88385d8342d1ef0fe76c4e561a65e3593b2
+from the clock check on sign-off's netlists and parasitics (sign-off 1.6d, verdict PASS, top GDS
+sha256 c5a03595899b0d79).
 
 ==========================================  ======  =======  =====  =======  ======  =======  =====  =======  ======
 SRAM clock pin                                      slow (ns)                        fast (ns)
