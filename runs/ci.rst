@@ -190,3 +190,35 @@ layout     corr-placed 20, own-checks 15, corr-early 14, gayal-early    907
 The function checks of the tops took 870 to 960 s each, with one more run each, against 1,165 to
 1,336 s in ci-fresh-1. The two runs were made on different machines, which may differ;
 the figures were not repeated on one machine.
+
+
+CI after the program input gates
+--------------------------------
+
+Run ci-fresh-3: ``.ci/run`` from a fresh clone of commit 02757d0 (the records of run mend-2) with
+an empty HOME and an empty ``build/``, beside the two hand-off runs of releases 1.1.1 and 2.0.1
+for a few minutes. All 26 steps passed in 825 s (830 s with the installs), ``lanes8-floorplan``
+among them::
+
+    PASS utilization: start utilization 53.9% (897203 um2 of cells, 761864 um2 of SRAM) in a core
+      of 1753.92 um square, target 53% +- 1 point
+
+=========  ===========================================================  =========
+Track      Steps (s)                                                    Total (s)
+=========  ===========================================================  =========
+prelude    model-tests 1, vectors-current 6, vectors8-current 7,        15
+           microcode-current 0, padmap-current 0, eco1-unit 1,
+           lanes8-unit 0
+release10  gayal-function 749, gayal-extra-runs 8                       757
+release11  gayal-eco1-function 810                                      810
+lanes8     gayal8-function 765, lanes8-extra-runs 9                     774
+layout     corr-placed 17, own-checks 13, corr-early 13, gayal-early    751
+           222, corr-eco1-early 11, gayal-eco1-early 74,
+           lanes8-floorplan 61, lanes8-padmap 3, corr8-early 13,
+           gayal8-early 26, corr-function 103, mend-before-fails 10,
+           corr-eco1-function 99, corr8-function 81
+=========  ===========================================================  =========
+
+The function checks of the six- and eight-lane tops took 810 and 765 s with the longer
+``fix_inputs``, against 870 and 891 s in ci-fresh-2; the two runs were made on one machine, whose
+load from other work differed.

@@ -236,10 +236,11 @@ What is open or not done:
   release 2.0.1: `u_replica0`, +0.274 ns, skew 0.388 ns at slow), whose leads
   the top does not trim (`runs/gayal8_clock.rst`). At `gayal_eco1` the skew
   is 0.445 ns at slow, against release 1.1's 0.318 ns on release 1.0's tree.
-- CI's time is near its 20-minute aim and depends on the machine: 999 s in
-  ci-fresh-2 and 1,407 s in ci-fresh-1 (commit 545dd8a, one run fewer a top),
-  on two machines that may differ. Each top's function check takes
-  about 15 to 23 minutes, nearly all of it the mutant check (`runs/ci.rst`).
+- CI's time is near its 20-minute aim and depends on the machine: 825 s in
+  ci-fresh-3 (commit 02757d0, all 26 steps passed), 999 s in ci-fresh-2 and
+  1,407 s in ci-fresh-1 (commit 545dd8a, one run fewer a top), the last on
+  another machine. Each top's function check takes about 13 to 23 minutes,
+  nearly all of it the mutant check (`runs/ci.rst`).
   Each ping run needs at
   least about 1.31 million cycles (history fill, confirmation, program
   bound), and the mutants that no run catches (the two survivors and those
