@@ -22,7 +22,7 @@ release 1.1 and release 2.0.1 the eight-lane chip of release 2.0, each with
 three mends of the function: the peak queue takes waiting codes in turn, a
 fix program holds every input that it reads from its start to its end, and
 `corr` counts a replica write that reaches it while its reset is released
-(`mend/`, design review FM-1 to FM-6, `runs/mend.rst`). Both chips were laid
+(`mend/`, design review FM-1 to FM-8, `runs/mend.rst`). Both chips were laid
 out again from their sources, the six-lane chip as the levels `corr_eco1` and
 `gayal_eco1` in release 1.0's outline (no longer an ECO on release 1.0's
 routed top) and the eight-lane chip as `corr8` and `gayal8`. The copies that
